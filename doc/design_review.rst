@@ -1,0 +1,203 @@
+..
+   ===========================================================================
+   design_review.rst : review findings and their fixes
+   ===========================================================================
+
+===============================
+Mistassini-FOE Design Review
+===============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it: areas and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Findings
+DR-01 to DR-12 came from that review and were fixed in the plan. Findings
+DR-13 to DR-18 were found later by reading the plan against the same kinds of
+case, and each is settled at the section named in the table, where
+Specification and Interface stand for the Mistassini-FOE Specification and
+the Mistassini-FOE Interface.
+
+A finding is high when it gives a wrong load word, loses a burst or record,
+or leaves a sign-off limit unmet. It is medium when it is confined to a corner
+case or an error of the MAC, or when resizing within the floorplan recovers
+it. The last column reads "planned" until the covering test or run
+has passed, and then names the run. No covering test has run yet. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - A parabola on the unwindowed transform is biased by up to 0.28 bin
+       (1.23 MHz). At the payload the phase is then up to 51° off, and 31% of
+       offsets seed the tracker in the wrong quadrant.
+     - high
+     - Hann window (8-bit) on the segment sums, parabola on log2 of power.
+       Bias about 0.018 bin (Specification, Section 5.6).
+     - ``model/check_model.py`` offset sweep across a bin at every R.
+       ``tb/foe_tb.sv`` run ``cases`` at 0.3 to 0.45 bin.
+     - planned
+   * - DR-02
+     - Despreading by sign change and swap multiplies by an axis point. Every
+       phase gains 45°, so every seed lies on a QPSK decision boundary.
+     - high
+     - Despread with conj(p) for p = ±1±j (Interface, Section 9.1).
+     - Run ``cases``, zero offset with a known carrier phase.
+     - planned
+   * - DR-03
+     - The load word leaves after its burst, but ``gclk_pN`` and
+       ``gclk_acc`` followed the burst map alone. The word is stranded, or
+       ``load_pN_valid`` stays high and reloads the tracker every cycle.
+     - high
+     - Load request per port from the last segment until ``load_pN_valid``
+       is 0, ORed into both enables. A gate closes only with accumulate
+       valid low (Specification, Section 5.4).
+     - Run ``cases`` with one burst and with four aligned bursts. Assertion
+       that the partition clock runs while its load request is high.
+     - planned
+   * - DR-04
+     - A peak at either end of the hypothesis range had no circular
+       neighbour, so the interpolation took the wrong sign.
+     - medium
+     - Scan order -4R to 4R-1, first and last words kept, circular
+       neighbour rule (Interface, Section 9.4).
+     - Run ``cases`` with the offset in the first and in the last
+       hypothesis.
+     - planned
+   * - DR-05
+     - With a spacing of 2π/(8R), R = 2 puts hypotheses two bins apart and
+       every odd-bin offset gives zero in all accumulators. R = 3 loses
+       7.7 dB between hypotheses.
+     - high
+     - Spacing 2π/max(32, 8R), range stated per R (Specification,
+       Section 2.2).
+     - Model check at R = 2, 4 and 6 with odd-bin offsets. Run ``cases``
+       built at R = 2 and R = 6.
+     - planned
+   * - DR-06
+     - A reset of one domain in mid-packet corrupts both streams. The parser
+       takes a pending data word as a header or writes the next packet to the
+       old address, and a record is left without ``mac_tx_last``.
+     - high
+     - Either reset empties both FIFOs and resets the parser and record
+       builder. The other side completes its handshake, then drops to the
+       next ``mac_rx_last`` or closes with a truncation word (Interface,
+       Sections 3.2 and 3.3).
+     - Runs ``reset_core``, ``reset_mac`` and ``reset_both``.
+     - planned
+   * - DR-07
+     - With ``mac_tx_ready`` low for 10 µs, about 176 records are made and
+       the queue is full after 0.5 µs. The refine stage stalls, load words
+       miss 80 cycles and queued entries pass their start on every port.
+     - high
+     - Load words and the parser never wait for the transmit stream. A
+       record or read response that finds the queue full is dropped,
+       counted and flagged (Interface, Section 8).
+     - Run ``backpressure``, ``mac_tx_ready`` low for 10,000 cycles under
+       full load.
+     - planned
+   * - DR-08
+     - The gate force ended one cycle before the pipelined reset reached the
+       partition, which then stayed in reset until its gate next opened. The
+       first burst after reset could be lost without a record.
+     - medium
+     - Force held for the reset pipeline depth plus one cycle, no entry
+       served for 32 cycles (Specification, Section 11).
+     - Run ``reset_core``, a burst at the earliest start after reset.
+     - planned
+   * - DR-09
+     - Inputs timed from a virtual clock at a fixed 595 ps fail setup at FF
+       by about 112 ps on all 2,308 tap bits, because the leaves fall to
+       about 260 ps there.
+     - high
+     - Port budgets from the mean register arrival, the input delay raised
+       by the slow corner's gap to 595 ps (Specification, Section 9).
+     - Sign-off timing at SS and FF on the tap ports. Clock report of the
+       port registers' arrival.
+     - planned
+   * - DR-10
+     - Enable registers on the root branch were clocked at 100 to 130 ps and
+       the sequencer's leaves at 450 ps or more, over the 100 ps skew limit.
+     - high
+     - Enable registers are ordinary leaves of the balanced tree, placed
+       beside their gate (Specification, Section 8.3).
+     - Skew script over every register. Sign-off timing of the enable paths.
+     - planned
+   * - DR-11
+     - Every switching port needs a buffer at each level, but the top had no
+       rows in front of the partitions and cannot reach a channel across
+       them. 2,505 port buffers had no place.
+     - high
+     - Strip of rows about 3 um tall along the south edge. The tap budget
+       counts both levels' buffers (Specification, Section 7.5).
+     - The flow's floorplan check. Sign-off electrical check.
+     - planned
+   * - DR-12
+     - With 84 by 82 um partitions and a 32 um north band, the band's free
+       centre (about 40 by 32 um) holds a third of the top's logic at 52%.
+     - medium
+     - Partitions 90 by 76.5 um, outline 384 by 128 um, band 42.5 um, outline
+       fixed from the first synthesis (Specification, Section 7).
+     - Utilization and channel script at the top's first placement.
+     - planned
+   * - DR-13
+     - At R = 4 an offset of +15.7 bins peaks at h = -16, and the parabola
+       gives -16.3 bins, 140.6 MHz too low. The extrapolated phase is then
+       about half a turn off as well.
+     - high
+     - F is wrapped into the capture range before scaling and extrapolation
+       (Interface, Section 9.6).
+     - Model check and run ``cases`` at +15.7 and -15.8 bins.
+     - planned
+   * - DR-14
+     - A 7-bit despread product overflows on clipped samples. For I = Q = -32
+       on symbol -1-j, -I-Q = +64 wraps to -64.
+     - high
+     - 8-bit product (Interface, Section 9.1).
+     - Model check and run ``cases``, clipped full-scale case.
+     - planned
+   * - DR-15
+     - After ``rst_mac_n`` alone nothing records whether a packet or record
+       was cut, so the drop and truncate rules cannot be applied.
+     - medium
+     - ``rst_mac_n`` also resets the MAC's stream endpoints. The cut rules
+       apply after a core reset alone, with the open flags kept in
+       ``clk_mac`` (Interface, Section 3.3).
+     - Runs ``reset_core`` and ``reset_mac``.
+     - planned
+   * - DR-16
+     - ``time_sync`` clears the burst timer. An entry sent before it for a
+       start just after it is compared with the old timer, so it is dropped
+       as late or starts at the old timer's value.
+     - high
+     - Epoch bit in each entry, toggled by ``time_sync``. Entries for the
+       next epoch are held, and those left from an ended epoch are dropped
+       with code 7 (Interface, Section 6).
+     - Run ``sequencer``.
+     - planned
+   * - DR-17
+     - A full burst queue of one port had no defined result and could stall
+       the shared receive stream for every port and for configuration.
+     - medium
+     - Depth 4, an entry leaves when it starts or is dropped, and a new entry
+       at a full queue is dropped with code 3 without a stall (Interface,
+       Section 6.2).
+     - Run ``sequencer``.
+     - planned
+   * - DR-18
+     - The top's IR budget left out the partitions' current, which the top's
+       M7 straps carry, so the two levels' drops could add past 3%.
+     - medium
+     - Top analysed with each partition's full-load power at its M6 supply
+       pins, M7 straps sized for it (Specification, Section 10.2).
+     - The top's IR analysis at sign-off.
+     - planned

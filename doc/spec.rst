@@ -1,0 +1,697 @@
+..
+   ===========================================================================
+   spec.rst : specification of the acquisition engine
+   ===========================================================================
+
+==============================
+Mistassini-FOE Specification
+==============================
+
+1. Design
+=========
+
+Mistassini-FOE is the burst-mode frequency offset acquisition engine of a
+four-port coherent PON OLT receiver. Each port receives 27 GBd
+dual-polarization QPSK bursts from the front end as one 576-bit tap per
+``clk_core`` cycle (24 symbols of X and Y). For every burst the engine
+correlates the 256-cycle preamble with the known sequence, searches 8R
+frequency hypotheses, refines the peak by parabolic interpolation, finds the
+carrier phase of each polarization at the first payload symbol and sends a
+48-bit load word to the carrier recovery of that port. Each port sustains one
+acquisition per 256-cycle preamble, back to back.
+
+The load word seeds the gradient phase tracker of the carrier recovery, whose
+update is given in Section IV of "FBMC/OQAM equalization and phase noise
+compensation". That tracker moves its phase estimate by a step size times an
+error term taken from the derivative of the log-likelihood, so it follows a
+small residual but settles in the wrong QPSK quadrant when it starts more than
+45° away. The two phase fields are the tracker's starting estimates for X and
+Y, and the frequency field is the phase increment per symbol that the carrier
+recovery removes ahead of the tracker. Section 5.6 bounds both well inside
+the 45° limit.
+
+A burst sequencer follows the burst map, which arrives with configuration
+packets on a 64-bit receive stream from the MAC, and one record per
+acquisition leaves on a 64-bit transmit stream. Ports, streams, registers and
+the bit-exact arithmetic are specified in the Mistassini-FOE Interface, and
+this document does not repeat them.
+
+Findings of the Mistassini-FOE Design Review are cited by their identifier
+(DR-01 to DR-18) where they set a rule. No RTL has been synthesized, placed
+or simulated yet. Every figure below is derived from the planned numbers, and
+each measured value is marked with the run that will give it.
+
+2. Parameters and sizes
+=======================
+
+2.1 Rules in R
+--------------
+
+The size is set by ``ROTATOR_PAIRS`` (R), the rotator pairs per port, planned
+at 4 and accepted from 2 to 6. The rules and their values at R = 4 are listed
+below.
+
+======================================  ===================  ==========
+Quantity                                Rule                 At R = 4
+======================================  ===================  ==========
+Hypotheses per port (H)                 8R                   32
+Circle size (N)                         max(32, 8R)          32
+Hypothesis spacing per segment          2π/N                 2π/32
+Hypotheses per bank and burst           H/R                  8
+Banks (two-port 64x64 SRAMs)            4R                   16
+Partition to top bus                    48R + 8 bits         200
+Rotator product bus, per partition      2R x 4 x 25 bits     800
+======================================  ===================  ==========
+
+2.2 Rates and capture range
+---------------------------
+
+A tap of 24 symbols per cycle at 1.125 GHz is exactly 27 GBd. A segment is 8
+cycles, or 192 symbols, so segment sums arrive at 140.625 MHz and a preamble
+of 256 cycles holds 32 segments. A rotation of 2π/32 per segment is one bin
+of the 32-segment transform, 140.625 MHz / 32 = 4.39 MHz.
+
+The hypotheses are 2π/N apart per segment. For R ≤ 4 this is one bin, and the
+8R hypotheses from -4R to 4R-1 cover ±4R bins. For R > 4 the spacing is
+32/(8R) bins and the hypotheses cover the whole circle of the segment rate,
+±70.3 MHz, which is the most that segment sums can tell apart. N never
+falls below 32, because a spacing of 2π/(8R) would put the hypotheses more
+than a bin apart at R < 4, and at R = 2 every odd-bin offset would give zero
+in all accumulators (DR-05). The figures at each accepted R are
+given below.
+
+===  ====  ====  ==============  ==============  =====  =============  ============
+R    H     N     Spacing (MHz)   Range (MHz)     Banks  Bus to top     Product bus
+===  ====  ====  ==============  ==============  =====  =============  ============
+2    16    32    4.39            ±35.2           8      104            400
+3    24    32    4.39            ±52.7           12     152            600
+4    32    32    4.39            ±70.3           16     200            800
+5    40    40    3.52            ±70.3           20     248            1,000
+6    48    48    2.93            ±70.3           24     296            1,200
+===  ====  ====  ==============  ==============  =====  =============  ============
+
+At R < 4 the end hypotheses -4R and 4R-1 have one neighbour only, so an offset
+that peaks there is not interpolated (see the Mistassini-FOE Interface,
+Section 9.4) and is found only to the nearest bin. Near the ends of the range
+at R = 2 and 3 the load word is therefore coarse, and the accuracy of
+Section 5.6 holds only over the interpolated part of the range.
+
+2.3 Word widths
+---------------
+
+The widths follow from the 6-bit tap. The despread product of a sample with
+the conjugate of a ±1±j symbol lies in -64 to 64 and takes 8 bits (DR-14).
+Twenty-four products give a 12-bit partial sum (at most 1,536), and eight
+partial sums a 15-bit segment sum (at most 12,288). The window coefficient
+is 8 bits (at most 255), the weighted sum stays within 15 bits, and the
+twiddle takes 10 bits because it reaches ±256, so each rotator product is
+15 + 10 = 25 bits.
+
+A legal tap never reaches the saturations of the arithmetic. The complex
+magnitude of a product is at most 64, so a segment sum is at most 12,288 in
+magnitude and a rotated sum about 1,530 after the 2^-11 scaling, below the
+12-bit limit of 2,047. The window coefficients add up to 4,096, so an
+accumulator reaches at most about 24,600, below 32,767. The saturations stay
+in the arithmetic as guards and are modelled bit-exactly all the same.
+
+2.4 Buses
+---------
+
+Each rotator pair sends X and Y, real and imaginary, 12 bits each, which is 48
+bits per pair. Eight control bits go with them (valid, 3-bit hypothesis
+index, first segment, last segment, slot and abort), so the partition to top
+bus is 48R + 8 = 200 bits at R = 4. Inside the partition, 2R rotators (one
+per polarization of each pair) form four 25-bit products each, so the
+rotator product bus is 8R x 25 = 800 bits at R = 4. Both buses are wide and
+run every cycle of a preamble, which sets the placement of Section 7.
+
+2.5 Banks
+---------
+
+Bank (N, r) serves rotator pair r of port N, so there are 4R banks, 16 at
+R = 4. The bank count follows the update rate. Every pair updates one
+hypothesis per cycle, and a two-port SRAM does exactly one read-add-write per
+cycle. A word holds one hypothesis for both polarizations (4 x 16 bits).
+A pair covers H/R = 8 hypotheses per burst at every R, at addresses i = 0 to
+7.
+
+Two slots of 8 words are used, so each bank uses 16 of its 64 words. The
+final words of a burst can be read back by the search during the next
+burst's first segment, which writes without reading, and that next burst
+must therefore write the other slot. Bursts on one port alternate slots. A
+third slot is never needed because back-to-back preambles overlap by one
+segment only. The 64x64 macro is the smallest two-port array of the platform
+that holds a 64-bit word.
+
+2.6 Cells per level
+-------------------
+
+The planned cell counts are given below. The locked sign-off limits allow at
+most twice each figure. The measured counts will come from the first
+synthesis run.
+
+=================  ============  ==========  ===============
+Level              Instances     Planned     Sign-off ceiling
+=================  ============  ==========  ===============
+``foe_port``       4             26,000      52,000
+``foe_top`` (own)  1             18,000      36,000
+Block              1             122,000
+=================  ============  ==========  ===============
+
+3. Levels and hierarchy
+=======================
+
+The design has two levels, listed below. The module and instance names are
+used by the RTL, the SDC, the flow scripts and the locked limits, and must
+not change.
+
+=========  ============  ==========================  ======================================
+Level      Module        Instances                   Contents
+=========  ============  ==========================  ======================================
+Top        ``foe_top``   1                           banks, search, sequencer, MAC
+                                                     interface, clock roots and gates
+Partition  ``foe_port``  ``u_port0`` to ``u_port3``  tap registers, despread, window,
+                                                     rotators, load word feedthrough
+=========  ============  ==========================  ======================================
+
+``foe_port`` is hardened once and placed four times in the same
+orientation. Its RTL stays in the top's file list and is instantiated without
+parameter overrides, so ``ROTATOR_PAIRS`` is defined once in
+``rtl/foe_params.vh``, which both levels include. SRAMs, clock gates and
+synchronizers are instantiated only through their wrappers, the banks through
+``foe_bank_ram``. Scan ports are declared at both levels, with outputs tied
+low in the RTL until the flow stitches the chains.
+
+4. Clocks and modes
+===================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. The regional gate outputs are not SDC clocks.
+They are the output nets of the gate instances and are named in the project's
+clock report.
+
+=================  ====================================  ========  =====  ==========================
+Clock              Source                                Period    Mode   Use
+=================  ====================================  ========  =====  ==========================
+``clk_core``       port, north edge centre               888 ps    func   chip PLL, 1.126 GHz
+``clk_mac``        port, north edge                      2,560 ps  func   MAC PLL, 390.625 MHz
+``scan_clk``       port, north edge                      10 ns     shift  tester, shift only
+``gclk_p0`` to 3   regional gate, one per partition      as root   both   pin ``clk`` of ``u_portN``
+``gclk_acc``       regional gate                         as root   both   banks and search
+=================  ====================================  ========  =====  ==========================
+
+The 888 ps period is 1.126 GHz and covers the 1.125 GHz target (888.9 ps)
+with 0.9 ps to spare. ``clk_mac`` is asynchronous to ``clk_core``. Inside a
+partition the clock port is ``clk``, which is named ``clk_core`` in func and
+``scan_clk`` in shift.
+
+4.2 Modes
+---------
+
+The block has two modes, set as shown below.
+
+=======  =============  ===========  ================================================
+Mode     ``test_mode``  ``scan_en``  Clocking
+=======  =============  ===========  ================================================
+func     0              0            ``clk_core`` and ``clk_mac``, gates by enable
+shift    1              1            ``scan_clk`` at both roots, every gate forced on
+=======  =============  ===========  ================================================
+
+In shift, a clock multiplexer at each of the two clock roots selects
+``scan_clk``, and every clock gate is forced on through its test enable.
+Capture is not a separate mode, and the SDC says so. Capture runs on
+``scan_clk`` at 100 MHz through the same trees as shift, so its setup is far
+looser than in func.
+
+5. Data path and pipeline
+=========================
+
+5.1 Partition
+-------------
+
+The tap is registered at the south edge of the partition. Each symbol is
+multiplied by the conjugate of its known preamble symbol (±1±j), which takes
+one addition or subtraction for each of I and Q (DR-02). A pipelined adder
+tree adds the 24 products of each polarization, and eight partial sums form a
+segment sum, ready every 8 cycles. The preamble bits come from a parallel
+PRBS generator that produces 96 bits per cycle from the port's seed.
+
+Each segment sum is weighted by a symmetric 32-point Hann window with 8-bit
+coefficients (DR-01) and held for the 8 cycles of the next segment. In cycle i
+of that window, rotator pair r multiplies both polarizations by the twiddle
+of hypothesis h = R i + r - 4R, so one cycle of the port's R banks covers R
+adjacent hypotheses. The rotated components are rounded to 12 bits and sent
+to the top with the control bits in every cycle of a preamble. The load word
+from the search passes through the partition in registers to its south pins.
+The arithmetic is given bit-exactly in the Mistassini-FOE Interface,
+Sections 9.1 to 9.3.
+
+5.2 Accumulation
+----------------
+
+The top registers each partition's accumulate bus on arrival. Bank (N, r)
+accumulates pair r of port N at address {slot, i} with one read-add-write per
+cycle, and the first segment of a burst writes without reading. Accumulators
+are 16 bits with saturation.
+
+5.3 Search
+----------
+
+The shared search unit has two scan lanes and one refine stage. A scan lane
+takes the R final words of one port per cycle for 8 cycles, forms the
+approximate magnitude of each hypothesis and keeps a one-cycle running
+maximum with the peak's two neighbours. Neighbours are circular, so the lane
+also keeps the first and last words of the scan (DR-04). A lane takes the
+final words either from the adders during the last segment or by reading the
+slot back during the next 8 cycles, while the banks' read ports are free.
+
+The refine stage takes peaks in arrival order, ties going to the lower port.
+It computes the exact power of the peak and its neighbours, interpolates with
+a parabola through their base-2 logarithms, wraps the offset into the
+capture range (DR-13), finds the phase of X and Y by CORDIC, extrapolates it
+to the first payload symbol and issues the load word and the result record.
+The refine stage accepts a new peak every 4 cycles. Four bursts that end in
+the same cycle then delay the last load word by 8 cycles in the lanes and 4
+more in the refine stage, which is the 12 cycles allowed by the
+Mistassini-FOE Interface, Section 10.
+
+5.4 Sequencer and gating
+------------------------
+
+The sequencer holds a queue of 4 burst map entries per port, compares them
+with the burst timer and epoch, and opens the port's regional gate and the
+accumulate gate 16 cycles before the preamble. It issues ``ctl_start`` in the
+cycle in which the first preamble word is on the partition's ``tap_data``.
+Entry checks, drop codes, the epoch rule (DR-16) and the full-queue rule
+(DR-17) are given in the Mistassini-FOE Interface, Section 6.
+
+The search raises a load request for port N from the last segment until
+``load_pN_valid`` has returned to 0. The request is ORed into the enables of
+``gclk_pN`` and ``gclk_acc``, because the load word crosses the partition
+after its burst has ended (DR-03). A gate closes only while its accumulate
+valid is low.
+
+5.5 Latency
+-----------
+
+The load word latency is counted as in the Mistassini-FOE Interface,
+Section 10, from the cycle in which the last preamble word is on
+``tap_pN_data``, which is the cycle at whose end the tap register takes it.
+The planned budget is given below.
+
+====================================================  ======  =============
+Stage                                                 Cycles  Running total
+====================================================  ======  =============
+Despread and adder tree                               4       4
+Segment close                                         1       5
+Eight hypotheses of the last segment                  8       13
+Rotator multiply, add and round                       4       17
+Partition output and top input registers              3       20
+Read-add-write of the last hypothesis                 2       22
+Scan lane magnitude and maximum                       3       25
+Refine (power, logarithm, division, CORDIC, phase)    22      47
+Search to partition feedthrough and south register    4       51
+====================================================  ======  =============
+
+The plan gives 51 cycles against the specification's 80 without contention,
+a margin of 29 cycles. With contention the worst case is 51 + 12 = 63
+cycles. The measured figure will come from the testbench's workload run
+(``FIGURE load_latency_cycles``).
+
+5.6 Accuracy
+------------
+
+The acquisition must meet the bounds below, with the error taken against the
+true offset and the true carrier phase of each polarization at the first
+payload symbol. They hold for a preamble whose I and Q have an amplitude of
+16 LSB before rotation, at any carrier phase, without noise and at an SNR of
+10 dB (symbol energy over complex noise power per polarization). The offset
+may lie anywhere from -15.9 to 15.9 bins at R ≥ 4, and from -4R+0.55 to
+4R-1.55 bins at R = 2 and 3, where the end hypotheses are never interpolated
+(Section 2.2).
+
+======  ======================  ======================
+R       Noiseless               10 dB
+======  ======================  ======================
+2 to 4  0.025 bin, 4.5°         0.030 bin, 6.0°
+5       0.055 bin, 10.0°        0.065 bin, 12.0°
+6       0.115 bin, 20.5°        0.115 bin, 20.5°
+======  ======================  ======================
+
+The window and the log-parabola leave a bias of about 0.018 bin. Near half a
+step the approximate magnitude can rank the weaker neighbour first, the
+parabola then has no maximum inside the step, and the offset is clamped to
+the half step. That adds about 0.005 bin at R ≤ 4, 0.05 bin at R = 5 and
+0.10 bin at R = 6, where the steps are 0.8 and 0.67 bin. The phase is
+extrapolated from the centre of the preamble over 3,072.5 symbols, so a
+frequency error of e bins becomes about e/2 turn, or 180° per bin. Every
+bound stays well inside the tracker's 45°.
+
+6. Memories
+===========
+
+The banks are ``fakeregfile_64x64`` macros of the ASAP7 platform, two-port
+(one read, one write), 8.36 by 28 um, with every pin on one long edge on M4.
+Each is instantiated through ``foe_bank_ram``. The platform's simulation model
+has other ports than the macro, so a behavioral model with the macro's own pin
+names is written for simulation. The write mask is tied to all ones.
+
+Only a typical Liberty view of the macro exists. Its timing arcs carry a 10%
+derate at every corner, and every figure that rests on them is marked as an
+estimate. The macro's 50 ps hold on its inputs holds at every corner because
+each macro's clock pins are clocked about 40 ps ahead of its bank registers
+(Section 8). No buffer chains are added for it.
+
+7. Floorplan
+============
+
+7.1 Outline and regions
+-----------------------
+
+The outline is a 3:1 rectangle, first estimated at 384 by 128 um. It is fixed
+at RTL freeze from the first synthesis and the utilization targets (58% in
+partitions, 52% at the top). Data flows from south to north, and the regions
+are placed as below, with x from the west edge and y from the south edge.
+
+=======================  ====================  ====================  ==============================================
+Region                   x (um)                y (um)                Contents
+=======================  ====================  ====================  ==============================================
+Port buffer strip        0 to 384              0 to 3                the top's buffer on every tap, load word and
+                                                                     ``time_sync`` port
+``u_port0`` to 3         3 + 96N, width 90     3 to 79.5             tap registers at the south edge, despread,
+                                                                     rotators, accumulate bus registers at the north
+Channels between ports   93, 189, 285, 6 wide  3 to 79.5             ``time_sync`` register between ports 1 and 2,
+                                                                     feedthroughs on M7
+Channel below the band   0 to 384              79.5 to 85.5          ``gclk`` routes to the partitions' ``clk`` pins
+North band               0 to 384              85.5 to 128           bank groups, search, sequencer, MAC interface,
+                                                                     clock roots and regional gates
+=======================  ====================  ====================  ==============================================
+
+The channels are about 6 um, within the specification's 12 um. The outline
+adds up as 4 x 90 + 3 x 6 + 2 x 3 = 384 um wide (a 3 um margin at the east
+and west edges) and 3 + 76.5 + 6 + 42.5 = 128 um tall.
+
+7.2 Partition size
+------------------
+
+A partition is 90 by 76.5 um, or 6,885 um². At 58% it holds 3,993 um² of
+cells, which is a mean of 0.154 um² for 26,000 cells (an ASAP7 scan flop
+SDFHx1 is 0.36 um² and a NAND2xp5 0.06 um²). The mean will be replaced by the
+cell area of the first synthesis run, and the partition is then resized at
+the same 58%. The outline then follows from it. Its width is four partition
+widths plus 24 um of channels and margins, the 3:1 ratio gives its height,
+and the north band takes what is left above the strip, the partitions and the
+6 um channel. The band must stay well taller than the 28 um macros, with
+room beside and above them for the search and the MAC interface.
+
+The 577 tap flops fill about nine rows at the partition's south edge
+(577 x 1.35 um of SDFHx1 in 90 um rows), so every tap pin is within a few
+um of its register.
+
+7.3 North band and the top's area
+---------------------------------
+
+The north band is 384 by 42.5 um, or 16,320 um². The 16 macros take
+3,745 um² of it in four groups of R macros, each group above its partition.
+The macros stand with their 28 um edge vertical, mirrored in pairs so that
+their pin edges face a shared accumulate column. The search, the sequencer,
+the MAC interface and the clock roots take the band's centre, above the
+channel between ports 1 and 2.
+
+The whole outline leaves 49,152 - 4 x 6,885 - 3,745 = 17,867 um² to the top,
+which is more than three times the top's logic at 52% (18,000 cells at the
+partitions' mean cell area need about 5,300 um²). The outline is set by the
+row of partitions and the 3:1 ratio, not by the top. The top's 52% is
+therefore its placement density target, the density of the regions that its
+logic occupies, and the ratio of its cell area to its whole free area is
+reported beside it.
+
+7.4 South edge pins
+-------------------
+
+Each partition has 626 pins on its south side (576 + 1 tap, 48 + 1 load
+word), on the vertical layers M3 and M5, each aligned with the top's pin for
+the same bit. In 90 um there are 2,500 M3 tracks (0.036 um pitch) and 1,875
+M5 tracks (0.048 um pitch). Split evenly, 313 pins on each layer use one M3
+track in eight and one M5 track in six, both at a 0.288 um pin pitch, which
+is 14% of the tracks of the two layers. The north side holds about 300 pins
+(200 of the accumulate bus, 49 of the load word feedthrough, 35 of control,
+clock and reset, and 18 of scan and test).
+
+The top has 4 x 626 + 1 = 2,505 ports at its south edge, each in its
+partition's span, and ``time_sync`` in the channel between ports 1 and 2.
+
+7.5 Port buffer strip
+---------------------
+
+Sign-off needs a buffer at every switching port of each level, and the top
+cannot reach a channel across a partition (DR-11). A strip of 11 rows (2.97
+um) along the south edge therefore holds the top's 2,505 port buffers. One
+partition's 626 buffers take 169 um of row at 0.27 um each (BUFx2), against
+990 um of row in its span, so the strip is about 17% full.
+
+7.6 Layers
+----------
+
+The layers of each level are given below.
+
+=========  ========  =================================================
+Level      Routing   Power
+=========  ========  =================================================
+Partition  M1 to M6  rails on M1, straps up to M6, the supply pins
+Top        M1 to M7  rails on M1, straps up to M7 joining the partitions
+=========  ========  =================================================
+
+8. Clock tree
+=============
+
+8.1 Structure
+-------------
+
+``clk_core`` enters at the north edge centre (x = 192 um) and passes the
+shift multiplexer. The five regional gates sit in one cluster at the root, so
+their outputs lie within 40 ps of each other by construction. Below its gate,
+``gclk_pN`` runs to the ``clk`` pin at the north edge centre of partition N
+(x = 48, 144, 240 and 336 um, y = 79.5 um). The outer routes are about 192 um
+long and the inner ones about 96 um, so the inner two are delayed to match.
+``gclk_acc`` feeds the north band. Ungated leaves (sequencer, timer,
+configuration, the core side of the crossings) hang from the root.
+``clk_mac`` has its own small tree in the MAC interface region.
+
+Every register leaf, those inside the partitions included, is balanced to one
+target insertion delay of about 560 ps at the slow corner. The port registers
+are then clocked close to the front end's 595 ps while the latest leaf stays
+under the 595 ps limit. The partition's pin-to-leaf latency is fixed by its
+own clock tree run and the top's tree delivers the rest, the same at all four
+``clk`` pins. The macros' clock pins are about 40 ps earlier than their bank
+registers (Section 6).
+
+8.2 Targets
+-----------
+
+The clock targets are listed below. The measured values will come from the
+project's clock report on the top's routed database.
+
+===========================================  ==========  ==============
+Quantity                                     Planned     Limit
+===========================================  ==========  ==============
+``clk_core`` insertion at SS                 560 ps      595 ps
+Skew across the block                                    100 ps
+Skew within a partition                                  80 ps
+Spread of the five regional gate outputs                 40 ps
+Macro clock pins ahead of bank registers     40 ps
+===========================================  ==========  ==============
+
+8.3 Enable path
+---------------
+
+The enable of each regional gate is computed one cycle ahead by the sequencer
+and registered beside the gate by an ordinary leaf of the balanced tree
+(DR-10). That register is clocked at about 560 ps, while the gate's own clock pin
+sees the edge about 450 ps earlier, at about 110 ps. The path from the
+register to the gate therefore has 888 - 450 = 438 ps. Less 30 ps of
+uncertainty, about 23 ps of OCV on the 450 ps that the two clocks do not
+share and about 80 ps of clock-to-output and gate setup (estimated), about
+300 ps remain. The register must sit beside the gate for that reason, and
+the sequencer, which is farther away, drives only the register's input with
+a full cycle.
+
+9. Timing budgets
+=================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets and an uncertainty of 30 ps for setup and 10 ps for hold.
+Every port budget counts from the mean register arrival of its clock, as the
+sign-off limits do (DR-09). The budgets are listed below.
+
+===================================  ====================  ============  ================
+Interface                            Input delay           Output delay  Inside the block
+===================================  ====================  ============  ================
+Tap and ``time_sync``                578 ps + (595 - m)                  about 220 ps
+Load word                                                  578 ps        280 ps
+MAC streams                          1,150 ps              1,150 ps      1,380 ps
+Scan ports in shift                  4.0 ns                4.0 ns
+Minimum delays                       0                     0
+===================================  ====================  ============  ================
+
+In the table, m is the mean register arrival of ``clk_core`` at the slow
+corner, planned at 560 ps.
+
+The front end's flops are clocked at 595 ps at the slow corner, so each
+front-end input delay is 578 ps plus the slow corner's difference between
+595 ps and the mean arrival, at every corner. With the mean at 560 ps the tap
+has 888 - 578 - 35 = 275 ps from pin to register, and about 220 ps after the
+30 ps uncertainty and the flop's setup (about 25 ps, estimated). That path
+passes two port buffers, one at each level. Front-end outputs keep 578 ps, which leaves
+888 - 578 - 30 = 280 ps for clock-to-output, two buffers and the wire. The
+MAC streams leave 2,560 - 1,150 - 30 = 1,380 ps.
+
+Crossings between ``clk_core`` and ``clk_mac`` go only through the crossing
+FIFOs and through synchronizers. Their paths are bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period, so that a
+Gray-coded pointer settles within a cycle of either clock, and they are cut
+for hold. The reset inputs are bounded the same way to their synchronizers,
+by one period of the receiving clock. No clock groups and no blanket false paths are used, and every
+exception carries a written reason in the SDC. SLVT cells are used only
+where timing needs them, within the specification's 35% of cells.
+
+10. Power and IR drop
+=====================
+
+10.1 Power
+----------
+
+With every port between bursts the partition gates and the accumulate gate
+are closed, and only the clock root, the ungated leaves and the ``clk_mac``
+logic switch. Standard-cell power in that state must be at most 18% of full
+load. Both figures will come from the workload run's activity, in its idle and
+full-load windows.
+
+10.2 IR drop
+------------
+
+The IR drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition takes 1.5%, from its M6 supply pins to its
+cells, and the top takes 1.5%, from its own supply pins to its cells and to
+every partition's M6 pins. Each SRAM is taken at 1.5 mW, 24 mW for the 16 banks.
+
+The top's share must carry the four partitions' current as well as its own.
+The top is therefore analysed with each partition drawing its full-load power
+at its M6 supply pins, and the M7 straps over the partitions are sized for
+that current (DR-18). The partition's full-load power will come from the
+workload run, and the strap width and pitch are set from it before the top's
+power grid is built. The IR analyses run at sign-off and have not been run.
+
+11. Resets
+==========
+
+``rst_core_n`` and ``rst_mac_n`` are asynchronous inputs, each synchronized
+into its own domain and distributed as a pipelined synchronous reset. All
+functional flops use synchronous reset because no ASAP7 scan flop has an
+asynchronous one. The effect of each reset alone, the cut packet and record
+rules and the minimum reset length (128 ns, with both clocks running) are
+given in the Mistassini-FOE Interface, Sections 3.2 and 3.3. A reset of
+``clk_mac`` alone also resets the MAC's own stream endpoints, so the cut
+rules apply only after a core reset alone, and the flags that record an open
+packet or record are kept in ``clk_mac`` (DR-15).
+
+The regional gates are forced on while the core is in reset, so that the
+reset reaches every partition register. After release, the deepest reset
+pipeline, synchronizer included, takes at most 6 cycles, and the gates stay
+forced on for that depth plus one cycle (DR-08). The sequencer serves no
+entry until the core has been out of reset for 32 cycles.
+
+12. Scan
+========
+
+Full scan uses SDFH cells, swapped in by an odb script after floorplan, and
+the chains are stitched by location after global placement. The chains are
+listed below.
+
+=================  ======  ==============  ==================
+Chains             Count   Clock tree      Chain numbers
+=================  ======  ==============  ==================
+Partition N        8       ``gclk_pN``     8N to 8N+7
+Top core           7       ``clk_core``    32 to 38
+Top MAC            1       ``clk_mac``     39
+=================  ======  ==============  ==================
+
+A chain never crosses between clock trees, and no chain ends on the first
+stage of a synchronizer, because that flop may capture a changing input. Chain
+lengths will come from the stitching in the first placement run, and each
+chain is checked by the project's scan shift simulation.
+
+13. Verification and sign-off
+=============================
+
+13.1 Model and testbench
+------------------------
+
+The bit-exact model ``model/foe_model.py`` implements the Mistassini-FOE
+Interface, Section 9, and generates the cases in ``tests/cases/``.
+``model/check_model.py`` sweeps the model over random offsets and phases
+against the true offset and phase and holds it to the bounds of Section 5.6.
+The testbench's ``cases`` run holds the RTL to the model bit for bit. The self-checking top-level
+testbench ``tb/foe_tb.sv`` is written from the specification by an author
+other than the RTL's. It tests the partitions where they stand, through the
+top. Its runs are listed below. The ``cases`` run is also built at R = 2
+and R = 6 with a short list of cases (DR-05).
+
+================  =========================================================
+Run               Checks
+================  =========================================================
+``workload``      back-to-back preambles on all four ports, throughput,
+                  latency, activity for power (full-load and idle windows)
+``cases``         model cases: offsets across a bin, range ends, wrap,
+                  zero offset, clipped full scale, four aligned bursts
+``reset_core``    core reset alone in mid-traffic, first access after it
+``reset_mac``     MAC reset alone in mid-traffic, first access after it
+``reset_both``    both resets, at minimum length, in each cycle of a
+                  crossing transfer
+``backpressure``  ``mac_tx_ready`` low under full load, drop counters
+``sequencer``     late, out-of-order, full-queue and epoch entries
+``registers``     every register, reads after writes, counters
+``abort``         ``tap_pN_valid`` low during a preamble
+================  =========================================================
+
+The workload run prints the two figures below, which the locked sign-off
+limits hold.
+
+=================================  =========  =====================
+Figure                             Limit      Measured
+=================================  =========  =====================
+``cycles_per_acquisition``         256        from the workload run
+``load_latency_cycles``            80         from the workload run
+=================================  =========  =====================
+
+13.2 Sign-off
+-------------
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
+``foe_port`` and for ``foe_top`` and run by ``make signoff`` from a clean
+checkout. It covers the testbench on RTL and netlists, coverage, mutants,
+equivalence, clock-domain crossings, timing in every mode and corner, port
+budgets, electrical rules, the power grid and IR drop, DRC and LVS. The
+project's own short scripts measure the figures listed below, which the
+command does not.
+
+===================================================  ==================
+Figure                                               Limit
+===================================================  ==================
+``clk_core`` insertion delay                         595 ps
+Skew across the block, within a partition            100 ps, 80 ps
+Regional gate output spread                          40 ps
+Idle standard-cell power against full load           18%
+SLVT share of cells                                  35%
+Utilization, partitions and top                      58%, 52%
+Channel width                                        12 um
+Timing flat across the hierarchy                     met
+Scan shift through every chain                       passes
+Control outputs known after reset (Icarus, 4-state)  none unknown
+===================================================  ==================
+
+A short script in CI also holds the placed design and the flow settings to the
+floorplan and scan targets of Sections 7 and 12. None of these checks has run
+yet.

@@ -1,0 +1,7 @@
+// ============================================================================
+// foe_params.vh : size parameters shared by both levels
+// ============================================================================
+
+`ifndef ROTATOR_PAIRS
+`define ROTATOR_PAIRS 4
+`endif
