@@ -485,8 +485,7 @@ parser records.
 The load word is a bit-exact function of the preamble words, the port's seed
 and threshold, and the entry's tag. The reference model ``model/foe_model.py``
 implements this section. Division by a power of two is an arithmetic shift
-right (rounding toward minus infinity), and sat_n() clamps to the range of an
-n-bit signed value.
+right (rounding toward minus infinity).
 
 9.1 Preamble and despread
 -------------------------
@@ -523,14 +522,19 @@ C = floor(256 cos(2 pi m / N) + 0.5) and D = floor(256 sin(2 pi m / N) + 0.5)
 
 and D[m] = C[(m + 24) mod 32]. The rotated sum is
 
-  z_re = sat_12((V_re C - V_im D + 1024) / 2^11)
-  z_im = sat_12((V_re D + V_im C + 1024) / 2^11)
+  z_re = (V_re C - V_im D + 1024) / 2^11
+  z_im = (V_re D + V_im C + 1024) / 2^11
+
+Because every despread product lies within 64 in magnitude, |S_k| <= 12,288
+and |z| <= 1,533, so z fits 12 bits and no saturation is needed.
 
 9.3 Accumulation
 ----------------
 
 For each hypothesis and each of XI, XQ, YI and YQ, A = z at segment 0 and
-A = sat_16(A + z) at segments 1 to 31.
+A = A + z at segments 1 to 31. The window's coefficients add up to 4,096,
+so |A| <= 24,624 fits 16 bits without saturation for every burst. The
+reference model checks both bounds for every R.
 
 9.4 Peak search
 ---------------
@@ -599,7 +603,7 @@ of 4.39 MHz for R <= 4 and 32/(8R) bins above. The capture range is
 -4R to 4R bins (+-70.3 MHz at R = 4) for R <= 4 and +-70.3 MHz above. For
 R < 4 the hypotheses do not cover the circle, so an offset beyond the outer
 hypotheses (h = -4R or 4R-1) is reported at that hypothesis with d = 0. The
-interpolated range is then -4R+1 to 4R-1 bins.
+accuracy bounds then hold from -4R+0.5 to 4R-1.5 bins.
 
 10. Latency and throughput
 ==========================

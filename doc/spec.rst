@@ -111,8 +111,9 @@ A legal tap never reaches the saturations of the arithmetic. The complex
 magnitude of a product is at most 64, so a segment sum is at most 12,288 in
 magnitude and a rotated sum about 1,530 after the 2^-11 scaling, below the
 12-bit limit of 2,047. The window coefficients add up to 4,096, so an
-accumulator reaches at most about 24,600, below 32,767. The saturations stay
-in the arithmetic as guards and are modelled bit-exactly all the same.
+accumulator reaches at most about 24,600, below 32,767. The rotated sums and
+the accumulators therefore carry no saturation logic, and the reference
+model checks both bounds for every R.
 
 2.4 Buses
 ---------
@@ -254,7 +255,7 @@ Sections 9.1 to 9.3.
 The top registers each partition's accumulate bus on arrival. Bank (N, r)
 accumulates pair r of port N at address {slot, i} with one read-add-write per
 cycle, and the first segment of a burst writes without reading. Accumulators
-are 16 bits with saturation.
+are 16 bits, which the bounds of Section 2.3 show never overflow.
 
 5.3 Search
 ----------
