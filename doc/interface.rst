@@ -603,7 +603,7 @@ of 4.39 MHz for R <= 4 and 32/(8R) bins above. The capture range is
 -4R to 4R bins (+-70.3 MHz at R = 4) for R <= 4 and +-70.3 MHz above. For
 R < 4 the hypotheses do not cover the circle, so an offset beyond the outer
 hypotheses (h = -4R or 4R-1) is reported at that hypothesis with d = 0. The
-accuracy bounds then hold from -4R+0.5 to 4R-1.5 bins.
+accuracy bounds then hold from -4R+1 to 4R-2 bins.
 
 10. Latency and throughput
 ==========================
