@@ -28,6 +28,13 @@ module foe_despread (
   genvar quad;
   genvar half;
 
+  wire [12*9-1:0]  pair_real;
+  wire [12*9-1:0]  pair_imag;
+  wire [6*10-1:0]  quad_real;
+  wire [6*10-1:0]  quad_imag;
+  wire [2*11-1:0]  half_real;
+  wire [2*11-1:0]  half_imag;
+
   generate
 
     // ========================================================================
@@ -56,6 +63,9 @@ module foe_despread (
                    + (late_q  ^ {9{late_a}})
                    + (late_i  ^ {9{~late_b}});
       end
+
+      assign pair_real[9*pair +: 9] = real_part;
+      assign pair_imag[9*pair +: 9] = imag_part;
     end
 
     // ========================================================================
@@ -63,10 +73,10 @@ module foe_despread (
     // ========================================================================
 
     for (quad = 0; quad < 6; quad = quad + 1) begin : quads
-      wire [8:0] low_real  = pairs[2*quad].real_part;
-      wire [8:0] high_real = pairs[2*quad + 1].real_part;
-      wire [8:0] low_imag  = pairs[2*quad].imag_part;
-      wire [8:0] high_imag = pairs[2*quad + 1].imag_part;
+      wire [8:0] low_real  = pair_real[9*(2*quad)     +: 9];
+      wire [8:0] high_real = pair_real[9*(2*quad + 1) +: 9];
+      wire [8:0] low_imag  = pair_imag[9*(2*quad)     +: 9];
+      wire [8:0] high_imag = pair_imag[9*(2*quad + 1) +: 9];
       reg  [9:0] real_part;
       reg  [9:0] imag_part;
 
@@ -74,6 +84,9 @@ module foe_despread (
         real_part <= {low_real[8], low_real} + {high_real[8], high_real};
         imag_part <= {low_imag[8], low_imag} + {high_imag[8], high_imag};
       end
+
+      assign quad_real[10*quad +: 10] = real_part;
+      assign quad_imag[10*quad +: 10] = imag_part;
     end
 
     // ========================================================================
@@ -81,12 +94,12 @@ module foe_despread (
     // ========================================================================
 
     for (half = 0; half < 2; half = half + 1) begin : halves
-      wire [9:0]  first_real  = quads[3*half].real_part;
-      wire [9:0]  second_real = quads[3*half + 1].real_part;
-      wire [9:0]  third_real  = quads[3*half + 2].real_part;
-      wire [9:0]  first_imag  = quads[3*half].imag_part;
-      wire [9:0]  second_imag = quads[3*half + 1].imag_part;
-      wire [9:0]  third_imag  = quads[3*half + 2].imag_part;
+      wire [9:0]  first_real  = quad_real[10*(3*half + 0) +: 10];
+      wire [9:0]  second_real = quad_real[10*(3*half + 1) +: 10];
+      wire [9:0]  third_real  = quad_real[10*(3*half + 2) +: 10];
+      wire [9:0]  first_imag  = quad_imag[10*(3*half + 0) +: 10];
+      wire [9:0]  second_imag = quad_imag[10*(3*half + 1) +: 10];
+      wire [9:0]  third_imag  = quad_imag[10*(3*half + 2) +: 10];
       reg  [10:0] real_part;
       reg  [10:0] imag_part;
 
@@ -94,6 +107,9 @@ module foe_despread (
         real_part <= {first_real[9], first_real} + {second_real[9], second_real} + {third_real[9], third_real};
         imag_part <= {first_imag[9], first_imag} + {second_imag[9], second_imag} + {third_imag[9], third_imag};
       end
+
+      assign half_real[11*half +: 11] = real_part;
+      assign half_imag[11*half +: 11] = imag_part;
     end
 
   endgenerate
@@ -139,10 +155,10 @@ module foe_despread (
   // Partial sums
   // ==========================================================================
 
-  wire [10:0] low_real  = halves[0].real_part;
-  wire [10:0] high_real = halves[1].real_part;
-  wire [10:0] low_imag  = halves[0].imag_part;
-  wire [10:0] high_imag = halves[1].imag_part;
+  wire [10:0] low_real  = half_real[10:0];
+  wire [10:0] high_real = half_real[21:11];
+  wire [10:0] low_imag  = half_imag[10:0];
+  wire [10:0] high_imag = half_imag[21:11];
   reg  [11:0] real_total;
   reg  [11:0] imag_total;
 

@@ -1,0 +1,57 @@
+# ============================================================================
+# Makefile : build, check and sign-off targets of Mistassini-FOE
+# ============================================================================
+
+SHELL   := bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+include flow/foe_port/port.mk
+include flow/foe_top/top.mk
+
+.PHONY: ci model cases cases-check bench mutants early floorplan-check signoff clean
+
+# ============================================================================
+# Reference model and cases
+# ============================================================================
+
+model:
+	$(PYTHON) model/check_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The committed cases must equal what their generator writes now.
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# ============================================================================
+# Function: lock, design, bench and mutants at both levels
+# ============================================================================
+
+bench:
+	$(SIGNOFF) run signoff/foe_port.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_port
+	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_top
+
+mutants:
+	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --only mutants --out build/signoff/mutants_top
+
+# ============================================================================
+# Early constraint checks and floorplan check
+# ============================================================================
+
+early: port-place-gp top-synth
+	$(SIGNOFF) run signoff/foe_port.toml -j $(JOBS) --early $(PORT_RESULTS)/3_3_place_gp.odb --out build/signoff/early_port
+	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --early $(TOP_RESULTS)/1_synth.v --out build/signoff/early_top
+
+floorplan-check: port-check
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: cases-check bench early floorplan-check
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,48 @@
+# ============================================================================
+# foe_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/foe_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/top_flow/results/asap7/foe_top/base/1_2_yosys.v"
+odb   = "build/top_flow/results/asap7/foe_top/base/6_final.odb"
+gds   = "build/top_flow/results/asap7/foe_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/foe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/foe_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "foe_port"
+lef  = "build/port_flow/results/asap7/foe_port/base/foe_port.lef"
+gds  = "build/port_flow/results/asap7/foe_port/base/6_final.gds"
+lib  = { slow = "build/port_flow/results/asap7/foe_port/base/foe_port_slow.lib", fast = "build/port_flow/results/asap7/foe_port/base/foe_port_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after floorplan and stitched after global placement"
