@@ -474,7 +474,9 @@ start time 0.
 
 The transmit queue holds 16 words. A record is queued whole or not at all: a
 result, error or read response that finds too little room is dropped and
-counted in ``RECORD_DROPS`` or ``READ_DROPS``. Load words and the receive
+counted in ``RECORD_DROPS`` or ``READ_DROPS``. Records that are queued, or
+produced, while a reset of either domain empties the transmit path are lost
+with it and are neither counted nor flagged. Load words and the receive
 parser never wait for the transmit stream. Records produced in the same cycle
 are queued results first (lower port first), then sequencer errors, then
 parser records.

@@ -16,6 +16,7 @@ import numpy as np
 
 import burst
 import foe_model
+import gen_cases
 import tracker
 
 ROOT     = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -461,7 +462,7 @@ def check_cases(tally, model):
         base = os.path.join(CASE_DIR, name)
         taps = foe_model.read_hex(base + ".tap.hex")
         seed, threshold, tag, word, h0, peak = foe_model.read_hex(base + ".exp.hex")
-        result = model.acquire(taps, seed, threshold, tag, 4)
+        result = model.acquire(taps, seed, threshold, tag, gen_cases.ROTATOR_PAIRS)
         if len(taps) != 256 or (result.load_word, result.h0 & 0x3F, result.peak) != (word, h0, peak):
             mismatches.append(name)
     tally.check("testbench cases reproduce", bool(names) and not mismatches,

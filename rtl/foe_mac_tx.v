@@ -40,10 +40,15 @@ module foe_mac_tx #(
     // Open record and cut rule
     // ------------------------------------------------------------------------
 
-    // A record still open while the core side is stopped is closed with one
-    // truncation word, once the word already presented has been taken.
+    // A record that is open, or whose presented word is not its last, when
+    // the core side stops is cut. The cut is remembered until the presented
+    // word has been taken, however long ready stays low, and then one
+    // truncation word closes the record.
+    wire cut_set;
+
     assign open_next = accept ? ~last_q : open_q;
-    assign cut_next  = (cut_q | core_stopped) & open_next;
+    assign cut_set   = core_stopped & (open_q | (valid_q & ~last_q));
+    assign cut_next  = (cut_q | cut_set) & ~(accept & last_q);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -51,7 +56,7 @@ module foe_mac_tx #(
             cut_q  <= 1'b0;
         end else begin
             open_q <= open_next;
-            cut_q  <= cut_next;
+            cut_q  <= cut_next & ~load_truncation;
         end
     end
 
@@ -60,8 +65,8 @@ module foe_mac_tx #(
     // ------------------------------------------------------------------------
 
     assign slot_free       = ~valid_q | accept;
-    assign load_truncation = slot_free & cut_next;
-    assign load_fifo       = slot_free & ~cut_next & ~stop & (fifo_count != {(ADDR_BITS+1){1'b0}});
+    assign load_truncation = slot_free & cut_next & open_next;
+    assign load_fifo       = slot_free & ~load_truncation & ~stop & (fifo_count != {(ADDR_BITS+1){1'b0}});
     assign fifo_pop        = load_fifo;
 
     always @(posedge clk) begin

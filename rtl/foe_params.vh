@@ -3,5 +3,5 @@
 // ============================================================================
 
 `ifndef ROTATOR_PAIRS
-`define ROTATOR_PAIRS 4
+`define ROTATOR_PAIRS 2
 `endif

@@ -115,7 +115,9 @@ module foe_record_builder (
         end
     end
 
-    assign record_drop = (pick_event | pick_error | (pick_parser & ~record_read)) & ~queue;
+    // Results that arrive while a reset flushes the transmit path are lost
+    // with the records already queued, and like them are not counted.
+    assign record_drop = (pick_event | pick_error | (pick_parser & ~record_read)) & ~queue & ~reset;
     assign read_drop   = pick_parser & record_read & ~queue;
     assign entry_drop  = pick_error | (pick_parser & ~record_read);
     assign abort_event = pick_event & event_abort;
