@@ -23,6 +23,14 @@ name = "shift"
 sdc  = ["constraints/foe_port.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Macros of the rest of the top, for the top's bench
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
