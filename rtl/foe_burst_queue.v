@@ -54,8 +54,8 @@ module foe_burst_queue (
     reg  [31:0] start_q   [0:3];
     reg  [3:0]  tag_q     [0:3];
     reg         epoch_q   [0:3];
-    reg         report_q  [0:3];
-    reg         expired_q [0:3];
+    reg  [3:0]  report_q;
+    reg  [3:0]  expired_q;
     reg  [2:0]  head_q;
     reg  [2:0]  tail_q;
     reg  [2:0]  drop_q;

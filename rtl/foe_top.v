@@ -51,8 +51,9 @@ module foe_top (
 
     localparam ACC_BITS = 48 * `ROTATOR_PAIRS;
 
-    // The flow stitches the chains, so the outputs are tied low here.
-    assign scan_out = 40'd0;
+    // The flow stitches the top chains, so their outputs are tied low here.
+    // Chains 0 to 31 run through the partitions.
+    assign scan_out[39:32] = 8'd0;
 
     // ========================================================================
     // Clock roots and regional gates
@@ -459,7 +460,6 @@ module foe_top (
 
     wire [191:0] ld_word;
     wire [3:0]   ld_valid;
-    wire [31:0]  port_scan_unused;
 
     foe_port u_port0 (
         .clk         (gclk_p0),
@@ -483,7 +483,7 @@ module foe_top (
         .test_mode   (test_mode),
         .scan_en     (scan_en),
         .scan_in     (scan_in[0*8 +: 8]),
-        .scan_out    (port_scan_unused[0*8 +: 8])
+        .scan_out    (scan_out[0*8 +: 8])
     );
 
     foe_port u_port1 (
@@ -508,7 +508,7 @@ module foe_top (
         .test_mode   (test_mode),
         .scan_en     (scan_en),
         .scan_in     (scan_in[1*8 +: 8]),
-        .scan_out    (port_scan_unused[1*8 +: 8])
+        .scan_out    (scan_out[1*8 +: 8])
     );
 
     foe_port u_port2 (
@@ -533,7 +533,7 @@ module foe_top (
         .test_mode   (test_mode),
         .scan_en     (scan_en),
         .scan_in     (scan_in[2*8 +: 8]),
-        .scan_out    (port_scan_unused[2*8 +: 8])
+        .scan_out    (scan_out[2*8 +: 8])
     );
 
     foe_port u_port3 (
@@ -558,7 +558,7 @@ module foe_top (
         .test_mode   (test_mode),
         .scan_en     (scan_en),
         .scan_in     (scan_in[3*8 +: 8]),
-        .scan_out    (port_scan_unused[3*8 +: 8])
+        .scan_out    (scan_out[3*8 +: 8])
     );
 
     // ========================================================================

@@ -23,6 +23,50 @@ name = "shift"
 sdc  = ["constraints/foe_port.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Derived from the top's budgets in the timing section of the specification:
+# the tap keeps 578 ps, plus the slow corner's gap between 595 ps and the
+# mean arrival, plus 60 ps for the top's port buffer and strip wiring.
+[[timing.port]]
+name      = ["tap_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.673]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["load_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.638]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# North ports are registered on both sides, half a period each.
+[[timing.port]]
+name      = ["rst", "ctl_*", "ld_in_*", "test_mode", "scan_en", "scan_in*", "acc_*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Tester budget of 4.0 ns plus 0.5 ns of the top's wiring.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros of the rest of the top, for the top's bench
 # ----------------------------------------------------------------------------
 

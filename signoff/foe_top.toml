@@ -24,6 +24,20 @@ name = "shift"
 sdc  = ["constraints/foe_top.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The specification gives the test ports no functional budget. They are held
+# to 40% of their chains' clock period in func, as in shift.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "test_mode", "scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,51 @@
+# ============================================================================
+# foe_port.shift.sdc : partition constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# In shift the top's clock multiplexer puts scan_clk on gclk_pN. Capture is
+# not a separate mode: it runs on the same clock with scan_en low, and the
+# functional mode at 888 ps covers it.
+create_clock -name scan_clk -period 10000 [get_ports clk]
+
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold  10 [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift holds both test controls high, so every scan flop takes SI.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The tester takes 4.0 ns of the shift period at the top's pins, and the
+# top's wiring from its north edge down to this partition takes 0.5 ns more.
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+
+set data_inputs [get_ports {rst tap_* ctl_* ld_in_* test_mode scan_en scan_in[*]}]
+
+set_input_delay  {*}$scan_clock -max 4500 $data_inputs
+set_input_delay  {*}$scan_clock -min 0    $data_inputs
+set_output_delay {*}$scan_clock -max 4500 [all_outputs]
+set_output_delay {*}$scan_clock -min 0    [all_outputs]

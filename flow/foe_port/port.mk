@@ -1,0 +1,71 @@
+# ============================================================================
+# port.mk : partition flow targets, synthesis to global placement
+# ============================================================================
+
+PORT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PORT_GOAL    := $(.DEFAULT_GOAL)
+PORT_WORK    := $(PORT_ROOT)/build/port_flow
+PORT_RESULTS := $(PORT_WORK)/results/asap7/foe_port/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 has no scan twin and is barred, so every flop maps to DFFHQN.
+# SDFH stays usable, so that the repairs can size the swapped scan flops.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Runs repeat exactly only at a fixed thread count.
+PORT_ORFS = $(MAKE) -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(PORT_ROOT)/flow/foe_port/config.mk \
+            WORK_HOME=$(PORT_WORK) \
+            NUM_CORES=8 \
+            DONT_USE_CELLS='$(PORT_DONT_USE)'
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage keeps its database under build/port_flow, and make restarts from
+# the last one that is up to date. ORFS follows the RTL but not its settings
+# or our hooks, so a stage whose inputs below are newer than its database is
+# cleaned first, and the stages after it follow.
+PORT_SYNTH_INPUTS     := $(PORT_ROOT)/flow/foe_port/config.mk \
+                         $(PORT_ROOT)/constraints/foe_port.flow.sdc \
+                         $(PORT_ROOT)/constraints/foe_port.func.sdc
+PORT_FLOORPLAN_INPUTS := $(PORT_ROOT)/flow/foe_port/pins.tcl \
+                         $(PORT_ROOT)/flow/foe_port/pdn.tcl \
+                         $(PORT_ROOT)/flow/common/scan_swap.tcl
+PORT_PLACE_INPUTS     := $(PORT_ROOT)/flow/common/scan_stitch.tcl
+
+port_stale = [ -f $(1) ] && [ -n "$$(find $(2) -newer $(1))" ]
+
+.PHONY: port-synth port-floorplan port-place-gp port-check port-report
+
+port-synth:
+	if $(call port_stale,$(PORT_RESULTS)/1_synth.odb,$(PORT_SYNTH_INPUTS)); then $(PORT_ORFS) clean_synth; fi
+	$(PORT_ORFS) $(PORT_RESULTS)/1_synth.odb
+
+port-floorplan: port-synth
+	if $(call port_stale,$(PORT_RESULTS)/2_1_floorplan.odb,$(PORT_FLOORPLAN_INPUTS)); then $(PORT_ORFS) clean_floorplan; fi
+	$(PORT_ORFS) $(PORT_RESULTS)/2_floorplan.odb
+
+port-place-gp: port-floorplan
+	if $(call port_stale,$(PORT_RESULTS)/3_3_place_gp.odb,$(PORT_PLACE_INPUTS)); then $(PORT_ORFS) clean_place; fi
+	$(PORT_ORFS) $(PORT_RESULTS)/3_3_place_gp.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+port-check: port-place-gp
+	CHECK_LEVEL=foe_port \
+	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb \
+	CHECK_CONFIG=$(PORT_ROOT)/flow/foe_port/config.mk \
+	openroad -no_init -no_splash -exit $(PORT_ROOT)/scripts/check_floorplan.tcl
+
+port-report: port-place-gp
+	cd $(PORT_ROOT) && \
+	REPORT_DB=$(PORT_RESULTS)/3_3_place_gp.odb \
+	REPORT_SDC=constraints/foe_port.func.sdc \
+	openroad -no_init -no_splash -threads 8 -exit flow/common/report_placed.tcl
+
+# The including Makefile keeps its own default goal.
+.DEFAULT_GOAL := $(PORT_GOAL)

@@ -1,0 +1,104 @@
+# ============================================================================
+# config.mk : ORFS settings of the top level foe_top
+# ============================================================================
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FOE_ROOT   := $(abspath $(TOP_FLOW)/../..)
+export FOE_COMMON := $(FOE_ROOT)/flow/common
+
+export DESIGN_NAME     = foe_top
+export DESIGN_NICKNAME = foe_top
+export PLATFORM        = asap7
+
+# ============================================================================
+# Partition and bank views
+# ============================================================================
+
+# foe_port comes hardened from the partition flow, one Liberty view per corner.
+PORT_VIEWS    ?= $(FOE_ROOT)/build/port_flow/results/asap7/foe_port/base
+PORT_LEF       ?= $(PORT_VIEWS)/foe_port.lef
+PORT_SLOW_LIB  ?= $(PORT_VIEWS)/foe_port_slow.lib
+PORT_FAST_LIB  ?= $(PORT_VIEWS)/foe_port_fast.lib
+PORT_GDS       ?= $(PORT_VIEWS)/6_final.gds
+
+BANK_LEF        = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+BANK_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS  = $(BANK_LEF) $(PORT_LEF)
+export ADDITIONAL_LIBS  = $(BANK_LIB) $(PORT_SLOW_LIB)
+export ADDITIONAL_GDS   = $(PORT_GDS)
+export GDS_ALLOW_EMPTY  = fakeregfile.*
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(PORT_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(PORT_FAST_LIB)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The partition's RTL stays in the list for simulation and is read as a black
+# box here, so the top's netlist holds only the four instances.
+export VERILOG_FILES        = $(sort $(wildcard $(FOE_ROOT)/rtl/*.v))
+export VERILOG_INCLUDE_DIRS = $(FOE_ROOT)/rtl
+export SYNTH_BLACKBOXES     = foe_port
+export SDC_FILE            ?= $(FOE_ROOT)/constraints/foe_top.flow.sdc
+
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline is 3:1 and holds the top's cells and banks at 52% of the area
+# that the four partitions leave free. From the first synthesis, 12,150 um2 of
+# cells (with scan flops, taps and port buffers) and 3,745 um2 of banks beside
+# four partitions of 103.626 x 88.29 um give 450.36 x 150.12 um.
+export DIE_AREA        = 0 0 450.36 150.12
+export CORE_AREA       = 0.216 0.27 450.144 149.85
+
+export STRIP_ROWS      = 12
+export CHANNEL         = 6.0
+export CHANNEL_MAX     = 12.0
+export BANK_COLUMN     = 6.48
+
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.27
+
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/place.tcl
+
+# Seven chains on the clk_core tree from scan_in[32] and one on the clk_mac
+# tree, stitched by location once the cells have their places. A
+# synchronizer's first stage travels with its second, so no chain ends on it.
+export SCAN_GROUPS           = clk_core 32 7 clk_mac 39 1
+export SCAN_SYNC_FIRST       = *.stage1_q*
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(FOE_COMMON)/scan_stitch.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
