@@ -24,10 +24,12 @@ PORT_ORFS = $(MAKE) -C $(FLOW_HOME) \
 # ----------------------------------------------------------------------------
 
 # Each stage keeps its database under build/port_flow, and make restarts from
-# the last one that is up to date. ORFS follows the RTL but not its settings
-# or our hooks, so a stage whose inputs below are newer than its database is
-# cleaned first, and the stages after it follow.
-PORT_SYNTH_INPUTS     := $(PORT_ROOT)/flow/foe_port/config.mk \
+# the first stage whose inputs have changed. A stage is judged by the content
+# of its inputs, not their dates, so a stamp of their digest is kept beside
+# each database. A changed stage is cleaned, and the stages after it follow.
+PORT_SYNTH_INPUTS     := $(sort $(wildcard $(PORT_ROOT)/rtl/*.v $(PORT_ROOT)/rtl/*.vh)) \
+                         $(PORT_ROOT)/flow/foe_port/config.mk \
+                         $(PORT_ROOT)/flow/foe_port/port.mk \
                          $(PORT_ROOT)/constraints/foe_port.flow.sdc \
                          $(PORT_ROOT)/constraints/foe_port.func.sdc
 PORT_FLOORPLAN_INPUTS := $(PORT_ROOT)/flow/foe_port/pins.tcl \
@@ -35,21 +37,24 @@ PORT_FLOORPLAN_INPUTS := $(PORT_ROOT)/flow/foe_port/pins.tcl \
                          $(PORT_ROOT)/flow/common/scan_swap.tcl
 PORT_PLACE_INPUTS     := $(PORT_ROOT)/flow/common/scan_stitch.tcl
 
-port_stale = [ -f $(1) ] && [ -n "$$(find $(2) -newer $(1))" ]
+PORT_STAMP = $(PORT_ROOT)/scripts/stage_stamp.sh
 
 .PHONY: port-synth port-floorplan port-place-gp port-check port-report
 
 port-synth:
-	if $(call port_stale,$(PORT_RESULTS)/1_synth.odb,$(PORT_SYNTH_INPUTS)); then $(PORT_ORFS) clean_synth; fi
+	$(PORT_STAMP) check $(PORT_WORK)/stamps/synth $(PORT_SYNTH_INPUTS) || $(PORT_ORFS) clean_synth
 	$(PORT_ORFS) $(PORT_RESULTS)/1_synth.odb
+	$(PORT_STAMP) write $(PORT_WORK)/stamps/synth $(PORT_SYNTH_INPUTS)
 
 port-floorplan: port-synth
-	if $(call port_stale,$(PORT_RESULTS)/2_1_floorplan.odb,$(PORT_FLOORPLAN_INPUTS)); then $(PORT_ORFS) clean_floorplan; fi
+	$(PORT_STAMP) check $(PORT_WORK)/stamps/floorplan $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) || $(PORT_ORFS) clean_floorplan
 	$(PORT_ORFS) $(PORT_RESULTS)/2_floorplan.odb
+	$(PORT_STAMP) write $(PORT_WORK)/stamps/floorplan $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS)
 
 port-place-gp: port-floorplan
-	if $(call port_stale,$(PORT_RESULTS)/3_3_place_gp.odb,$(PORT_PLACE_INPUTS)); then $(PORT_ORFS) clean_place; fi
+	$(PORT_STAMP) check $(PORT_WORK)/stamps/place $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INPUTS) || $(PORT_ORFS) clean_place
 	$(PORT_ORFS) $(PORT_RESULTS)/3_3_place_gp.odb
+	$(PORT_STAMP) write $(PORT_WORK)/stamps/place $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INPUTS)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,28 @@
+# ============================================================================
+# layout_image.tcl : layout picture of a placed or routed database
+# ============================================================================
+
+# The picture is drawn inside the GUI, which this same script starts.
+if { ![info exists ::image_in_gui] } {
+  read_db $::env(IMAGE_DB)
+  set ::image_in_gui 1
+  gui::show "source [file normalize [info script]]" false
+} else {
+
+gui::clear_highlights -1
+gui::clear_selections
+gui::fit
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / $::env(IMAGE_HEIGHT)}] $::env(IMAGE_PNG)
+
+}
