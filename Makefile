@@ -10,7 +10,7 @@ JOBS    ?= 8
 include flow/foe_port/port.mk
 include flow/foe_top/top.mk
 
-.PHONY: ci model cases cases-check bench mutants early floorplan-check signoff clean
+.PHONY: ci ci-function ci-layout model cases cases-check bench mutants early floorplan-check clean
 
 # ============================================================================
 # Reference model and cases
@@ -30,11 +30,14 @@ cases-check: cases
 # Function: lock, design, bench and mutants at both levels
 # ============================================================================
 
+# The partition is tested where it stands, so its bench run is the top's
+# bench seen through u_port0 to u_port3. Mutants are drawn over the top's
+# RTL, which holds the partition's.
 bench:
 	$(SIGNOFF) run signoff/foe_port.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_port
 	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_top
 
-mutants:
+mutants: bench
 	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --only mutants --out build/signoff/mutants_top
 
 # ============================================================================
@@ -51,7 +54,17 @@ floorplan-check: port-check
 # Continuous integration
 # ============================================================================
 
-ci: cases-check bench early floorplan-check
+# The function checks and the flow run side by side: the flows take eight
+# and four threads, the simulations four.
+ci: cases-check
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(MAKE) JOBS=4 mutants
+
+ci-layout:
+	$(MAKE) -j2 early
+	$(MAKE) floorplan-check
 
 clean:
 	rm -rf build/*

@@ -17,8 +17,8 @@ frequency hypotheses, refines the peak and sends a 48-bit load word to the
 carrier recovery of that port. Burst map entries and configuration arrive on a
 64-bit receive stream from the MAC, and results leave on a 64-bit transmit
 stream. This document gives everything that is seen at the ports and in the
-registers. All figures are given at ``ROTATOR_PAIRS`` (R) = 4 unless a rule in
-R is stated.
+registers. The design is built at ``ROTATOR_PAIRS`` (R) = 2, and rules in R
+are stated where a figure depends on it.
 
 2. Parameters
 =============
@@ -31,22 +31,32 @@ The parameters below set the size. They are defined once in
 
    * - Name
      - Rule
-     - At R = 4
+     - Built, R = 2
+     - Planned, R = 4
    * - ``ROTATOR_PAIRS`` (R)
      - 2 to 6
+     - 2
      - 4
    * - Hypotheses per port (H)
      - 8R
+     - 16
      - 32
    * - Circle size (N)
      - max(32, 8R)
      - 32
+     - 32
    * - Banks
      - 4R
+     - 8
      - 16
    * - Accumulate data bits per port
      - 48R
+     - 96
      - 192
+
+R was set to 2 from the cell counts of the first synthesis, because it comes
+nearest the planned total of about 122,000 placed cells. ``ID`` (Section 11)
+reports it.
 
 3. Clocks and resets
 ====================

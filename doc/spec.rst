@@ -48,8 +48,12 @@ each measured value is marked with the run that will give it.
 --------------
 
 The size is set by ``ROTATOR_PAIRS`` (R), the rotator pairs per port, planned
-at 4 and accepted from 2 to 6. The rules and their values at R = 4 are listed
-below.
+at 4 and accepted from 2 to 6. The first synthesis of both levels put the
+design well above the planned 122,000 cells at R = 4 (about 250,000 before
+placement), and R = 2 comes nearest, so the design is built at R = 2 (run
+record of the first synthesis). The rules and their values at the planned
+R = 4 are listed below. At R = 2 there are 16 hypotheses, 8 banks, a
+96 + 8 bit partition bus and a 400-bit product bus per partition.
 
 ======================================  ===================  ==========
 Quantity                                Rule                 At R = 4

@@ -824,7 +824,26 @@ module foe_tb;
     while (order_first < order_count && (order_seen[order_first] || order_gone[order_first])) order_first++;
   endfunction
 
+  // Records in stream order, for checks of order across record types
+  logic [63:0] stream_first  [$];
+  logic [63:0] stream_second [$];
+
+  function automatic int stream_position(int id);
+    /*verilator unroll_disable*/
+    foreach (stream_first[i]) begin
+      if (stream_first[i][55:54] != 2'(burst_port[id])) continue;
+      if (burst_kind[id] == K_LOAD && stream_first[i][63:56] == 8'h01 && stream_second[i][31:0] == burst_start[id])
+        return i;
+      if (burst_kind[id] == K_ABORT && stream_first[i][63:56] == 8'h04 && stream_first[i][43:40] == 4'd5 &&
+          stream_first[i][31:0] == burst_start[id])
+        return i;
+    end
+    return -1;
+  endfunction
+
   function automatic void take_record(logic [63:0] w0, logic [63:0] w1, bit truncated);
+    stream_first.push_back(w0);
+    stream_second.push_back(w1);
     case (w0[63:56])
       8'h01:   take_result(w0, w1, truncated);
       8'h03:   take_read(w0);

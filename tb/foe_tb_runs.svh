@@ -822,6 +822,30 @@
     wait_done(id);
     wait_quiet();
     expect_status_quiet();
+
+    // order and full drops on every port, then four entries of each port
+    // expire at one time_sync
+    tx_policy = TX_ALWAYS;
+    start = timer + 3000;
+    ids.delete();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++) begin
+      ids.push_back(plan(p, epoch, start + 8 * p, 1, set_index(p, 0), K_DROP, 7));
+      ids.push_back(plan(p, epoch, start + 8 * p + 255, 2, set_index(p, 1), K_DROP, 2));
+      /*verilator unroll_disable*/
+      for (int i = 1; i < 4; i++)
+        ids.push_back(plan(p, epoch, start + 8 * p + 256 * i, 2 + i, set_index(p, i), K_DROP, 7));
+      ids.push_back(plan(p, epoch, start + 8 * p + 1024, 6, set_index(p, 4), K_DROP, 3));
+    end
+    send_entries(ids);
+    wait_rx_empty();
+    wait_cycles(100);
+    reg_read(A_STATUS, RD_MASK, {22'd0, 4'b1111, 4'b0000, 1'b1, epoch}, 32'h0000_03FF);
+    wait_rx_empty();
+    wait_cycles(100);
+    time_sync_pulse();
+    wait_quiet();
+    expect_status_quiet();
     reg_read(A_ENTRY_DROPS, RD_EXACT, entry_drops);
   endtask
 
@@ -835,6 +859,7 @@
     int          next;
     int          set;
     int          magnitude;
+    logic [63:0] reserved  [4];
     boot();
     tx_policy = TX_RANDOM;
     idle_valid = 2;
@@ -965,15 +990,43 @@
     reg_write_one(A_READ_DROPS, 0);
     reg_read(A_READ_DROPS, RD_EXACT, 0);
     wait_quiet();
+
+    // write data words with a reserved bit set are malformed and not written
+    reserved = '{64'h0000_0001_0000_0123, 64'h0000_8000_0000_0456, 64'h8000_0000_0000_0789,
+                 64'h0200_0000_0000_0ABC};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      packet_add(header_word(8'h02, A_THRESHOLD + i), -1, 0);
+      packet_add(reserved[i], -1, 0);
+      packet_send();
+      expect_error(0, 0, 0, 4, 0, 0);
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++) reg_read(A_THRESHOLD + p, RD_EXACT, threshold_register[p]);
+    wait_quiet();
   endtask
 
   // ==========================================================================
   // abort
   // ==========================================================================
+  // Events of bursts that end at different cycles leave in that order.
+  function automatic void expect_order(int earlier, int later);
+    int first;
+    int second;
+    first = stream_position(earlier);
+    second = stream_position(later);
+    check(first >= 0 && second > first,
+          $sformatf("record of port %0d start %0d at place %0d, record of port %0d start %0d at place %0d",
+                    burst_port[earlier], burst_start[earlier], first,
+                    burst_port[later], burst_start[later], second));
+  endfunction
+
   task automatic run_abort();
     int          ids    [$];
     int          id;
     int          places [4];
+    int          lower;
+    int          upper;
     logic [31:0] base;
     boot();
     tx_policy = TX_RANDOM;
@@ -1011,6 +1064,59 @@
     idle_valid = 0;
     wait_all(ids);
     wait_quiet();
+
+    // an abort on each port that ends three cycles after a burst of the
+    // next port, whose result comes first
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      ids.delete();
+      base = timer + 400;
+      ids.push_back(plan((k + 1) % 4, epoch, base, k, set_index((k + 1) % 4, 2)));
+      id = plan(k, epoch, base + 3, 4 + k, set_index(k, 3), K_ABORT);
+      burst_abort_at[id] = 100 + 40 * k;
+      burst_abort_length[id] = 1;
+      ids.push_back(id);
+      send_entries(ids);
+      wait_all(ids);
+      wait_quiet();
+      expect_order(ids[0], ids[1]);
+    end
+
+    // an abort one cycle behind two captures that wait for the refine stage
+    ids.delete();
+    base = timer + 400;
+    ids.push_back(plan(0, epoch, base, 8, set_index(0, 4)));
+    ids.push_back(plan(2, epoch, base, 9, set_index(2, 4)));
+    id = plan(1, epoch, base + 1, 10, set_index(1, 4), K_ABORT);
+    burst_abort_at[id] = 60;
+    burst_abort_length[id] = 1;
+    ids.push_back(id);
+    send_entries(ids);
+    wait_all(ids);
+    wait_quiet();
+    expect_order(ids[0], ids[1]);
+    expect_order(ids[1], ids[2]);
+
+    // One port ends two cycles ahead of two others, in every rotation. The
+    // higher of the two is read back by lane 1 and then runs a second burst.
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) begin
+      ids.delete();
+      base = timer + 400;
+      lower = ((j + 1) % 4 < (j + 2) % 4) ? (j + 1) % 4 : (j + 2) % 4;
+      upper = ((j + 1) % 4 < (j + 2) % 4) ? (j + 2) % 4 : (j + 1) % 4;
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 2; b++) begin
+        ids.push_back(plan(j, epoch, base + 256 * b, 3 * b, set_index(j, b)));
+        ids.push_back(plan(lower, epoch, base + 256 * b + 2, 3 * b + 1, set_index(lower, b)));
+        ids.push_back(plan(upper, epoch, base + 256 * b + 2, 3 * b + 2, set_index(upper, b)));
+      end
+      send_entries(ids);
+      wait_all(ids);
+      wait_quiet();
+      expect_order(ids[0], ids[1]);
+      expect_order(ids[1], ids[2]);
+    end
     reg_read(A_ABORTS, RD_EXACT, aborts);
     reg_read(A_ENTRY_DROPS, RD_EXACT, 0);
   endtask
