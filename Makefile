@@ -44,9 +44,11 @@ mutants: bench
 # Early constraint checks and floorplan check
 # ============================================================================
 
-early: port-place-gp top-synth
+# The top is synthesized on the early views of the placed partition.
+early: port-views-place
+	$(MAKE) top-synth PORT_VIEWS=$(PORT_VIEWS_PLACE)
 	$(SIGNOFF) run signoff/foe_port.toml -j $(JOBS) --early $(PORT_RESULTS)/3_3_place_gp.odb --out build/signoff/early_port
-	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --early $(TOP_RESULTS)/1_synth.v --out build/signoff/early_top
+	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 floorplan-check: port-check
 
@@ -63,7 +65,7 @@ ci-function:
 	$(MAKE) JOBS=4 mutants
 
 ci-layout:
-	$(MAKE) -j2 early
+	$(MAKE) early
 	$(MAKE) floorplan-check
 
 clean:

@@ -23,8 +23,9 @@ A finding is high when it gives a wrong load word, loses a burst or record,
 or leaves a sign-off limit unmet. It is medium when it is confined to a corner
 case or an error of the MAC, or when resizing within the floorplan recovers
 it. The last column reads "planned" until the covering test or run
-has passed, and then names the run. No covering test has run yet. The
-findings are listed below.
+has passed, and then names the run and commit. Rows that rest on placement,
+clock tree or sign-off runs are still planned. The findings are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -45,14 +46,14 @@ findings are listed below.
        Bias about 0.018 bin (Specification, Section 5.6).
      - ``model/check_model.py`` offset sweep across a bin at every R.
        ``tb/foe_tb.sv`` run ``cases`` at 0.3 to 0.45 bin.
-     - planned
+     - model check passed at R = 2 to 6 (worst 0.030 bin at R <= 4); bench ``cases`` passed, 38cd3d9
    * - DR-02
      - Despreading by sign change and swap multiplies by an axis point. Every
        phase gains 45°, so every seed lies on a QPSK decision boundary.
      - high
      - Despread with conj(p) for p = ±1±j (Interface, Section 9.1).
      - Run ``cases``, zero offset with a known carrier phase.
-     - planned
+     - bench ``cases`` passed, 38cd3d9
    * - DR-03
      - The load word leaves after its burst, but ``gclk_pN`` and
        ``gclk_acc`` followed the burst map alone. The word is stranded, or
@@ -63,7 +64,7 @@ findings are listed below.
        valid low (Specification, Section 5.4).
      - Run ``cases`` with one burst and with four aligned bursts. Assertion
        that the partition clock runs while its load request is high.
-     - planned
+     - bench ``workload`` passed (one valid cycle per load word), 38cd3d9; the clock assertion is not written
    * - DR-04
      - A peak at either end of the hypothesis range had no circular
        neighbour, so the interpolation took the wrong sign.
@@ -72,7 +73,7 @@ findings are listed below.
        neighbour rule (Interface, Section 9.4).
      - Run ``cases`` with the offset in the first and in the last
        hypothesis.
-     - planned
+     - bench ``cases`` passed at R = 2 (h = -8 and 7), 38cd3d9
    * - DR-05
      - With a spacing of 2π/(8R), R = 2 puts hypotheses two bins apart and
        every odd-bin offset gives zero in all accumulators. R = 3 loses
@@ -82,7 +83,7 @@ findings are listed below.
        Section 2.2).
      - Model check at R = 2, 4 and 6 with odd-bin offsets. Run ``cases``
        built at R = 2 and R = 6.
-     - planned
+     - model check passed at R = 2, 4 and 6; R = 2 RTL runs every bench run, 38cd3d9; R = 6 RTL only linted
    * - DR-06
      - A reset of one domain in mid-packet corrupts both streams. The parser
        takes a pending data word as a header or writes the next packet to the
@@ -93,7 +94,7 @@ findings are listed below.
        next ``mac_rx_last`` or closes with a truncation word (Interface,
        Sections 3.2 and 3.3).
      - Runs ``reset_core``, ``reset_mac`` and ``reset_both``.
-     - planned
+     - bench ``reset_core``, ``reset_mac``, ``reset_both`` passed, 38cd3d9
    * - DR-07
      - With ``mac_tx_ready`` low for 10 µs, about 176 records are made and
        the queue is full after 0.5 µs. The refine stage stalls, load words
@@ -104,7 +105,7 @@ findings are listed below.
        counted and flagged (Interface, Section 8).
      - Run ``backpressure``, ``mac_tx_ready`` low for 10,000 cycles under
        full load.
-     - planned
+     - bench ``backpressure`` passed, 38cd3d9
    * - DR-08
      - The gate force ended one cycle before the pipelined reset reached the
        partition, which then stayed in reset until its gate next opened. The
@@ -113,7 +114,7 @@ findings are listed below.
      - Force held for the reset pipeline depth plus one cycle, no entry
        served for 32 cycles (Specification, Section 11).
      - Run ``reset_core``, a burst at the earliest start after reset.
-     - planned
+     - bench ``reset_core`` passed, 38cd3d9
    * - DR-09
      - Inputs timed from a virtual clock at a fixed 595 ps fail setup at FF
        by about 112 ps on all 2,308 tap bits, because the leaves fall to
@@ -157,14 +158,14 @@ findings are listed below.
      - F is wrapped into the capture range before scaling and extrapolation
        (Interface, Section 9.6).
      - Model check and run ``cases`` at +15.7 and -15.8 bins.
-     - planned
+     - model check passed at R = 4 to 6; the wrap is switched off at the built R = 2
    * - DR-14
      - A 7-bit despread product overflows on clipped samples. For I = Q = -32
        on symbol -1-j, -I-Q = +64 wraps to -64.
      - high
      - 8-bit product (Interface, Section 9.1).
      - Model check and run ``cases``, clipped full-scale case.
-     - planned
+     - model check and bench ``cases`` (``full_scale``) passed, 38cd3d9
    * - DR-15
      - After ``rst_mac_n`` alone nothing records whether a packet or record
        was cut, so the drop and truncate rules cannot be applied.
@@ -173,7 +174,7 @@ findings are listed below.
        apply after a core reset alone, with the open flags kept in
        ``clk_mac`` (Interface, Section 3.3).
      - Runs ``reset_core`` and ``reset_mac``.
-     - planned
+     - bench ``reset_core`` and ``reset_mac`` passed, 38cd3d9
    * - DR-16
      - ``time_sync`` clears the burst timer. An entry sent before it for a
        start just after it is compared with the old timer, so it is dropped
@@ -183,7 +184,7 @@ findings are listed below.
        next epoch are held, and those left from an ended epoch are dropped
        with code 7 (Interface, Section 6).
      - Run ``sequencer``.
-     - planned
+     - bench ``sequencer`` passed, 38cd3d9
    * - DR-17
      - A full burst queue of one port had no defined result and could stall
        the shared receive stream for every port and for configuration.
@@ -192,7 +193,7 @@ findings are listed below.
        at a full queue is dropped with code 3 without a stall (Interface,
        Section 6.2).
      - Run ``sequencer``.
-     - planned
+     - bench ``sequencer`` passed, 38cd3d9
    * - DR-18
      - The top's IR budget left out the partitions' current, which the top's
        M7 straps carry, so the two levels' drops could add past 3%.

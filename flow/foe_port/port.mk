@@ -39,7 +39,7 @@ PORT_PLACE_INPUTS     := $(PORT_ROOT)/flow/common/scan_stitch.tcl
 
 PORT_STAMP = $(PORT_ROOT)/scripts/stage_stamp.sh
 
-.PHONY: port-synth port-floorplan port-place-gp port-check port-report
+.PHONY: port-synth port-floorplan port-place-gp port-views-place port-check port-report
 
 port-synth:
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/synth $(PORT_SYNTH_INPUTS) || $(PORT_ORFS) clean_synth
@@ -55,6 +55,23 @@ port-place-gp: port-floorplan
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/place $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INPUTS) || $(PORT_ORFS) clean_place
 	$(PORT_ORFS) $(PORT_RESULTS)/3_3_place_gp.odb
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/place $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INPUTS)
+
+# Early views of the placed partition, so that the top can be synthesized and
+# placed before the partition is routed. The final views come from the routed
+# database.
+PORT_VIEWS_PLACE := $(PORT_WORK)/views_place
+
+port-views-place: port-place-gp
+	for corner in slow fast; do \
+	  cd $(PORT_ROOT) && \
+	  VIEW_CORNER=$$corner \
+	  VIEW_DB=$(PORT_RESULTS)/3_3_place_gp.odb \
+	  VIEW_SDC=constraints/foe_port.func.sdc \
+	  VIEW_DIR=$(PORT_VIEWS_PLACE) \
+	  FOE_ROOT=$(PORT_ROOT) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/common/write_views.tcl \
+	    > $(PORT_WORK)/views_place_$$corner.log || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Checks
