@@ -64,10 +64,15 @@ R = 2 comes nearest the planned total, so ``ROTATOR_PAIRS`` is set to 2. The
 block then has 8 banks, 16 hypotheses per port and an interpolated range of
 -7 to +6 bins (-30.8 to +26.4 MHz), as the interface's Section 9.8 states.
 
-Even at R = 2 the top's own cells exceed the 54,000 that the size check
-allows (1.5 times the specification's 36,000), so the refine stage is being
-shared over several cycles. That work and the placed counts at R = 2 are
-recorded in later runs.
+Even at R = 2 the top's own cells first came out above the 54,000 that the
+size check allows (1.5 times the specification's 36,000). The refine stage
+was then shared over three cycles (one power, logarithm and CORDIC unit in
+place of three, two and two), which took ``foe_acquire`` from 39,516 to
+28,007 cells in a Yosys mapping to ASAP7 at R = 2, with results unchanged
+and the load word latency up from 46 to 48 cycles. The top's flow synthesis
+at commit fc75a43 then gives 53,871 own cells (run t2-synth), and the four
+partitions 24,549 each, 152,067 in all before placement. The size check of
+sign-off has not been run on it.
 
 4. Not run
 ==========

@@ -74,3 +74,15 @@ means that the figure does not exist at that stage.
      - -
      - 45,684 with macros
      - ``first_synthesis.rst``
+   * - t2-synth
+     - fc75a43
+     - ``foe_top``
+     - 2
+     - synthesis on the placed partition's views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,492 with macros (53,871 own cells)
+     - ``first_synthesis.rst``

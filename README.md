@@ -39,7 +39,7 @@ and synthesis of the top, and most sign-off checks have not run yet.
 | Idle standard-cell power | 18% of full load | not run | |
 | IR drop | 1.5% per level | not run | |
 | Scan | full scan, all chains | 8 partition chains of 346-347 SDFH flops | p2-gp-7, 793657a |
-| Cells in all | about 122,000 placed | about 155,000 at synthesis (R = 2, estimate) | runs/first_synthesis.rst |
+| Cells in all | about 122,000 placed | 152,067 at synthesis (4 x 24,549 + 53,871), R = 2 | p2-gp-7, t2-synth, fc75a43 |
 
 ## Closed and open
 
