@@ -537,21 +537,21 @@ and D[m] = C[(m + 24) mod 32]. The rotated sum is
   z_re = (V_re C - V_im D + 1024) / 2^11
   z_im = (V_re D + V_im C + 1024) / 2^11
 
-Because every despread product lies within 64 in magnitude, |S_k| <= 12,288
-and |z| <= 1,533, so z fits 12 bits and no saturation is needed.
+Because every despread product lies within 64 in magnitude, ``|S_k| <= 12,288``
+and ``|z| <= 1,533``, so z fits 12 bits and no saturation is needed.
 
 9.3 Accumulation
 ----------------
 
 For each hypothesis and each of XI, XQ, YI and YQ, A = z at segment 0 and
 A = A + z at segments 1 to 31. The window's coefficients add up to 4,096,
-so |A| <= 24,624 fits 16 bits without saturation for every burst. The
+so ``|A| <= 24,624`` fits 16 bits without saturation for every burst. The
 reference model checks both bounds for every R.
 
 9.4 Peak search
 ---------------
 
-The approximate magnitude is m(a, b) = max(|a|, |b|) + min(|a|, |b|) / 2 and
+The approximate magnitude is ``m(a, b) = max(|a|, |b|) + min(|a|, |b|) / 2`` and
 M(h) = m(XI, XQ) + m(YI, YQ) (17 bits, unsigned). The peak h0 is the first h
 in the order -4R to 4R-1 with the largest M. Its neighbours h0-1 and h0+1 are
 circular in that order when R >= 4 (the neighbour of -4R below is 4R-1). When
@@ -579,8 +579,8 @@ den = 2 L0 - L- - L+.
 The offset d, in units of 1/256 hypothesis step, is
 
 * 0, clamped, if den <= 0;
-* +128 or -128 by the sign of num, clamped, if |num| >= den;
-* otherwise sign(num) floor(|num| 128 / den).
+* +128 or -128 by the sign of num, clamped, if ``|num| >= den``;
+* otherwise ``sign(num) floor(|num| 128 / den)``.
 
 Then F = 256 h0 + d. When R >= 4 the hypotheses cover the whole circle, and
 F < -128N is wrapped to F + 256N, so that F lies in -128N to 128N - 1. The

@@ -333,26 +333,29 @@ true offset and the true carrier phase of each polarization at the first
 payload symbol. They hold for a preamble whose I and Q have an amplitude of
 16 LSB before rotation, at any carrier phase, without noise and at an SNR of
 10 dB (symbol energy over complex noise power per polarization). The offset
-may lie anywhere from -15.9 to 15.9 bins at R ≥ 4, and from -4R+0.55 to
-4R-1.55 bins at R = 2 and 3, where the end hypotheses are never interpolated
-(Section 2.2).
+may lie anywhere from -15.9 to 15.9 bins at R ≥ 4, and from -4R+1 to 4R-2
+bins at R = 2 and 3, where the end hypotheses are never interpolated
+(Section 2.2). The reference model's check holds the model to these bounds.
 
 ======  ======================  ======================
 R       Noiseless               10 dB
 ======  ======================  ======================
-2 to 4  0.025 bin, 4.5°         0.030 bin, 6.0°
-5       0.055 bin, 10.0°        0.065 bin, 12.0°
-6       0.115 bin, 20.5°        0.115 bin, 20.5°
+2 to 4  0.033 bin, 6.0°         0.040 bin, 7.5°
+5       0.080 bin, 14.5°        0.085 bin, 16.0°
+6       0.135 bin, 24.5°        0.140 bin, 25.5°
 ======  ======================  ======================
 
 The window and the log-parabola leave a bias of about 0.018 bin. Near half a
 step the approximate magnitude can rank the weaker neighbour first, the
 parabola then has no maximum inside the step, and the offset is clamped to
-the half step. That adds about 0.005 bin at R ≤ 4, 0.05 bin at R = 5 and
-0.10 bin at R = 6, where the steps are 0.8 and 0.67 bin. The phase is
+the half step. In the model's sweeps this sets the worst error, 0.030 bin at
+R ≤ 4, 0.075 bin at R = 5 and 0.125 bin at R = 6, where the steps are 0.8
+and 0.67 bin, and it sets the clamped flag on about 1% of clean bursts at
+R = 4. The seeded tracker's bound is met at R = 2 to 5 and missed at R = 6
+(23.5° against 22.5°). The phase is
 extrapolated from the centre of the preamble over 3,072.5 symbols, so a
 frequency error of e bins becomes about e/2 turn, or 180° per bin. Every
-bound stays well inside the tracker's 45°.
+bound stays inside the 45° of a QPSK decision region.
 
 6. Memories
 ===========

@@ -43,15 +43,39 @@ and synthesis of the top, and most sign-off checks have not run yet.
 
 ## Closed and open
 
-Closed in this state: the specification and interface, the bit-exact
-reference model with its checks, the RTL of both levels at full size, the
-self-checking testbench (nine runs, all passing), constraints by mode for both
-levels, and the partition through global placement with timing met.
+The figures above come from commits 1c8eb7e to fc75a43 and were rerun by a
+full `make ci` from a clean clone of fc75a43 (25 minutes on 15 cores: every
+check passed, mutants 26 of 30 and 18 of 20 in control logic).
 
-Open, each listed with its figure in `signoff/pending` where a check shows
-it: the mutant bars, the top's size against its cell ceiling, the top
-level's placement, and everything from clock tree synthesis to GDS at both
-levels. RTL freeze has not been declared.
+Closed in this state:
+
+- the specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and
+  the review table (`doc/design_review.rst`, DR-01 to DR-18);
+- the bit-exact reference model with its checks (67 of 68 pass; the miss is
+  listed below) and 16 generated testbench cases at R = 2;
+- the RTL of both levels at full size, with `ROTATOR_PAIRS` = 2 chosen from
+  the first synthesis (`runs/first_synthesis.rst`);
+- the self-checking testbench, nine runs, all passing at both levels, and the
+  mutant bars;
+- constraints by mode for both levels, whose early sign-off runs pass;
+- the partition through global placement at 57.9% with setup met at SS, scan
+  swapped and stitched, and its floorplan check passing.
+
+Open:
+
+- the top level's floorplan and placement at R = 2 (the top's scripts were
+  developed on the R = 4 outline and are not yet reported at R = 2);
+- clock trees, routing, GDS and the whole sign-off at both levels, with the
+  project's own scripts for the figures that sign-off does not measure;
+- coverage, which joins CI at RTL freeze; RTL freeze itself;
+- the DR-03 assertion that a partition's clock runs while its load request is
+  high, which is not written yet;
+- the seeded tracker's bound at R = 6 (listed in `signoff/pending`), which
+  does not affect the built R = 2;
+- accuracy: the approximate magnitude can pick the weaker neighbour near a
+  half step, which sets the worst frequency error at 0.030 bin (R <= 4), not
+  the plan's 0.016 bin, and sets the clamped flag on about 1% of clean
+  bursts at R = 4 (model check, `doc/spec.rst` Section 5.6).
 
 ## Use
 
