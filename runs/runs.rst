@@ -86,3 +86,15 @@ means that the figure does not exist at that stage.
      - -
      - 23,492 with macros (53,871 own cells)
      - ``first_synthesis.rst``
+   * - t2-fp
+     - this record's commit
+     - ``foe_top``
+     - 2
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,859 cells, 38% of free core
+     - ``top_floorplan_r2.rst``

@@ -59,10 +59,12 @@ foreach inst [$block getInsts] {
 # Leftovers
 # ----------------------------------------------------------------------------
 
-# Any other register would break the chains, so stop on one here.
+# Any other register would break the chains, so stop on one here. Banks and
+# partitions are blocks with chains of their own, not registers of this level.
 set plain {}
 foreach register [all_registers -cells] {
-    if {![string match SDFH* [get_property $register ref_name]]} {
+    set ref [get_property $register ref_name]
+    if {![string match SDFH* $ref] && [[[ord::get_db] findMaster $ref] getType] ne "BLOCK"} {
         lappend plain "[get_full_name $register] ([get_property $register ref_name])"
     }
 }

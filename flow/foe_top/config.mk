@@ -59,12 +59,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 # Floorplan
 # ============================================================================
 
-# The outline is 3:1 and holds the top's cells and banks at 52% of the area
-# that the four partitions leave free. From the first synthesis, 12,150 um2 of
-# cells (with scan flops, taps and port buffers) and 3,745 um2 of banks beside
-# four partitions of 103.626 x 88.29 um give 450.36 x 150.12 um.
-export DIE_AREA        = 0 0 450.36 150.12
-export CORE_AREA       = 0.216 0.27 450.144 149.85
+# The outline is 3:1 and its width is set by the row of partitions: four of
+# 88.884 um at R = 2, three channels of 6 um and about 6 um at each edge give
+# 385.92 um, so 128.52 um tall. The top's cells then fill about 38% of the
+# core left free by partitions and banks at floorplan, below the 52% target,
+# which this ratio and row cannot reach.
+export DIE_AREA        = 0 0 385.92 128.52
+export CORE_AREA       = 0.216 0.27 385.704 128.25
 
 export STRIP_ROWS      = 12
 export CHANNEL         = 6.0

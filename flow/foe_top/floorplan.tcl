@@ -66,6 +66,17 @@ foreach entry $partitions {
 }
 
 # ============================================================================
+# Port buffer strip
+# ============================================================================
+
+# The strip is the free area nearest to nothing but the ports, so the placer
+# spills loosely tied pipeline flops into it when the north band is full. The
+# cap leaves room for the 2,500 port buffers (13% of the strip), the taps and
+# a round of hold buffers on the tap paths.
+create_blockage -region [list $core_left $core_bottom \
+  [expr {[$core xMax] / double($dbu)}] $port_bottom] -max_density 35
+
+# ============================================================================
 # Channels
 # ============================================================================
 

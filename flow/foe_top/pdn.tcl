@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 straps are the top's supply pins. Over a partition they carry its whole
 # current, about 36 mA at full load (25 mW, estimated from the placed
-# partition), down through some 800 V6 cuts a net onto its M6 straps, where
+# partition), down through some 900 V6 cuts a net onto its M6 straps, where
 # the cuts drop under 0.5 mV. That current counts against the top's 1.5%
 # share of the IR drop together with the top's own cells.
 define_pdn_grid -name core -voltage_domains CORE -pins M7

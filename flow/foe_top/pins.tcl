@@ -106,7 +106,7 @@ place_run [port_names $block {scan_out*}] [expr {$next + $clock_gap}] $pitch $di
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
     lappend unplaced [$bterm getName]
   }
 }
