@@ -87,7 +87,7 @@ means that the figure does not exist at that stage.
      - 23,492 with macros (53,871 own cells)
      - ``first_synthesis.rst``
    * - t2-fp
-     - this record's commit
+     - 6613f49
      - ``foe_top``
      - 2
      - floorplan

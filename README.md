@@ -21,7 +21,7 @@ p2-gp-7), with the tap and load word pins along its south edge.
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that produced it. The design is
 **not signed off**: the flow has reached global placement of the partition
-and synthesis of the top, and most sign-off checks have not run yet.
+and the floorplan of the top, and most sign-off checks have not run yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -34,7 +34,7 @@ and synthesis of the top, and most sign-off checks have not run yet.
 | clk_core insertion, skew, gate spread | 595, 100/80, 40 ps | not run (no clock tree yet) | |
 | SLVT share | 35% of cells | 22.1% (partition, placed) | p2-gp-7, 793657a |
 | Utilization, partition | 58% | 57.9% | p2-gp-7, 793657a |
-| Utilization, top; channels | 52%; 12 um | not run | |
+| Utilization, top; channels | 52%; 12 um | 38% of the free core at floorplan (miss); channels 6.012 um | t2-fp, 6613f49 |
 | Routing layers | M1-M6 partition, M1-M7 top | M6 partition (floorplan check) | p2-gp-7, 793657a |
 | Idle standard-cell power | 18% of full load | not run | |
 | IR drop | 1.5% per level | not run | |
@@ -63,8 +63,9 @@ Closed in this state:
 
 Open:
 
-- the top level's floorplan and placement at R = 2 (the top's scripts were
-  developed on the R = 4 outline and are not yet reported at R = 2);
+- the top level's global placement and timing at R = 2 (its floorplan is done
+  on a 385.92 x 128.52 um outline, `runs/top_floorplan_r2.rst`), and its
+  utilization, 38% against 52%, which the 3:1 outline cannot reach;
 - clock trees, routing, GDS and the whole sign-off at both levels, with the
   project's own scripts for the figures that sign-off does not measure;
 - coverage, which joins CI at RTL freeze; RTL freeze itself;
