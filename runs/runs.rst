@@ -98,3 +98,15 @@ means that the figure does not exist at that stage.
      - -
      - 7,859 cells, 38% of free core
      - ``top_floorplan_r2.rst``
+   * - t2-gp-8
+     - flow of the next commit
+     - ``foe_top``
+     - 2
+     - global placement
+     - -116.4
+     - -27,060
+     - -
+     - 30% of tiles (placer estimate)
+     - -
+     - 8,077.5 cells, 45.1% of free core
+     - this table only

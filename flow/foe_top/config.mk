@@ -65,7 +65,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 # core left free by partitions and banks at floorplan, below the 52% target,
 # which this ratio and row cannot reach.
 export DIE_AREA        = 0 0 385.92 128.52
-export CORE_AREA       = 0.216 0.27 385.704 128.25
+export CORE_AREA       = 0.216 0.27 385.668 128.25
 
 export STRIP_ROWS      = 12
 export CHANNEL         = 6.0

@@ -40,9 +40,10 @@ foreach inst [$block getInsts] {
 # Groups in the north band
 # ============================================================================
 
-# Banks of a pair face each other across a shared accumulate column, pins on
-# the inner edges. Pairs stand back to back, so each group has one column per
-# pair and no gap between pairs. An odd bank is left alone with its own column.
+# Two banks face each other across a shared accumulate column, pins on the
+# inner edges, and each such couple stands back to back with the next, so a
+# group has one column per couple and no other gap. With an odd number of
+# rotator pairs the last bank gets a column of its own.
 set column [expr {$::env(BANK_COLUMN)}]
 
 # Bank pins are on M4, so the row of banks starts on a multiple of the M4
@@ -62,7 +63,8 @@ dict for {port pairs} $banks {
 
   for {set pair 0} {$pair < $count} {incr pair} {
     set inst  [dict get $pairs $pair]
-    set start [expr {$group_left + ($pair / 2) * (2 * $width + $column)}]
+    set couple [expr {$pair / 2}]
+    set start  [expr {$group_left + $couple * (2 * $width + $column)}]
     if {$pair % 2 == 1} {
       set left   [expr {$start + $width + $column}]
       set orient R0

@@ -17,10 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # M7 straps are the top's supply pins. Over a partition they carry its whole
-# current, about 36 mA at full load (25 mW, estimated from the placed
-# partition), down through some 900 V6 cuts a net onto its M6 straps, where
-# the cuts drop under 0.5 mV. That current counts against the top's 1.5%
-# share of the IR drop together with the top's own cells.
+# current, about 25 mA at full load (17 mW, estimated from the placed
+# partition with its clock tree still to come), down through some 670 V6 cuts
+# a net onto its M6 straps, where the cuts drop about 0.3 mV. That current
+# counts against the top's 1.5% share of the IR drop together with the top's
+# own cells.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

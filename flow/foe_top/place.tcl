@@ -99,15 +99,14 @@ foreach inst [cells_under $block u_clk_mux_mac] {
   set x [place_near $block $inst $x [expr {$mac_y - $row_height}]]
 }
 
-foreach inst [concat [cells_under $block u_clk_mux_core] [cells_under $block u_clk_mux_mac]] {
-  utl::info FLW 932 [format "%s at (%.3f, %.3f)" [$inst getName] \
-    [expr {[lindex [$inst getLocation] 0] / double($dbu)}] \
-    [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
-}
-foreach gate $gates {
-  foreach inst [cells_under $block $gate] {
+# ============================================================================
+# Record
+# ============================================================================
+
+foreach prefix [concat u_clk_mux_core $gates u_clk_mux_mac] {
+  foreach inst [cells_under $block $prefix] {
+    lassign [$inst getLocation] x y
     utl::info FLW 932 [format "%s at (%.3f, %.3f)" [$inst getName] \
-      [expr {[lindex [$inst getLocation] 0] / double($dbu)}] \
-      [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
