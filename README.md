@@ -21,7 +21,7 @@ p2-gp-7), with the tap and load word pins along its south edge.
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that produced it. The design is
 **not signed off**: the flow has reached global placement of the partition
-and the floorplan of the top, and most sign-off checks have not run yet.
+and of the top, and most sign-off checks have not run yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -29,12 +29,12 @@ and the floorplan of the top, and most sign-off checks have not run yet.
 | Load word latency, no contention | 80 cycles | 48 | bench `workload`, 1c8eb7e |
 | Load word latency, with contention | 12 cycles over alone | within bound, every load word checked | bench `workload`, 1c8eb7e |
 | Setup at SS, 5% OCV, 30 ps uncertainty, partition | WNS >= 0 | 0 (worst +75.3 ps) after global placement | p2-gp-7, 793657a |
-| Setup at SS, top | WNS >= 0 | not run | |
+| Setup at SS, top | WNS >= 0 | -116.4 ps, TNS -27.06 ns after global placement (miss) | t2-gp-8, 978258e |
 | Hold at SS and FF | >= 0 | not run | |
 | clk_core insertion, skew, gate spread | 595, 100/80, 40 ps | not run (no clock tree yet) | |
 | SLVT share | 35% of cells | 22.1% (partition, placed) | p2-gp-7, 793657a |
 | Utilization, partition | 58% | 57.9% | p2-gp-7, 793657a |
-| Utilization, top; channels | 52%; 12 um | 38% of the free core at floorplan (miss); channels 6.012 um | t2-fp, 6613f49 |
+| Utilization, top; channels | 52%; 12 um | 45.1% of the free core after global placement (miss); channels 6.012 um | t2-gp-8, 978258e |
 | Routing layers | M1-M6 partition, M1-M7 top | M6 partition (floorplan check) | p2-gp-7, 793657a |
 | Idle standard-cell power | 18% of full load | not run | |
 | IR drop | 1.5% per level | not run | |
@@ -63,9 +63,11 @@ Closed in this state:
 
 Open:
 
-- the top level's global placement and timing at R = 2 (its floorplan is done
-  on a 385.92 x 128.52 um outline, `runs/top_floorplan_r2.rst`), and its
-  utilization, 38% against 52%, which the 3:1 outline cannot reach;
+- the top level's setup after global placement at R = 2 (-116.4 ps, run
+  t2-gp-8 in `runs/runs.rst`), its placer congestion, and its utilization,
+  45.1% against 52%, which the 3:1 outline cannot reach;
+- the floorplan check at the top, which still counts the partitions in
+  utilization and takes density caps for keep-outs;
 - clock trees, routing, GDS and the whole sign-off at both levels, with the
   project's own scripts for the figures that sign-off does not measure;
 - coverage, which joins CI at RTL freeze; RTL freeze itself;
