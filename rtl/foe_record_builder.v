@@ -57,6 +57,9 @@ module foe_record_builder (
     wire        queue;
     reg  [63:0] first_word;
     wire [63:0] result_second;
+    reg  [1:0]  write_count_q;
+    reg  [64:0] write_first_q;
+    reg  [64:0] write_second_q;
 
     // ------------------------------------------------------------------------
     // Source selection
@@ -73,7 +76,7 @@ module foe_record_builder (
     assign pick_parser = ~event_valid & ~error_valid & record_valid & ~reset;
     assign picked      = pick_event | pick_error | pick_parser;
     assign two_words   = pick_event & ~event_abort;
-    assign fits        = fifo_free >= (two_words ? 5'd3 : 5'd2);
+    assign fits        = fifo_free - write_count_q >= (two_words ? 5'd3 : 5'd2);
     assign queue       = picked & fits & ~reset;
 
     assign error_grant  = pick_error;
@@ -99,9 +102,30 @@ module foe_record_builder (
 
     assign result_second = {2'd0, event_peak, 7'd0, event_magnitude, event_start};
 
-    assign fifo_write_count  = queue ? (two_words ? 2'd2 : 2'd1) : 2'd0;
-    assign fifo_write_first  = {~two_words, first_word};
-    assign fifo_write_second = {1'b1, result_second};
+    // ------------------------------------------------------------------------
+    // Write register
+    // ------------------------------------------------------------------------
+
+    // Records reach the FIFO one cycle after they are queued, because the
+    // register read and the source selection can't share a cycle with the
+    // FIFO's slot decode across the north band. The free count lags by that
+    // cycle, so the words in this register are taken off it.
+    always @(posedge clk) begin
+        if (reset) begin
+            write_count_q <= 2'd0;
+        end else begin
+            write_count_q <= queue ? (two_words ? 2'd2 : 2'd1) : 2'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        write_first_q  <= {~two_words, first_word};
+        write_second_q <= {1'b1, result_second};
+    end
+
+    assign fifo_write_count  = write_count_q;
+    assign fifo_write_first  = write_first_q;
+    assign fifo_write_second = write_second_q;
 
     // ------------------------------------------------------------------------
     // Dropped flag and counters
