@@ -594,4 +594,25 @@ module foe_top (
         .event_start     (event_start)
     );
 
+    // ========================================================================
+    // Clock checks
+    // ========================================================================
+
+    // The load word crosses the partition after its burst, so the port's
+    // clock and the accumulate clock must pulse in every cycle of its load
+    // request. Sampled at the falling edge of the root, a gated clock is high
+    // exactly when it pulsed in that cycle.
+`ifndef SYNTHESIS
+    port0_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~load_request[0] | gclk_p0)
+        else $error("gclk_p0 stopped while the load request of port 0 was high");
+    port1_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~load_request[1] | gclk_p1)
+        else $error("gclk_p1 stopped while the load request of port 1 was high");
+    port2_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~load_request[2] | gclk_p2)
+        else $error("gclk_p2 stopped while the load request of port 2 was high");
+    port3_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~load_request[3] | gclk_p3)
+        else $error("gclk_p3 stopped while the load request of port 3 was high");
+    acc_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~(|load_request) | gclk_acc)
+        else $error("gclk_acc stopped while a load request was high");
+`endif
+
 endmodule

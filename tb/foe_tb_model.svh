@@ -38,6 +38,7 @@
   logic [11:0]  set_phase_x   [SETS];
   logic [11:0]  set_phase_y   [SETS];
   bit           set_clamped   [SETS];
+  int           set_fraction  [SETS][3];
 
   int cosine_table [64];
   int sine_table   [64];
@@ -73,6 +74,15 @@
     larger  = (absolute(a) > absolute(b)) ? absolute(a) : absolute(b);
     smaller = (absolute(a) > absolute(b)) ? absolute(b) : absolute(a);
     return larger + (smaller >>> 1);
+  endfunction
+
+  // Log table entry that a power reads, or -1 for a power of 0.
+  function automatic int log_fraction(longint power);
+    int exponent;
+    if (power <= 0) return -1;
+    exponent = 0;
+    while ((power >>> (exponent + 1)) != 0) exponent++;
+    return int'(((power <<< 6) >>> exponent) - 64);
   endfunction
 
   function automatic longint log_power(longint power);
@@ -282,6 +292,9 @@
       power_below += accumulator[a][below] * accumulator[a][below];
       power_above += accumulator[a][above] * accumulator[a][above];
     end
+    set_fraction[set][0] = log_fraction(power_peak);
+    set_fraction[set][1] = log_fraction(power_below);
+    set_fraction[set][2] = log_fraction(power_above);
     log_peak    = log_power(power_peak);
     log_below   = log_power(power_below);
     log_above   = log_power(power_above);

@@ -396,10 +396,55 @@
                  burst_load[ids[i]] - burst_last[ids[i]]);
       wait_quiet();
     end
+    log_entries();
     /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++) reg_read(A_SEED + p, RD_EXACT, {1'b0, seed_register[p]});
     /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++) reg_read(A_THRESHOLD + p, RD_EXACT, threshold_register[p]);
+  endtask
+
+  // Noise-free tones on the default seeds whose peak or neighbour power reads
+  // log table entries 48, 31 and 54, which no case or random set reaches.
+  // Each tone was picked so that its load word changes when the lowest bit of
+  // its entry is inverted. Ports 0 and 1 end together and contend.
+  task automatic log_entries();
+    logic [31:0] seeds   [$];
+    int          ids     [$];
+    int          ports   [3];
+    int          entries [3];
+    bit          found;
+    logic [31:0] base;
+    ports   = '{0, 1, 3};
+    entries = '{48, 31, 54};
+    make_set(48, 31'(32'h5A5A5A5A), 5.36, -0.7, 1.9, 4.0, 0.0);
+    make_set(49, 31'(32'h5A5A5A5B), 1.65, 1.7, 0.8, 5.0, 0.0);
+    make_set(50, 31'(32'h5A5A5A5D), -1.63, -3.0, 1.5, 8.0, 0.0);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      found = 0;
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 3; j++)
+        if (set_fraction[48 + i][j] == entries[i]) found = 1;
+      check(found, $sformatf("set %0d reads log table entries %0d, %0d and %0d, not %0d", 48 + i,
+                             set_fraction[48 + i][0], set_fraction[48 + i][1], set_fraction[48 + i][2], entries[i]));
+    end
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++) begin
+      seed_register[p] = 31'(32'h5A5A5A5A + p);
+      seeds.push_back({1'b0, seed_register[p]});
+    end
+    reg_write(A_SEED, seeds);
+    base = timer + 500;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      ids.push_back(plan(ports[i], epoch, base + ((i == 2) ? 40 : 0), 12 + i, 48 + i));
+    send_entries(ids);
+    wait_all(ids);
+    foreach (ids[i])
+      $display("log table entry %0d on port %0d: load word %h, latency %0d", entries[i], burst_port[ids[i]],
+               burst_word[ids[i]], burst_load[ids[i]] - burst_last[ids[i]]);
+    wait_quiet();
   endtask
 
   // ==========================================================================
