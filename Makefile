@@ -48,7 +48,7 @@ mutants: bench
 early: port-views-place
 	$(MAKE) top-synth PORT_VIEWS=$(PORT_VIEWS_PLACE)
 	$(SIGNOFF) run signoff/foe_port.toml -j $(JOBS) --early $(PORT_RESULTS)/3_3_place_gp.odb --out build/signoff/early_port
-	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
+	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) -D port_views=build/port_flow/views_place --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 floorplan-check: port-check
 

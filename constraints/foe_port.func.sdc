@@ -24,7 +24,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views are written without a driving cell, since
+# write_timing_model counts the driver into every arc, clock port included.
+if {![info exists ::foe_write_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

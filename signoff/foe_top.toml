@@ -6,6 +6,11 @@ include  = "signoff/foe_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The partition's views: the routed ones, or the placed ones for an early run
+# (-D port_views=build/port_flow/views_place).
+[vars]
+port_views = "build/port_flow/views_final"
+
 [files]
 synth = "build/top_flow/results/asap7/foe_top/base/1_2_yosys.v"
 odb   = "build/top_flow/results/asap7/foe_top/base/6_final.odb"
@@ -47,9 +52,9 @@ model = ["rtl/sim/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "foe_port"
-lef  = "build/port_flow/results/asap7/foe_port/base/foe_port.lef"
+lef  = "$port_views/foe_port.lef"
 gds  = "build/port_flow/results/asap7/foe_port/base/6_final.gds"
-lib  = { slow = "build/port_flow/results/asap7/foe_port/base/foe_port_slow.lib", fast = "build/port_flow/results/asap7/foe_port/base/foe_port_fast.lib" }
+lib  = { slow = "$port_views/foe_port_slow.lib", fast = "$port_views/foe_port_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -60,3 +65,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops after floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "foe_accumulate"
+text   = ["wire [15:0] clipped = overflow ?"]
+reason = "no tap reaches the clip: a despread product is at most 64 in magnitude, so a rotated sum is at most 6.011 w[k] + 0.59 and the window adds to 4,096, which keeps every accumulator within 24,640 against 32,767 (Mistassini-FOE Interface, Sections 9.2 and 9.3)"
+
+[[coverage.exclude]]
+module = "foe_twiddle_table"
+text   = ["default: cosine_of = 10'd0;"]
+reason = "at N = 32 the phase is 5 bits and the sine index is reduced below 32, so every index has its own case item"

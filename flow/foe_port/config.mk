@@ -14,11 +14,9 @@ export PLATFORM        = asap7
 # Sources and constraints
 # ----------------------------------------------------------------------------
 
-PORT_MODULES = foe_port foe_preamble foe_despread foe_window_table \
-               foe_booth_encoder foe_booth_rows foe_carry_save_tree \
-               foe_segment foe_twiddle foe_twiddle_table foe_rotator
+include $(FOE_FLOW)/modules.mk
 
-export VERILOG_FILES        = $(foreach module,$(PORT_MODULES),$(FOE_ROOT)/rtl/$(module).v)
+export VERILOG_FILES        = $(PORT_SOURCES)
 export VERILOG_INCLUDE_DIRS = $(FOE_ROOT)/rtl
 export SDC_FILE             = $(FOE_ROOT)/constraints/foe_port.flow.sdc
 
@@ -77,3 +75,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_GROUPS            = clk 0 8
 export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL  = $(FOE_COMMON)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing is repaired once the tree is built and the SDC has been read again
+# with the tree's mean arrival (post_cts.tcl). Hold keeps 5 ps, because hold
+# inside a block reads 4 to 6 ps worse in flat timing than alone. A larger
+# margin does not fit the tap: its minimum delay is 0 from the mean arrival
+# and its maximum 673 ps, so at 15 ps the hold buffers on all 577 tap bits
+# broke setup by 41 ps (run p2-cts).
+export FOE_FLOW_SDC           = $(FOE_ROOT)/constraints/foe_port.flow.sdc
+export PRE_CTS_TCL            = $(FOE_COMMON)/pre_cts.tcl
+export POST_CTS_TCL           = $(FOE_COMMON)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 5
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS = 1

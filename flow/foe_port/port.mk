@@ -1,5 +1,5 @@
 # ============================================================================
-# port.mk : partition flow targets, synthesis to global placement
+# port.mk : partition flow targets, synthesis to views
 # ============================================================================
 
 PORT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -27,7 +27,12 @@ PORT_ORFS = $(MAKE) -C $(FLOW_HOME) \
 # the first stage whose inputs have changed. A stage is judged by the content
 # of its inputs, not their dates, so a stamp of their digest is kept beside
 # each database. A changed stage is cleaned, and the stages after it follow.
-PORT_SYNTH_INPUTS     := $(sort $(wildcard $(PORT_ROOT)/rtl/*.v $(PORT_ROOT)/rtl/*.vh)) \
+include $(PORT_ROOT)/flow/foe_port/modules.mk
+
+# Only the partition's own RTL is an input, so a change in the top's RTL
+# leaves the partition as it is.
+PORT_SYNTH_INPUTS     := $(PORT_RTL) \
+                         $(PORT_ROOT)/flow/foe_port/modules.mk \
                          $(PORT_ROOT)/flow/foe_port/config.mk \
                          $(PORT_ROOT)/flow/foe_port/port.mk \
                          $(PORT_ROOT)/constraints/foe_port.flow.sdc \
@@ -36,10 +41,12 @@ PORT_FLOORPLAN_INPUTS := $(PORT_ROOT)/flow/foe_port/pins.tcl \
                          $(PORT_ROOT)/flow/foe_port/pdn.tcl \
                          $(PORT_ROOT)/flow/common/scan_swap.tcl
 PORT_PLACE_INPUTS     := $(PORT_ROOT)/flow/common/scan_stitch.tcl
+PORT_CTS_INPUTS       := $(PORT_ROOT)/flow/common/pre_cts.tcl \
+                         $(PORT_ROOT)/flow/common/post_cts.tcl
 
 PORT_STAMP = $(PORT_ROOT)/scripts/stage_stamp.sh
 
-.PHONY: port-synth port-floorplan port-place-gp port-views-place port-check port-report
+.PHONY: port-synth port-floorplan port-place-gp port-cts port-route port-final port-views port-views-place port-check port-report
 
 port-synth:
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/synth $(PORT_SYNTH_INPUTS) || $(PORT_ORFS) clean_synth
@@ -55,6 +62,44 @@ port-place-gp: port-floorplan
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/place $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INPUTS) || $(PORT_ORFS) clean_place
 	$(PORT_ORFS) $(PORT_RESULTS)/3_3_place_gp.odb
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/place $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INPUTS)
+
+PORT_ALL_INPUTS = $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INPUTS) $(PORT_CTS_INPUTS)
+
+port-cts: port-place-gp
+	$(PORT_STAMP) check $(PORT_WORK)/stamps/cts $(PORT_ALL_INPUTS) || $(PORT_ORFS) clean_cts
+	$(PORT_ORFS) $(PORT_RESULTS)/4_cts.odb
+	$(PORT_STAMP) write $(PORT_WORK)/stamps/cts $(PORT_ALL_INPUTS)
+
+port-route: port-cts
+	$(PORT_STAMP) check $(PORT_WORK)/stamps/route $(PORT_ALL_INPUTS) || $(PORT_ORFS) clean_route
+	$(PORT_ORFS) $(PORT_RESULTS)/5_route.odb
+	$(PORT_STAMP) write $(PORT_WORK)/stamps/route $(PORT_ALL_INPUTS)
+
+port-final: port-route
+	$(PORT_STAMP) check $(PORT_WORK)/stamps/final $(PORT_ALL_INPUTS) || $(PORT_ORFS) clean_finish
+	$(PORT_ORFS) $(PORT_RESULTS)/6_final.gds
+	$(PORT_STAMP) write $(PORT_WORK)/stamps/final $(PORT_ALL_INPUTS)
+
+# Timing views and abstract of the routed partition, one corner a session.
+PORT_VIEWS_FINAL := $(PORT_WORK)/views_final
+PORT_VIEW_INPUTS := $(PORT_ROOT)/flow/common/write_views.tcl \
+                    $(PORT_ROOT)/constraints/foe_port.func.sdc
+
+port-views: port-final
+	$(PORT_STAMP) check $(PORT_WORK)/stamps/views $(PORT_ALL_INPUTS) $(PORT_VIEW_INPUTS) || { \
+	for corner in slow fast; do \
+	  cd $(PORT_ROOT) && \
+	  VIEW_CORNER=$$corner \
+	  VIEW_DB=$(PORT_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(PORT_RESULTS)/6_final.spef \
+	  VIEW_SDC=constraints/foe_port.func.sdc \
+	  VIEW_DIR=$(PORT_VIEWS_FINAL) \
+	  FOE_ROOT=$(PORT_ROOT) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/common/write_views.tcl \
+	    > $(PORT_WORK)/views_final_$$corner.log || exit 1; \
+	done; }
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS_FINAL)/6_final.gds
+	$(PORT_STAMP) write $(PORT_WORK)/stamps/views $(PORT_ALL_INPUTS) $(PORT_VIEW_INPUTS)
 
 # Early views of the placed partition, so that the top can be synthesized and
 # placed before the partition is routed. The final views come from the routed

@@ -15,7 +15,7 @@ export PLATFORM        = asap7
 # ============================================================================
 
 # foe_port comes hardened from the partition flow, one Liberty view per corner.
-PORT_VIEWS    ?= $(FOE_ROOT)/build/port_flow/results/asap7/foe_port/base
+PORT_VIEWS    ?= $(FOE_ROOT)/build/port_flow/views_final
 PORT_LEF       ?= $(PORT_VIEWS)/foe_port.lef
 PORT_SLOW_LIB  ?= $(PORT_VIEWS)/foe_port_slow.lib
 PORT_FAST_LIB  ?= $(PORT_VIEWS)/foe_port_fast.lib
@@ -98,8 +98,25 @@ export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FOE_COMMON)/scan_stitch.tcl
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# As in the partition, timing is repaired once the tree is built and the SDC
+# has been read again with the tree's mean arrival. clock.tcl first balances
+# the partitions' clock pins and the root against the register leaves.
+export FOE_FLOW_SDC           = $(FOE_ROOT)/constraints/foe_top.flow.sdc
+export PORT_CLOCK_FILE        = $(PORT_VIEWS)/foe_port_clock_slow.tcl
+export PRE_CTS_TCL            = $(FOE_COMMON)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+
+# ============================================================================
 # Routing
 # ============================================================================
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1
