@@ -53,6 +53,85 @@ early: port-views-place
 floorplan-check: port-check
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level is rebuilt to GDS from the checkout and then judged: the
+# sign-off command at each level, and the project's own scripts for the
+# targets that the command does not measure. Every check runs even when
+# another fails, and the target fails if any did. Logs go to build/checks.
+CHECKS    := build/checks
+CHECK_CPU ?= 0-7
+FLAT_STA   = taskset -c $(CHECK_CPU) sta -no_init -no_splash -threads 4 -exit
+
+OWN_CHECKS := flat-timing clock-report idle-power slvt-share utilization
+
+.PHONY: signoff signoff-levels $(OWN_CHECKS)
+
+signoff:
+	$(MAKE) port-views top-final
+	$(MAKE) -k signoff-levels $(OWN_CHECKS)
+
+# The top's check of its levels reads the partition's run, so the partition
+# goes first.
+signoff-levels:
+	status=0; \
+	$(SIGNOFF) run signoff/foe_port.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) || status=1; \
+	exit $$status
+
+# Flat timing across the hierarchy: both netlists with their SPEF in sta.
+flat-timing:
+	mkdir -p $(CHECKS)
+	status=0; \
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FOE_ROOT=$(CURDIR) $(FLAT_STA) scripts/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep -E "^FLAT " $(CHECKS)/flat_timing_$$corner.log | tail -3; \
+	done; \
+	exit $$status
+
+# Latency at every regional gate and leaf, insertion, skews and gate spread.
+clock-report:
+	mkdir -p $(CHECKS)
+	status=0; \
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FOE_ROOT=$(CURDIR) CLOCK_LEAVES=$(CHECKS)/clock_leaves_$$corner.txt \
+	    $(FLAT_STA) scripts/clock_report.tcl > $(CHECKS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(CLOCK|FLAT) " $(CHECKS)/clock_report_$$corner.log | grep -v "^CLOCK leaf" | tail -20; \
+	done; \
+	exit $$status
+
+# Standard-cell power between bursts against full load, from the workload's
+# two windows.
+idle-power:
+	mkdir -p $(CHECKS)
+	POWER_WORK=build/power taskset -c $(CHECK_CPU) scripts/idle_power.sh > $(CHECKS)/idle_power.log 2>&1; \
+	status=$$?; grep -E "^(IDLE_POWER|idle_power: FAIL)" $(CHECKS)/idle_power.log; exit $$status
+
+slvt-share:
+	mkdir -p $(CHECKS)
+	SLVT_PORT_DB=$(PORT_RESULTS)/6_final.odb SLVT_TOP_DB=$(TOP_RESULTS)/6_final.odb \
+	openroad -no_init -no_splash -threads 1 -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_share.log 2>&1; \
+	status=$$?; grep -E "^(SLVT|slvt_share: FAIL)" $(CHECKS)/slvt_share.log; exit $$status
+
+# Utilization, keep-outs, pin sides, chains and channels of the routed
+# databases at both levels.
+utilization:
+	mkdir -p $(CHECKS)
+	status=0; \
+	for level in foe_port foe_top; do \
+	  case $$level in \
+	    foe_port) results=$(PORT_RESULTS) ;; \
+	    foe_top)  results=$(TOP_RESULTS) ;; \
+	  esac; \
+	  CHECK_LEVEL=$$level CHECK_DB=$$results/6_final.odb CHECK_CONFIG=$(CURDIR)/flow/$$level/config.mk \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_$$level.log 2>&1 || status=1; \
+	  grep -E "FAIL|utilization|channel" $(CHECKS)/floorplan_$$level.log | head -12; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -107,24 +107,50 @@ if {![dict exists $settings CORE_AREA]} {
     }
 }
 
+# Utilization is the standard cells' area, taps and tie cells included and
+# fillers and decaps left out, over the core less the area that partitions
+# and banks cover. At the partition the core is wholly free.
 set cell_area 0.0
+set reserved_area 0.0
+set reserved {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        set width  [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+        set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+        if {$width > 0 && $height > 0} {
+            set reserved_area [expr {$reserved_area + [microns $width] * [microns $height]}]
+        }
+        dict incr reserved [$master getName]
+        continue
+    }
     if {[$master getType] eq "CORE_SPACER"} {
         continue
     }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
+set free_area   [expr {$core_area - $reserved_area}]
 set goal        [dict get $target utilization]
 set tolerance   [dict get $target tolerance]
-set line        [format "%.1f%% (%.0f of %.0f um2), target %.0f%% +- %.0f" \
-                     $utilization $cell_area $core_area $goal $tolerance]
-if {abs($utilization - $goal) > $tolerance} {
-    fail utilization $line
+if {[dict size $reserved]} {
+    set taken_by [join [lmap {name count} $reserved {string cat "$count $name"}] ", "]
+    set definition "standard cells over the core less $taken_by"
 } else {
-    pass utilization $line
+    set definition "standard cells over the core"
+}
+if {$free_area <= 0} {
+    fail utilization "no free core: [format %.0f $core_area] um2 of core, [format %.0f $reserved_area] um2 under macros"
+} else {
+    set utilization [expr {100.0 * $cell_area / $free_area}]
+    set line [format "%.1f%% (%.0f of %.0f um2 free of %.0f um2), %s, target %.0f%% +- %.0f" \
+                  $utilization $cell_area $free_area $core_area $definition $goal $tolerance]
+    if {abs($utilization - $goal) > $tolerance} {
+        fail utilization $line
+    } else {
+        pass utilization $line
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -297,19 +323,33 @@ if {[llength $unpowered]} {
 # Keep-outs
 # ----------------------------------------------------------------------------
 
-# No cell outside the core, and none on a placement blockage or on a
-# macro's halo.
+# No cell outside the core, and none on a hard placement blockage or a
+# macro's halo. A blockage with a density cap (the port buffer strip and the
+# channels at the top) or a soft one admits cells, so it is counted and left
+# out. Cells over a macro's body are only counted, because global placement
+# overlaps the edges of fixed macros and legalization clears them.
 set outside {}
 set blocked {}
 set keepouts {}
+set capped 0
 foreach blockage [$block getBlockages] {
+    set density [$blockage getMaxDensity]
+    if {[$blockage isSoft] || ($density > 0 && $density < 100)} {
+        incr capped
+        continue
+    }
     set box [$blockage getBBox]
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set macro_boxes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst getHalo] ne "NULL"} {
-        set box  [$inst getBBox]
-        set halo [$inst getHalo]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
         lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
                                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
     }
@@ -317,6 +357,7 @@ foreach inst [$block getInsts] {
 
 # Global placement is not legal yet, so a cell counts by its centre.
 set unplaced {}
+set over_macros 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -339,6 +380,13 @@ foreach inst [$block getInsts] {
             break
         }
     }
+    foreach macro_box $macro_boxes {
+        lassign $macro_box x_min y_min x_max y_max
+        if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+            incr over_macros
+            break
+        }
+    }
 }
 if {[llength $unplaced]} {
     fail placed "[llength $unplaced] cells have no place: [some $unplaced]"
@@ -346,7 +394,10 @@ if {[llength $unplaced]} {
 if {[llength $outside] || [llength $blocked]} {
     fail keepouts "[llength $outside] cells outside the core, [llength $blocked] on keep-outs: [some [concat $outside $blocked]]"
 } else {
-    pass keepouts "cells inside the core, [llength $keepouts] keep-outs clear"
+    pass keepouts "cells inside the core, [llength $keepouts] hard keep-outs clear, $capped capped or soft blockages not keep-outs"
+}
+if {[llength $macro_boxes]} {
+    puts "check_floorplan: note keepouts: $over_macros cells over [llength $macro_boxes] macros by their centre, left to legalization"
 }
 
 # ----------------------------------------------------------------------------
@@ -367,20 +418,60 @@ if {[llength $partitions]} {
         }
         lappend boxes [$inst getBBox]
     }
+    # Channels run between neighbouring partitions, and from each partition
+    # up to the bank band, measured to the lowest bank above it.
+    set bank_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+            lappend bank_boxes [$inst getBBox]
+        }
+    }
     if {[llength $boxes] == [llength $partitions]} {
-        set widest 0.0
+        set limit   [dict get $target channel]
+        set before  $failures
+        set between {}
+        set north   {}
+        set ordered 1
         for {set index 1} {$index < [llength $boxes]} {incr index} {
-            set west [lindex $boxes [expr {$index - 1}]]
-            set east [lindex $boxes $index]
-            set gap  [microns [expr {[$east xMin] - [$west xMax]}]]
-            set widest [expr {max($widest, $gap)}]
+            set west_name [lindex $partitions [expr {$index - 1}]]
+            set east_name [lindex $partitions $index]
+            set gap [microns [expr {[[lindex $boxes $index] xMin] - [[lindex $boxes $index-1] xMax]}]]
+            lappend between [format %.3f $gap]
             if {$gap < 0} {
-                fail partitions "[lindex $partitions $index] is not east of [lindex $partitions [expr {$index - 1}]]"
-            } elseif {$gap > [dict get $target channel]} {
-                fail channels "[format %.2f $gap] um between [lindex $partitions [expr {$index - 1}]] and [lindex $partitions $index]"
+                set ordered 0
+                fail partitions "$east_name is not east of $west_name"
+            } elseif {$gap > $limit} {
+                fail channels "[format %.3f $gap] um between $west_name and $east_name, over $limit um"
             }
         }
-        pass partitions "west to east in order, widest channel [format %.2f $widest] um"
+        if {$ordered} {
+            pass partitions "west to east in order"
+        }
+        if {![llength $bank_boxes]} {
+            fail channels "no banks to measure the north channels against"
+        } else {
+            set band_bottom [lindex [lsort -integer [lmap box $bank_boxes {$box yMin}]] 0]
+            foreach name $partitions box $boxes {
+                set above {}
+                foreach bank $bank_boxes {
+                    if {[$bank xMin] < [$box xMax] && [$bank xMax] > [$box xMin] && [$bank yMin] >= [$box yMax]} {
+                        lappend above [$bank yMin]
+                    }
+                }
+                set bottom [expr {[llength $above] ? [lindex [lsort -integer $above] 0] : $band_bottom}]
+                set gap [microns [expr {$bottom - [$box yMax]}]]
+                lappend north [format %.3f $gap]
+                if {$gap < 0 || $gap > $limit} {
+                    fail channels "[format %.3f $gap] um from $name to the bank band, not within 0 to $limit um"
+                }
+            }
+        }
+        set widths "between partitions [join $between {, }] um; partitions to bank band [join $north {, }] um; limit $limit um"
+        if {$failures == $before} {
+            pass channels $widths
+        } else {
+            puts "check_floorplan: channels measured: $widths"
+        }
     }
 
     # The banks are mirrored in pairs, so R0 and MY are both expected.

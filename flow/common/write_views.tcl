@@ -8,12 +8,18 @@ set corner  $::env(VIEW_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag     [expr {$corner eq "slow" ? "SS" : "FF"}]
 
+# The platform's issue of each library. The kit also holds a later issue of
+# the fast SIMPLE RVT library under another name, which must not be read
+# beside it.
 foreach flavour {L R SL} {
-  foreach library [glob $lib_dir/asap7sc7p5t_*_${flavour}VT_${tag}_nldm_*.lib*] {
-    if {![string match *FAKE* $library]} {
-      read_liberty $library
+    foreach library [list \
+        asap7sc7p5t_AO_${flavour}VT_${tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${flavour}VT_${tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib] {
+        read_liberty $lib_dir/$library
     }
-  }
 }
 
 read_db $::env(VIEW_DB)
