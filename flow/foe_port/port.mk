@@ -50,16 +50,19 @@ PORT_STAMP = $(PORT_ROOT)/scripts/stage_stamp.sh
 
 port-synth:
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/synth $(PORT_SYNTH_INPUTS) || $(PORT_ORFS) clean_synth
+	$(PORT_STAMP) settle $(PORT_RESULTS) $(PORT_WORK)/logs $(PORT_WORK)/objects
 	$(PORT_ORFS) $(PORT_RESULTS)/1_synth.odb
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/synth $(PORT_SYNTH_INPUTS)
 
 port-floorplan: port-synth
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/floorplan $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) || $(PORT_ORFS) clean_floorplan
+	$(PORT_STAMP) settle $(PORT_RESULTS) $(PORT_WORK)/logs $(PORT_WORK)/objects
 	$(PORT_ORFS) $(PORT_RESULTS)/2_floorplan.odb
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/floorplan $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS)
 
 port-place-gp: port-floorplan
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/place $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INPUTS) || $(PORT_ORFS) clean_place
+	$(PORT_STAMP) settle $(PORT_RESULTS) $(PORT_WORK)/logs $(PORT_WORK)/objects
 	$(PORT_ORFS) $(PORT_RESULTS)/3_3_place_gp.odb
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/place $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INPUTS)
 
@@ -67,16 +70,19 @@ PORT_ALL_INPUTS = $(PORT_SYNTH_INPUTS) $(PORT_FLOORPLAN_INPUTS) $(PORT_PLACE_INP
 
 port-cts: port-place-gp
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/cts $(PORT_ALL_INPUTS) || $(PORT_ORFS) clean_cts
+	$(PORT_STAMP) settle $(PORT_RESULTS) $(PORT_WORK)/logs $(PORT_WORK)/objects
 	$(PORT_ORFS) $(PORT_RESULTS)/4_cts.odb
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/cts $(PORT_ALL_INPUTS)
 
 port-route: port-cts
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/route $(PORT_ALL_INPUTS) || $(PORT_ORFS) clean_route
+	$(PORT_STAMP) settle $(PORT_RESULTS) $(PORT_WORK)/logs $(PORT_WORK)/objects
 	$(PORT_ORFS) $(PORT_RESULTS)/5_route.odb
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/route $(PORT_ALL_INPUTS)
 
 port-final: port-route
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/final $(PORT_ALL_INPUTS) || $(PORT_ORFS) clean_finish
+	$(PORT_STAMP) settle $(PORT_RESULTS) $(PORT_WORK)/logs $(PORT_WORK)/objects
 	$(PORT_ORFS) $(PORT_RESULTS)/6_final.gds
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/final $(PORT_ALL_INPUTS)
 

@@ -61,32 +61,38 @@ TOP_TO_CTS       = $(TOP_TO_PLACE) $(TOP_CTS_INPUTS)
 
 top-synth:
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/synth $(TOP_SYNTH_INPUTS) || $(TOP_ORFS) clean_synth
+	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/synth $(TOP_SYNTH_INPUTS)
 
 top-floorplan: top-synth
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/floorplan $(TOP_TO_FLOORPLAN) || $(TOP_ORFS) clean_floorplan
+	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/floorplan $(TOP_TO_FLOORPLAN) || rm -f $(TOP_RESULTS)/1_synth.odb
 	$(TOP_ORFS) $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/floorplan $(TOP_TO_FLOORPLAN)
 
 top-place-gp: top-floorplan
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/place $(TOP_TO_PLACE) || $(TOP_ORFS) clean_place
+	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/place $(TOP_TO_PLACE)
 
 top-cts: top-place-gp
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/cts $(TOP_TO_CTS) || $(TOP_ORFS) clean_cts
+	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/cts $(TOP_TO_CTS)
 
 top-route: top-cts
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/route $(TOP_TO_CTS) || $(TOP_ORFS) clean_route
+	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/route $(TOP_TO_CTS)
 
 top-final: top-route
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/final $(TOP_TO_CTS) $(PORT_VIEWS)/6_final.gds || $(TOP_ORFS) clean_finish
+	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/final $(TOP_TO_CTS) $(PORT_VIEWS)/6_final.gds
 
