@@ -64,7 +64,7 @@ CHECKS    := build/checks
 CHECK_CPU ?= 0-7
 FLAT_STA   = taskset -c $(CHECK_CPU) sta -no_init -no_splash -threads 4 -exit
 
-OWN_CHECKS := flat-timing clock-report idle-power slvt-share utilization
+OWN_CHECKS := flat-timing clock-report idle-power slvt-share utilization scan-shift reset-xcheck
 
 .PHONY: signoff signoff-levels $(OWN_CHECKS)
 
@@ -131,6 +131,23 @@ utilization:
 	done; \
 	exit $$status
 
+# A pattern through every scan chain of the final netlists, at each level.
+scan-shift:
+	mkdir -p $(CHECKS)
+	status=0; \
+	SCAN_SHIFT_WORK=build/scan_shift/foe_port taskset -c $(CHECK_CPU) scripts/scan_shift.sh foe_port \
+	  $(PORT_RESULTS)/6_final.v > $(CHECKS)/scan_shift_foe_port.log 2>&1 || status=1; \
+	SCAN_SHIFT_WORK=build/scan_shift/foe_top taskset -c $(CHECK_CPU) scripts/scan_shift.sh foe_top \
+	  $(TOP_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.v > $(CHECKS)/scan_shift_foe_top.log 2>&1 || status=1; \
+	grep -hE "scan_shift: (foe_|ERROR)" $(CHECKS)/scan_shift_foe_port.log $(CHECKS)/scan_shift_foe_top.log; \
+	exit $$status
+
+# No control output unknown after both resets, from an all-unknown start.
+reset-xcheck:
+	mkdir -p $(CHECKS)
+	RESET_XCHECK_WORK=build/reset_xcheck scripts/reset_xcheck.sh > $(CHECKS)/reset_xcheck.log 2>&1; \
+	status=$$?; grep -E "^reset_x: (PASS|FAIL|ERROR|unknown)" $(CHECKS)/reset_xcheck.log; exit $$status
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -142,6 +159,7 @@ ci: cases-check
 
 ci-function:
 	$(MAKE) JOBS=4 mutants
+	$(MAKE) reset-xcheck
 
 ci-layout:
 	$(MAKE) early
