@@ -88,6 +88,7 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/legalize.tcl
 
 # Seven chains on the clk_core tree from scan_in[32] and one on the clk_mac
 # tree, stitched by location once the cells have their places. A

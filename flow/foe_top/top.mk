@@ -49,7 +49,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_ROOT)/flow/foe_top/floorplan.tcl \
                        $(PORT_VIEWS)/foe_port_fast.lib
 TOP_PLACE_INPUTS     = $(TOP_ROOT)/flow/foe_top/place.tcl \
                        $(TOP_ROOT)/flow/common/scan_stitch.tcl
-TOP_CTS_INPUTS       = $(TOP_ROOT)/flow/common/pre_cts.tcl \
+TOP_CTS_INPUTS       = $(TOP_ROOT)/flow/foe_top/legalize.tcl \
+                       $(TOP_ROOT)/flow/common/pre_cts.tcl \
                        $(TOP_ROOT)/flow/common/post_cts.tcl \
                        $(TOP_ROOT)/flow/foe_top/clock.tcl
 
@@ -78,8 +79,10 @@ top-place-gp: top-floorplan
 	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/place $(TOP_TO_PLACE)
 
+# Resizing and legalization after global placement belong to this stage.
 top-cts: top-place-gp
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/cts $(TOP_TO_CTS) || $(TOP_ORFS) clean_cts
+	$(TOP_STAMP) check $(TOP_WORK)/stamps/cts $(TOP_TO_CTS) || rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
 	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/cts $(TOP_TO_CTS)
