@@ -603,15 +603,25 @@ module foe_top (
     // request. Sampled at the falling edge of the root, a gated clock is high
     // exactly when it pulsed in that cycle.
 `ifndef SYNTHESIS
-    port0_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~load_request[0] | gclk_p0)
+    // The checks start with the first core reset, because the state before
+    // it is undefined.
+    reg reset_seen = 1'b0;
+
+    always @(posedge root_clk_core) begin
+        if (reset_core) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    port0_clock_runs: assert property (@(negedge root_clk_core) ~reset_seen | reset_core | ~load_request[0] | gclk_p0)
         else $error("gclk_p0 stopped while the load request of port 0 was high");
-    port1_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~load_request[1] | gclk_p1)
+    port1_clock_runs: assert property (@(negedge root_clk_core) ~reset_seen | reset_core | ~load_request[1] | gclk_p1)
         else $error("gclk_p1 stopped while the load request of port 1 was high");
-    port2_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~load_request[2] | gclk_p2)
+    port2_clock_runs: assert property (@(negedge root_clk_core) ~reset_seen | reset_core | ~load_request[2] | gclk_p2)
         else $error("gclk_p2 stopped while the load request of port 2 was high");
-    port3_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~load_request[3] | gclk_p3)
+    port3_clock_runs: assert property (@(negedge root_clk_core) ~reset_seen | reset_core | ~load_request[3] | gclk_p3)
         else $error("gclk_p3 stopped while the load request of port 3 was high");
-    acc_clock_runs: assert property (@(negedge root_clk_core) reset_core | ~(|load_request) | gclk_acc)
+    acc_clock_runs: assert property (@(negedge root_clk_core) ~reset_seen | reset_core | ~(|load_request) | gclk_acc)
         else $error("gclk_acc stopped while a load request was high");
 `endif
 
