@@ -64,7 +64,7 @@ below.
        valid low (Specification, Section 5.4).
      - Run ``cases`` with one burst and with four aligned bursts. Assertion
        that the partition clock runs while its load request is high.
-     - bench ``workload`` passed (one valid cycle per load word), 38cd3d9; the clock assertion is not written
+     - bench ``workload`` passed (one valid cycle per load word), 38cd3d9; assertions in ``foe_top`` quiet in all nine runs and at gate level, and firing when the request leaves the enable, 9f3443e
    * - DR-04
      - A peak at either end of the hypothesis range had no circular
        neighbour, so the interpolation took the wrong sign.

@@ -110,3 +110,99 @@ means that the figure does not exist at that stage.
      - -
      - 8,077.5 cells, 45.1% of free core
      - this table only
+   * - p2-cts-1
+     - 4030637 with 15 ps hold margin
+     - ``foe_port``
+     - 2
+     - global route (stopped)
+     - -19.4
+     - not kept
+     - +8.3 after repair
+     - 0
+     - -
+     - -
+     - ``port_route_r2.rst``
+   * - p2-route-2
+     - 4030637
+     - ``foe_port``
+     - 2
+     - GDS, sign-off
+     - +2.6
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 3,889.6, 61.5%
+     - ``port_route_r2.rst``
+   * - t2-gp-9
+     - 8c80bbe
+     - ``foe_top``
+     - 2
+     - global placement
+     - not kept
+     - not kept
+     - -
+     - placer estimate only
+     - -
+     - 9,142 cells, 40.1% of free core
+     - ``top_route_r2.rst``
+   * - t2-dp-9
+     - 8c80bbe
+     - ``foe_top``
+     - 2
+     - detailed placement (failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,146 cells unplaced
+     - ``top_route_r2.rst``
+   * - t2-cts-5
+     - c224fff
+     - ``foe_top``
+     - 2
+     - clock tree
+     - -286.4
+     - -242,663
+     - -11.6
+     - -
+     - -
+     - -
+     - ``top_route_r2.rst``
+   * - t2-cts-6
+     - ad3465f
+     - ``foe_top``
+     - 2
+     - clock tree
+     - -9.3
+     - -1,645.8
+     - -11.0
+     - -
+     - -
+     - -
+     - ``top_route_r2.rst``
+   * - t2-grt-7
+     - ad3465f
+     - ``foe_top``
+     - 2
+     - global route (stopped)
+     - -
+     - -
+     - -
+     - 745 tracks at iteration 25
+     - -
+     - -
+     - ``top_route_r2.rst``
+   * - t2-grt-8
+     - ad3465f with route.tcl
+     - ``foe_top``
+     - 2
+     - global route with overflow
+     - see record
+     - see record
+     - -
+     - 3,418 tracks
+     - -
+     - -
+     - ``top_route_r2.rst``

@@ -120,4 +120,12 @@ export SETUP_SLACK_MARGIN     = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# The first routed pass (t2-grt-7) left about 745 tracks of horizontal
+# overflow in the north band between port 1's banks and the search, and
+# the router then dropped clock rules one net at a time with 30 more
+# iterations each (route.tcl now clears them first). The pass goes on with the overflow to the detailed
+# router, and the overflow stays listed until the top's cells come down.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
 export SKIP_REPORT_METRICS = 1

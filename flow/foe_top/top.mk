@@ -50,6 +50,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_ROOT)/flow/foe_top/floorplan.tcl \
 TOP_PLACE_INPUTS     = $(TOP_ROOT)/flow/foe_top/place.tcl \
                        $(TOP_ROOT)/flow/common/scan_stitch.tcl
 TOP_CTS_INPUTS       = $(TOP_ROOT)/flow/foe_top/legalize.tcl \
+                       $(TOP_ROOT)/flow/foe_top/route.tcl \
                        $(TOP_ROOT)/flow/common/pre_cts.tcl \
                        $(TOP_ROOT)/flow/common/post_cts.tcl \
                        $(TOP_ROOT)/flow/foe_top/clock.tcl

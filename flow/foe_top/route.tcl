@@ -1,0 +1,15 @@
+# ============================================================================
+# route.tcl : clock nets on default rules ahead of global routing
+# ============================================================================
+
+# With the north band's overflow the router dropped the clock rules itself,
+# one net per round of its extra iterations, and never finished. The rules
+# are taken off every clock net at once instead.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 911 "$cleared clock nets on default rules"
