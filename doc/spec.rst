@@ -496,6 +496,18 @@ own clock tree run and the top's tree delivers the rest, the same at all four
 ``clk`` pins. The macros' clock pins are about 40 ps earlier than their bank
 registers (Section 6).
 
+The flow builds the trees and then balances them in three steps
+(``flow/foe_top/clock.tcl``). The gate outputs to the partitions get
+repeaters, since the tree builder leaves a net with a single sink alone.
+Delay buffers in front of each partition's ``clk`` pin, or in front of the
+roots of the top's own trees, bring the partitions' mean leaf (pin arrival
+plus the partition's own mean latency, written with its views) to the mean
+of the top's registers. Delay buffers in front of the functional input of
+the root multiplexer, shared by every leaf, then raise the mean to the
+560 ps target without adding skew. In the first pass (run t2-cts-6) the
+top's trees gave 436 ps and the partitions 412 to 427 ps before these
+steps, and the mean reached 556 ps with four root buffers.
+
 8.2 Targets
 -----------
 
