@@ -6,7 +6,7 @@
 # slow clock-to-output and hides hold misses at the top.
 set corner  $::env(VIEW_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag     [expr {$corner eq "slow" ? "SS" : "FF"}]
+set tag     [dict get {slow SS fast FF typical TT} $corner]
 
 # The platform's issue of each library. The kit also holds a later issue of
 # the fast SIMPLE RVT library under another name, which must not be read

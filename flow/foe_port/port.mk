@@ -93,7 +93,7 @@ PORT_VIEW_INPUTS := $(PORT_ROOT)/flow/common/write_views.tcl \
 
 port-views: port-final
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/views $(PORT_ALL_INPUTS) $(PORT_VIEW_INPUTS) || { \
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  cd $(PORT_ROOT) && \
 	  VIEW_CORNER=$$corner \
 	  VIEW_DB=$(PORT_RESULTS)/6_final.odb \
@@ -113,7 +113,7 @@ port-views: port-final
 PORT_VIEWS_PLACE := $(PORT_WORK)/views_place
 
 port-views-place: port-place-gp
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  cd $(PORT_ROOT) && \
 	  VIEW_CORNER=$$corner \
 	  VIEW_DB=$(PORT_RESULTS)/3_3_place_gp.odb \

@@ -11,74 +11,82 @@ results leave on a second one. The block is implemented in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 top level (`foe_top`) with four hardened port partitions (`foe_port`).
 
-![Port partition after global placement](runs/foe_port_place_r2.png)
+![Routed port partition](runs/foe_port_route_r2.png)
 
-The picture shows one port partition after global placement at R = 2 (run
-p2-gp-7), with the tap and load word pins along its south edge.
+The picture shows the routed port partition at R = 2 (run p2-route-2), with
+the tap and load word pins along its south edge.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that produced it. The design is
-**not signed off**: the flow has reached global placement of the partition
-and of the top, and most sign-off checks have not run yet.
+**not signed off**. The partition passes sign-off (SIGNOFF PASS, 27 checks,
+on the state of commit ad3465f). The top has been taken through its clock
+tree and global routing, and its routing, GDS and sign-off are open.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, 1c8eb7e |
-| Load word latency, no contention | 80 cycles | 48 | bench `workload`, 1c8eb7e |
-| Load word latency, with contention | 12 cycles over alone | within bound, every load word checked | bench `workload`, 1c8eb7e |
-| Setup at SS, 5% OCV, 30 ps uncertainty, partition | WNS >= 0 | 0 (worst +75.3 ps) after global placement | p2-gp-7, 793657a |
-| Setup at SS, top | WNS >= 0 | -116.4 ps, TNS -27.06 ns after global placement (miss) | t2-gp-8, 978258e |
-| Hold at SS and FF | >= 0 | not run | |
-| clk_core insertion, skew, gate spread | 595, 100/80, 40 ps | not run (no clock tree yet) | |
-| SLVT share | 35% of cells | 22.1% (partition, placed) | p2-gp-7, 793657a |
-| Utilization, partition | 58% | 57.9% | p2-gp-7, 793657a |
-| Utilization, top; channels | 52%; 12 um | 45.1% of the free core after global placement (miss); channels 6.012 um | t2-gp-8, 978258e |
-| Routing layers | M1-M6 partition, M1-M7 top | M6 partition (floorplan check) | p2-gp-7, 793657a |
-| Idle standard-cell power | 18% of full load | not run | |
-| IR drop | 1.5% per level | not run | |
-| Scan | full scan, all chains | 8 partition chains of 346-347 SDFH flops | p2-gp-7, 793657a |
-| Cells in all | about 122,000 placed | 152,067 at synthesis (4 x 24,549 + 53,871), R = 2 | p2-gp-7, t2-synth, fc75a43 |
+| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, ad3465f |
+| Load word latency, no contention | 80 cycles | 48 | bench `workload`, ad3465f |
+| Setup at SS, 5% OCV, 30 ps uncertainty, partition | WNS >= 0 | +2.6 ps (func), +5.09 ns (shift), sign-off | p2-route-2, ad3465f |
+| Hold at FF and SS, partition | >= 0 | +0.3 ps at FF, +25.4 ps at SS, sign-off | p2-route-2, ad3465f |
+| Setup and hold, top | >= 0 | -9.3 ps setup, -11.0 ps hold after the tree's repair (placement parasitics) | t2-cts-6, ad3465f |
+| Setup at SS after placement, top (trial target) | about -44 ps | -136.1 ps before repair, -9.3 ps after, with the tree | t2-cts-6, ad3465f |
+| clk_core insertion, partition alone | part of 595 ps | 164.2 ps SS, 107.4 ps FF; mean 154.8 ps SS | p2-route-2, ad3465f |
+| Skew within a partition | 80 ps | 17.5 ps SS, 16.3 ps FF | p2-route-2, ad3465f |
+| Leaf balance at the top | every leaf about 560 ps at SS | top registers 459 ps, partitions 442-445 ps, then 556 ps mean after the root delay (flow estimate) | t2-cts-6, ad3465f |
+| Skew across the block, gate spread | 100 ps, 40 ps | not measured (top not routed) | |
+| SLVT share | 35% of cells | 20.6% (partition, routed) | p2-route-2, ad3465f |
+| Utilization, partition | 58% | 57.9% placed, 61.5% routed (miss, listed) | p2-route-2, ad3465f |
+| Utilization, top; channels | 52%; 12 um | 40.1% of the free core after global placement (miss, listed); channels 6.012 um | t2-gp-9, ad3465f |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6 | p2-route-2, ad3465f |
+| IR drop | 1.5% per level | 0.29% partition (sign-off, supply at its M6 pins); top not run | p2-route-2, ad3465f |
+| DRC, LVS | clean | partition: 0 violations, LVS pass (metal traced to pins; the kit has no device deck) | p2-route-2, ad3465f |
+| Idle standard-cell power | 18% of full load | 2.40% (estimate: placed top, routed partition, no parasitics) | script run on the placed top, e3302f3 |
+| Scan | full scan, all chains | partition 8 of 8 chains pass the shift simulation (routed netlist); top 40 of 40 on the netlist of t2-gp-8 | p2-route-2 and t2-gp-8, d2e73ed |
+| Reset: no unknown control output | none | 0 unknown samples over 1,025 clk_core and 356 clk_mac cycles | `make reset-xcheck`, d2e73ed |
+| Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage, 6083855 |
+| Cells, top | 36,000 | 53,453 own cells at synthesis (miss, listed) | t2-synth, 8c80bbe |
+| Cells in all | about 122,000 placed | 4 x 26,653 + 57,108 at the top legalized (163,720) | p2-route-2, t2-gp-9 |
 
 ## Closed and open
 
-The figures above come from commits 1c8eb7e to fc75a43 and were rerun by a
-full `make ci` from a clean clone of fc75a43 (25 minutes on 15 cores: every
-check passed, mutants 26 of 30 and 18 of 20 in control logic).
+Figures come from commits 8c80bbe to ad3465f, in runs p2-route-2 (partition)
+and t2-gp-9 to t2-grt-8 (top), recorded in `runs/`.
 
 Closed in this state:
 
-- the specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and
-  the review table (`doc/design_review.rst`, DR-01 to DR-18);
-- the bit-exact reference model with its checks (67 of 68 pass; the miss is
-  listed below) and 16 generated testbench cases at R = 2;
-- the RTL of both levels at full size, with `ROTATOR_PAIRS` = 2 chosen from
-  the first synthesis (`runs/first_synthesis.rst`);
-- the self-checking testbench, nine runs, all passing at both levels, and the
-  mutant bars;
-- constraints by mode for both levels, whose early sign-off runs pass;
-- the partition through global placement at 57.9% with setup met at SS, scan
-  swapped and stitched, and its floorplan check passing.
+- the specification, the interface and the review table (`doc/`), the
+  bit-exact reference model and its cases;
+- the RTL of both levels with `ROTATOR_PAIRS` = 2, the DR-03 clock
+  assertion, and the self-checking testbench (nine runs, coverage 100% of
+  lines and branches, mutants 26 of 30 and 18 of 20);
+- the partition from RTL to GDS, with its timing views written one corner a
+  session, and its sign-off: SIGNOFF PASS;
+- the project's own sign-off scripts (flat timing, clock report, idle power,
+  SLVT share, floorplan and utilization check, scan shift simulation,
+  four-state reset check), each seen to fail on a bad input, and
+  `make signoff`, which rebuilds both levels and runs them all.
 
 Open:
 
-- the top level's setup after global placement at R = 2 (-116.4 ps, run
-  t2-gp-8 in `runs/runs.rst`), its placer congestion, and its utilization,
-  45.1% against 52%, which the 3:1 outline cannot reach;
-- the floorplan check at the top, which still counts the partitions in
-  utilization and takes density caps for keep-outs;
-- clock trees, routing, GDS and the whole sign-off at both levels, with the
-  project's own scripts for the figures that sign-off does not measure;
-- coverage, which joins CI at RTL freeze; RTL freeze itself;
-- the DR-03 assertion that a partition's clock runs while its load request is
-  high, which is not written yet;
-- the seeded tracker's bound at R = 6 (listed in `signoff/pending`), which
-  does not affect the built R = 2;
+- the top's routing and GDS: global routing left 3,418 tracks of overflow in
+  the north band (run t2-grt-8); the detailed route and the top's sign-off,
+  flat timing and clock report have not completed in this state;
+- the top's cell count: 53,453 own cells against the specification's 36,000,
+  which also sets its congestion. A rework of the refine (time-shared
+  squarers, an iterative CORDIC and divider) and of the scan lanes is the
+  planned cure; the sequencer's head comparison was tried outside this
+  state and gave only 2.4%;
+- utilization: partition 61.5% after routing against 58%, top 40.1%
+  against 52%;
+- RTL freeze, which waits for the top's cell count;
+- the seeded tracker's bound at R = 6, which does not affect the built R = 2;
 - accuracy: the approximate magnitude can pick the weaker neighbour near a
-  half step, which sets the worst frequency error at 0.030 bin (R <= 4), not
-  the plan's 0.016 bin, and sets the clamped flag on about 1% of clean
-  bursts at R = 4 (model check, `doc/spec.rst` Section 5.6).
+  half step, which sets the worst frequency error at 0.030 bin (R <= 4),
+  not the plan's 0.016 bin (`doc/spec.rst` Section 5.6).
+
+Every open item with a figure is listed in `signoff/pending`.
 
 ## Use
 
@@ -88,10 +96,10 @@ OpenROAD and Yosys), Verilator, Icarus Verilog and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: cases check, lock, design, bench and mutants at both levels, the partition through global placement, the top's synthesis, the early sign-off runs and the floorplan check |
-| `make model` | the reference model's own checks |
-| `make cases` | regenerates `tests/cases/` from the model |
-| `make port-place-gp`, `make top-synth` | flow stages, each kept in `build/` |
+| `make ci` | the test command: cases check, lock, design, bench and mutants at both levels, the four-state reset check, the partition through global placement, the top's synthesis, the early sign-off runs and the floorplan check |
+| `make signoff` | rebuilds both levels to GDS, then runs `signoff` on both and the project's own checks; logs in `build/checks/` |
+| `make port-final`, `make port-views`, `make top-final` | flow stages, each kept in `build/` and redone when its inputs' content changes |
+| `make model`, `make cases` | the reference model's checks; regenerates `tests/cases/` |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` may be a link
 to a folder outside the checkout.
@@ -101,12 +109,12 @@ to a folder outside the checkout.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file; `rtl/sim/` holds the bank macro's simulation model |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the benches of the scan shift, reset and power checks |
 | `model/` | the bit-exact reference model, the burst generator, the carrier recovery tracker and their checks |
 | `tests/cases/` | testbench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and hooks by level, shared hooks in `flow/common/` |
-| `scripts/` | the floorplan check, stage stamps and the layout picture |
+| `scripts/` | the project's own checks, stage stamps and the layout picture |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | table of runs and run records |
