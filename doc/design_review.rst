@@ -124,7 +124,9 @@ below.
        by the slow corner's gap to 595 ps (Specification, Section 9).
      - Sign-off timing at SS and FF on the tap ports. Clock report of the
        port registers' arrival.
-     - planned
+     - partition: sign-off timing at SS and FF passes on the tap ports with
+       mean-arrival budgets, run p2-route-2, ad3465f; the top's timing is
+       still planned
    * - DR-10
      - Enable registers on the root branch were clocked at 100 to 130 ps and
        the sequencer's leaves at 450 ps or more, over the 100 ps skew limit.
@@ -149,7 +151,9 @@ below.
      - Partitions 90 by 76.5 um, outline 384 by 128 um, band 42.5 um, outline
        fixed from the first synthesis (Specification, Section 7).
      - Utilization and channel script at the top's first placement.
-     - planned
+     - run t2-gp-9, script of e3302f3: the band holds the top's logic with
+       channels of 6.012 um, but the top's cells fill 40.1% of its free core
+       against 52% (listed in the pending list)
    * - DR-13
      - At R = 4 an offset of +15.7 bins peaks at h = -16, and the parabola
        gives -16.3 bins, 140.6 MHz too low. The extrapolated phase is then
