@@ -198,9 +198,9 @@ means that the figure does not exist at that stage.
      - ad3465f with route.tcl
      - ``foe_top``
      - 2
-     - global route with overflow
-     - see record
-     - see record
+     - global route with overflow, stopped in the incremental route after repair
+     - not reached
+     - not reached
      - -
      - 3,418 tracks
      - -

@@ -60,8 +60,27 @@ The third tree (t2-cts-6) gave the figures in Section 3. Global routing
 port 1's banks and the search (745 tracks over 652 gcells, y from 76 to
 127 um, x from 120 to 160 um in most of them), and began to drop clock
 routing rules one net at a time with 30 more iterations each. It was
-stopped after 45 minutes, and the pass goes on with the overflow to the
-detailed router (t2-grt-8).
+stopped after 45 minutes. In t2-grt-8 the rules of the 28 clock root nets
+were cleared first (``flow/foe_top/route.tcl``) and the router ran 10
+iterations and kept the overflow:
+
+.. code-block:: text
+
+   Layer  Resource  Demand  Usage (%)  Max H / Max V / Total Overflow
+   M2      538560   221427   41.11%      3 /  0 /  423
+   M4      566432   213204   37.64%      4 /  0 / 1804
+   M6      378309   118522   31.33%      3 /  0 / 1168
+   Total  3154968   855748   27.12%     12 /  3 / 3418
+
+Repair after global routing then ran, and the incremental global route that
+follows it was still working through the overflow after more than 40
+minutes, when this state was landed. The detailed route, GDS and the top's
+sign-off were not reached. The overflow is all horizontal (M2, M4, M6) and
+sits where the buses from the banks of ports 0 and 1 run to the search in
+the band's centre. The cause is the top's cell count (53,453 own cells
+against the specification's 36,000), which fills the 42.5 um band. The fix
+that follows is in the RTL: fewer top cells (refine and scan lanes) before
+any further change of the routing settings.
 
 3. Figures
 ==========
@@ -100,3 +119,11 @@ repair, with placement parasitics.
    * - Hold buffers
      - 36
      - 2,595
+
+4. Not run
+==========
+
+The top's detailed route, GDS, sign-off, flat timing, clock report, idle
+power on final netlists and scan shift on the final top netlist were not
+reached in this pass. The clock figures above are the flow's estimates with
+placement parasitics, not the clock report's.

@@ -70,9 +70,11 @@ Closed in this state:
 
 Open:
 
-- the top's routing and GDS: global routing left 3,418 tracks of overflow in
-  the north band (run t2-grt-8); the detailed route and the top's sign-off,
-  flat timing and clock report have not completed in this state;
+- the top's routing and GDS: global routing left 3,418 tracks of horizontal
+  overflow in the north band (run t2-grt-8), and the incremental route after
+  repair had not finished when this state was landed; the detailed route,
+  GDS, the top's sign-off, flat timing, the clock report across the block
+  and the gate spread were not reached;
 - the top's cell count: 53,453 own cells against the specification's 36,000,
   which also sets its congestion. A rework of the refine (time-shared
   squarers, an iterative CORDIC and divider) and of the scan lanes is the
