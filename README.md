@@ -52,7 +52,8 @@ tree and global routing, and its routing, GDS and sign-off are open.
 ## Closed and open
 
 Figures come from commits 8c80bbe to ad3465f, in runs p2-route-2 (partition)
-and t2-gp-9 to t2-grt-8 (top), recorded in `runs/`.
+and t2-gp-9 to t2-grt-8 (top), recorded in `runs/`. A full `make ci` from a
+clean clone of f211e38 passed in about 20 minutes on 7 cores.
 
 Closed in this state:
 
@@ -82,6 +83,9 @@ Open:
   state and gave only 2.4%;
 - utilization: partition 61.5% after routing against 58%, top 40.1%
   against 52%;
+- `make signoff` as a whole: its partition half has run (sign-off PASS,
+  utilization, SLVT and scan shift of the routed partition), its top half
+  waits for the top's routing;
 - RTL freeze, which waits for the top's cell count;
 - the seeded tracker's bound at R = 6, which does not affect the built R = 2;
 - accuracy: the approximate magnitude can pick the weaker neighbour near a
