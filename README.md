@@ -21,33 +21,33 @@ the tap and load word pins along its south edge.
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that produced it. The design is
 **not signed off**. The partition passes sign-off (SIGNOFF PASS, 27 checks,
-on the state of commit ad3465f). The top has been taken through its clock
+on the state of commit 9f3443e). The top has been taken through its clock
 tree and global routing, and its routing, GDS and sign-off are open.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, ad3465f |
-| Load word latency, no contention | 80 cycles | 48 | bench `workload`, ad3465f |
-| Setup at SS, 5% OCV, 30 ps uncertainty, partition | WNS >= 0 | +2.6 ps (func), +5.09 ns (shift), sign-off | p2-route-2, ad3465f |
-| Hold at FF and SS, partition | >= 0 | +0.3 ps at FF, +25.4 ps at SS, sign-off | p2-route-2, ad3465f |
+| Throughput per port | 256 cycles per acquisition | 256 | bench `workload` in the partition's sign-off run, 9f3443e |
+| Load word latency, no contention | 80 cycles | 48 | bench `workload` in the partition's sign-off run, 9f3443e |
+| Setup at SS, 5% OCV, 30 ps uncertainty, partition | WNS >= 0 | +2.6 ps (func), +5.09 ns (shift), sign-off | p2-route-2 (flow of 4030637), sign-off at 9f3443e |
+| Hold at FF and SS, partition | >= 0 | +0.3 ps at FF, +25.4 ps at SS, sign-off | p2-route-2 (flow of 4030637), sign-off at 9f3443e |
 | Setup and hold, top | >= 0 | -9.3 ps setup, -11.0 ps hold after the tree's repair (placement parasitics) | t2-cts-6, ad3465f |
 | Setup at SS after placement, top (trial target) | about -44 ps | -136.1 ps before repair, -9.3 ps after, with the tree | t2-cts-6, ad3465f |
-| clk_core insertion, partition alone | part of 595 ps | 164.2 ps SS, 107.4 ps FF; mean 154.8 ps SS | p2-route-2, ad3465f |
-| Skew within a partition | 80 ps | 17.5 ps SS, 16.3 ps FF | p2-route-2, ad3465f |
+| clk_core insertion, partition alone | part of 595 ps | 164.2 ps SS, 107.4 ps FF; mean 154.8 ps SS | p2-route-2, clock report (block scope) of e3302f3 |
+| Skew within a partition | 80 ps | 17.5 ps SS, 16.3 ps FF | p2-route-2, clock report (block scope) of e3302f3 |
 | Leaf balance at the top | every leaf about 560 ps at SS | top registers 459 ps, partitions 442-445 ps, then 556 ps mean after the root delay (flow estimate) | t2-cts-6, ad3465f |
-| Skew across the block, gate spread | 100 ps, 40 ps | not measured (top not routed) | |
-| SLVT share | 35% of cells | 20.6% (partition, routed) | p2-route-2, ad3465f |
-| Utilization, partition | 58% | 57.9% placed, 61.5% routed (miss, listed) | p2-route-2, ad3465f |
-| Utilization, top; channels | 52%; 12 um | 40.1% of the free core after global placement (miss, listed); channels 6.012 um | t2-gp-9, ad3465f |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6 | p2-route-2, ad3465f |
-| IR drop | 1.5% per level | 0.29% partition (sign-off, supply at its M6 pins); top not run | p2-route-2, ad3465f |
-| DRC, LVS | clean | partition: 0 violations, LVS pass (metal traced to pins; the kit has no device deck) | p2-route-2, ad3465f |
-| Idle standard-cell power | 18% of full load | 2.40% (estimate: placed top, routed partition, no parasitics) | script run on the placed top, e3302f3 |
+| Skew across the block, gate spread | 100 ps, 40 ps | not measured (top not routed) | none |
+| SLVT share | 35% of cells | 20.6% (partition, routed) | p2-route-2, script of e3302f3 |
+| Utilization, partition | 58% | 57.9% placed, 61.5% routed (miss, listed) | p2-route-2, sign-off at 9f3443e |
+| Utilization, top; channels | 52%; 12 um | 40.1% of the free core after global placement (miss, listed); channels 6.012 um | t2-gp-9 (RTL of 8c80bbe), script of e3302f3 |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6 | p2-route-2, sign-off at 9f3443e |
+| IR drop | 1.5% per level | 0.29% partition (sign-off, supply at its M6 pins); top not run | p2-route-2, sign-off at 9f3443e |
+| DRC, LVS | clean | partition: 0 violations, LVS pass (metal traced to pins; the kit has no device deck) | p2-route-2, sign-off at 9f3443e |
+| Idle standard-cell power | 18% of full load | 2.40% (estimate: placed top, routed partition, no parasitics) | placed top of t2-gp-8 with the partition of p2-route-2, script of e3302f3 |
 | Scan | full scan, all chains | partition 8 of 8 chains pass the shift simulation (routed netlist); top 40 of 40 on the netlist of t2-gp-8 | p2-route-2 and t2-gp-8, d2e73ed |
 | Reset: no unknown control output | none | 0 unknown samples over 1,025 clk_core and 356 clk_mac cycles | `make reset-xcheck`, d2e73ed |
 | Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage, 6083855 |
-| Cells, top | 36,000 | 53,453 own cells at synthesis (miss, listed) | t2-synth, 8c80bbe |
-| Cells in all | about 122,000 placed | 4 x 26,653 + 57,108 at the top legalized (163,720) | p2-route-2, t2-gp-9 |
+| Cells, top | 36,000 | 53,453 own cells at synthesis (miss, listed) | synthesis of t2-gp-9, 8c80bbe |
+| Cells in all | about 122,000 placed | 4 x 26,653 + 57,108 at the top legalized (163,720) | p2-route-2 (4030637), t2-gp-9 (8c80bbe) |
 
 ## Closed and open
 
@@ -88,6 +88,11 @@ Open:
   waits for the top's routing;
 - RTL freeze, which waits for the top's cell count;
 - the seeded tracker's bound at R = 6, which does not affect the built R = 2;
+- six mutants survive the bench while it meets both bars (26 of 30 and 18
+  of 20): bits in `foe_power` and `foe_magnitude`, the write count in
+  `foe_cross_fifo`, `force_hold_q` in `foe_core_reset`, `~stop` in
+  `foe_mac_rx` and the reset value of `in_valid` in `foe_accumulate`; no
+  test for them has been written yet;
 - accuracy: the approximate magnitude can pick the weaker neighbour near a
   half step, which sets the worst frequency error at 0.030 bin (R <= 4),
   not the plan's 0.016 bin (`doc/spec.rst` Section 5.6).
