@@ -27,15 +27,15 @@ cases-check: cases
 	git diff --exit-code --stat -- tests/cases
 
 # ============================================================================
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants
 # ============================================================================
 
 # The partition is tested where it stands, so its bench run is the top's
-# bench seen through u_port0 to u_port3. Mutants are drawn over the top's
-# RTL, which holds the partition's.
+# bench seen through u_port0 to u_port3. Coverage and mutants are taken over
+# the top's RTL, which holds the partition's.
 bench:
 	$(SIGNOFF) run signoff/foe_port.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_port
-	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_top
+	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/bench_top
 
 mutants: bench
 	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) --only mutants --out build/signoff/mutants_top
