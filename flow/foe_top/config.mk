@@ -60,15 +60,18 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 # ============================================================================
 
 # The outline is 3:1 and its width is set by the row of partitions: four of
-# 88.884 um at R = 2, three channels of 6 um and about 6 um at each edge give
-# 385.92 um, so 128.52 um tall. The top's cells then fill about 38% of the
-# core left free by partitions and banks at floorplan, below the 52% target,
-# which this ratio and row cannot reach.
-export DIE_AREA        = 0 0 385.92 128.52
-export CORE_AREA       = 0.216 0.27 385.668 128.25
+# 88.884 um at R = 2, channels of just under 12 um between them and at each
+# edge give 415.53 um, so 138.51 um tall and a north band of about 59 um.
+# The narrower 385.92 by 128.52 um outline left a 49 um band at 55 to 65%
+# density, whose horizontal tracks overflowed at global route (t2-grt-7),
+# because the top holds 53,453 cells against the 18,000 the band was sized
+# for. The core left free by partitions and banks is then well below the
+# 52% target.
+export DIE_AREA        = 0 0 415.53 138.51
+export CORE_AREA       = 0.216 0.27 415.314 138.24
 
 export STRIP_ROWS      = 12
-export CHANNEL         = 6.0
+export CHANNEL         = 11.8
 export CHANNEL_MAX     = 12.0
 export BANK_COLUMN     = 6.48
 
@@ -84,7 +87,7 @@ export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/place.tcl
@@ -120,12 +123,14 @@ export SETUP_SLACK_MARGIN     = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# The first routed pass (t2-grt-7) left about 745 tracks of horizontal
-# overflow in the north band between port 1's banks and the search, and
-# the router then dropped clock rules one net at a time with 30 more
-# iterations each (route.tcl now clears them first). The pass goes on with the overflow to the detailed
-# router, and the overflow stays listed until the top's cells come down.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The clock rules are cleared in route.tcl, because with overflow the router
+# dropped them one net at a time, each with a full round of iterations
+# (t2-grt-7). Any overflow left goes on to the detailed router and is listed.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+# A bound on the detailed router, so that a pass that cannot converge ends
+# with its violations counted.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 export SKIP_REPORT_METRICS = 1
