@@ -57,6 +57,37 @@ gds  = "build/port_flow/results/asap7/foe_port/base/6_final.gds"
 lib  = { slow = "$port_views/foe_port_slow.lib", fast = "$port_views/foe_port_fast.lib", typical = "$port_views/foe_port_typical.lib" }
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.u_reset_sync.u_sync.stage1_q"]
+reason = "asynchronous core reset, taken into clk_core by a two-stage synchronizer and then pipelined (Mistassini-FOE Interface, Section 3.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mac_n"]
+to     = ["u_mac_reset.u_sync.stage1_q"]
+reason = "asynchronous MAC reset, taken into clk_mac by a two-stage synchronizer (Mistassini-FOE Interface, Section 3.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_flush.core_stop_q", "u_flush.mac_stop_q", "u_mac_reset.reset_q"]
+reason = "a reset of one domain is seen by the other as a stop flag through a two-stage synchronizer, which empties both crossing FIFOs (Mistassini-FOE Interface, Section 3.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.publish_gray_q", "u_rx_fifo.read_gray_q", "u_rx_fifo.read_ptr_q[3]", "u_tx_fifo.publish_gray_q", "u_tx_fifo.read_gray_q", "u_tx_fifo.read_ptr_q[4]"]
+reason = "Gray-coded FIFO pointers, one bit changing per cycle; synthesis merges the top bit of each binary read pointer with the equal top bit of its Gray copy"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_fifo.memory_q", "u_rx_fifo.memory_q"]
+reason = "FIFO words are read only at entries that the synchronized Gray write pointer has published, one cycle after they were written"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
