@@ -23,9 +23,8 @@ A finding is high when it gives a wrong load word, loses a burst or record,
 or leaves a sign-off limit unmet. It is medium when it is confined to a corner
 case or an error of the MAC, or when resizing within the floorplan recovers
 it. The last column reads "planned" until the covering test or run
-has passed, and then names the run and commit. Rows that rest on placement,
-clock tree or sign-off runs are still planned. The findings are listed
-below.
+has passed, and then names the run and commit, with any miss that remains
+listed in the pending list. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +124,10 @@ below.
      - Sign-off timing at SS and FF on the tap ports. Clock report of the
        port registers' arrival.
      - partition: sign-off timing at SS and FF passes on the tap ports with
-       mean-arrival budgets, run p2-route-2, ad3465f; the top's timing is
-       still planned
+       mean-arrival budgets, run p2-route-2, ad3465f. Top, run t3-route-1
+       (4d1d15f): the tap ports pass setup and hold at SS, TT and FF at
+       sign-off, but flat timing misses hold at FF by up to 22.7 ps on tap
+       registers inside the partitions (listed)
    * - DR-10
      - Enable registers on the root branch were clocked at 100 to 130 ps and
        the sequencer's leaves at 450 ps or more, over the 100 ps skew limit.
@@ -134,7 +135,9 @@ below.
      - Enable registers are ordinary leaves of the balanced tree, placed
        beside their gate (Specification, Section 8.3).
      - Skew script over every register. Sign-off timing of the enable paths.
-     - planned
+     - run t3-route-1 (4d1d15f): the clock report gives 88.5 ps at SS and
+       80.0 ps at FF across all 19,364 clk_core registers, enable registers
+       included, and no enable path is among sign-off's failing paths
    * - DR-11
      - Every switching port needs a buffer at each level, but the top had no
        rows in front of the partitions and cannot reach a channel across
@@ -143,7 +146,9 @@ below.
      - Strip of rows about 3 um tall along the south edge. The tap budget
        counts both levels' buffers (Specification, Section 7.5).
      - The flow's floorplan check. Sign-off electrical check.
-     - planned
+     - run t3-route-1 (4d1d15f): sign-off's port buffer item passes (no
+       port meets logic without a buffer); the floorplan check has no item
+       for the strip yet
    * - DR-12
      - With 84 by 82 um partitions and a 32 um north band, the band's free
        centre (about 40 by 32 um) holds a third of the top's logic at 52%.
@@ -151,9 +156,11 @@ below.
      - Partitions 90 by 76.5 um, outline 384 by 128 um, band 42.5 um, outline
        fixed from the first synthesis (Specification, Section 7).
      - Utilization and channel script at the top's first placement.
-     - run t2-gp-9, script of e3302f3: the band holds the top's logic with
-       channels of 6.012 um, but the top's cells fill 40.1% of its free core
-       against 52% (listed in the pending list)
+     - run t2-grt-8: with 53,453 top cells the 49 um band overflowed at
+       global routing; run t3-grt-1 on the 415.53 by 138.51 um outline
+       (channels of 11.916 um, band 59 um) routed with no overflow
+       (Specification, Section 7.7). The top's cells fill well under 52% of
+       its free core (listed in the pending list)
    * - DR-13
      - At R = 4 an offset of +15.7 bins peaks at h = -16, and the parabola
        gives -16.3 bins, 140.6 MHz too low. The extrapolated phase is then
@@ -205,4 +212,5 @@ below.
      - Top analysed with each partition's full-load power at its M6 supply
        pins, M7 straps sized for it (Specification, Section 10.2).
      - The top's IR analysis at sign-off.
-     - planned
+     - run t3-route-1 (4d1d15f), each partition at its own run's 10.74 mW:
+       VDD 1.22%, VSS 1.63% against 1.5% at a bank of port 0 (listed)

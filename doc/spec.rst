@@ -472,6 +472,35 @@ Partition  M1 to M6  rails on M1, straps up to M6, the supply pins
 Top        M1 to M7  rails on M1, straps up to M7 joining the partitions
 =========  ========  =================================================
 
+7.7 Built outline
+-----------------
+
+The design is built at R = 2. The partition came out of its first synthesis
+at 88.884 by 75.6 um for 58%, and the top's first synthesis gave 53,453
+cells, about three times the 18,000 that Section 7.3 sized the band for. On
+a 385.92 by 128.52 um outline with 6 um channels the band was 49 um tall,
+its cells sat at 55 to 65% density, and global routing kept 745 to 3,418
+tracks of horizontal overflow between the bank groups and the search. The
+channels were then widened to just under the 12 um limit, which gives the
+outline below (run t3-grt-1, no overflow).
+
+=======================  ================================  ====================
+Region                   x (um)                            y (um)
+=======================  ================================  ====================
+Die                      0 to 415.53                       0 to 138.51
+Core                     0.216 to 415.314                  0.27 to 138.24
+Port buffer strip        core width                        0.27 to 3.51
+``u_port0`` to 3         12.096 + 100.8N, width 88.884     3.51 to 79.11
+Channels                 11.916 wide, and 11.88 and 11.93  3.51 to 79.11
+                         at the west and east edges
+Bank row                 above each partition              91.056 to 119.056
+North band               core width                        79.11 to 138.24
+=======================  ================================  ====================
+
+The core left free by partitions and banks is 28,520 um², so the top's own
+cells fill well under the 52% target there, while the band holds them at a
+placement density of 0.50.
+
 8. Clock tree
 =============
 

@@ -206,3 +206,51 @@ means that the figure does not exist at that stage.
      - -
      - -
      - ``top_route_r2.rst``
+   * - t3-gp-1
+     - 4d1d15f
+     - ``foe_top``
+     - 2
+     - global placement, outline 415.53 by 138.51 um
+     - -86.5 (ideal clocks)
+     - -13,723
+     - -
+     - -
+     - -
+     - not kept
+     - ``top_route_r3.rst``
+   * - t3-cts-1
+     - 4d1d15f
+     - ``foe_top``
+     - 2
+     - clock tree and repair
+     - -7.1
+     - not kept
+     - -14.7
+     - -
+     - -
+     - not kept
+     - ``top_route_r3.rst``
+   * - t3-grt-1
+     - 4d1d15f
+     - ``foe_top``
+     - 2
+     - global route and repair
+     - -52.6
+     - -58,278
+     - -31.9
+     - 0 tracks
+     - -
+     - not kept
+     - ``top_route_r3.rst``
+   * - t3-route-1
+     - 4d1d15f
+     - ``foe_top``
+     - 2
+     - detailed route, GDS, sign-off (crossings listed in 29ab1dd)
+     - -75.9 (flat, SPEF)
+     - -5,144
+     - -4.5 SS, -33.8 FF (flat)
+     - 0 tracks
+     - 0
+     - 8,868 own cells
+     - ``top_route_r3.rst``

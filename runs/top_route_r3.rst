@@ -1,0 +1,156 @@
+..
+   ===========================================================================
+   top_route_r3.rst : top routed to GDS on the wider outline
+   ===========================================================================
+
+=====================================================
+Run record: the top routed to GDS, and its first tree
+=====================================================
+
+1. Cause
+========
+
+Global routing of the top on the 385.92 by 128.52 um outline kept 745 to
+3,418 tracks of horizontal overflow in the north band (runs t2-grt-7 and
+t2-grt-8, ``top_route_r2.rst``). The band was 49 um tall and its cells sat
+at 55 to 65% density in every 20 by 10 um bin from x = 60 to 320 um. The
+congestion report named the banks' read data and the adders' sums on their
+way from the bank groups to the scan lanes:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     srcs: net:ld_word\[117\] net:u_acquire.u_accumulate_p0.g_pair\[0\].u_bank.read_data\[27\] ...
+     comment: capacity:6 usage:10 overflow:4
+
+The top holds 53,453 cells at synthesis, three times the 18,000 that the
+band was sized for, and the 3:1 outline fixes the band's height once the
+row of partitions fixes its width.
+
+2. Fix
+======
+
+The channels between the partitions and at the two edges were widened to
+11.916 um, just under the 12 um limit. The 3:1 outline then grows to
+415.53 by 138.51 um and the band to 59 um, and the placement density was
+lowered from 0.62 to 0.50 so that the cells use the added area
+(``flow/foe_top/config.mk``, commit 4d1d15f, Specification Section 7.7).
+
+3. Run t3 (flow of 4d1d15f, 8 threads on CPUs 0-7)
+==================================================
+
+The run went from synthesis to GDS in 2 h 22 min. Global routing ended
+without overflow after 13 extra iterations:
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2         754339   243334      32.26%        0 /  0 /  0
+   M4         776168   206701      26.63%        0 /  0 /  0
+   M6         508849   116870      22.97%        0 /  0 /  0
+   Total     4329893   857003      19.79%        0 /  0 /  0
+
+The detailed router reached 0 violations in its fifth iteration
+(18,628, 2,372, 1,298, 22, 0), and check_antennas found no violation.
+
+The table gives each stage's time.
+
+==========================  =========
+Stage                       Time
+==========================  =========
+Synthesis                   3:00
+Floorplan, macros, grid     2:05
+Global placement            16:43
+Resizing and legalization   1:39
+Clock tree and repair       14:48
+Global route and repair     37:04
+Detailed route              57:20
+Fill, final report, GDS     6:24
+==========================  =========
+
+4. Timing
+=========
+
+After the tree's repair the flow read -7.1 ps setup and -14.7 ps hold
+with placement parasitics. On global routes the setup WNS fell to
+-153.9 ps before repair and -52.6 ps after it, on 2,787 endpoints, and hold
+repair stopped at -31.9 ps (RSZ-0064). The clock leaves were measured on
+the tree of this run with both parasitic estimates (``clock.tcl``'s own
+arrival, SS):
+
+===========================  ===================  ===================
+Group                        placement, M5 wires  global routes
+===========================  ===================  ===================
+Top registers, mean          575.9                607.2 (578 to 673)
+Partition clock pins         440.8 to 442.5       452.4 to 460.8
+===========================  ===================  ===================
+
+The tree had been balanced with every clock wire on M5. Routed on M2 to M7
+the top's trees came 25 to 35 ps later and the partitions' pins 12 to
+19 ps later, so the root delay overshot and the groups moved apart.
+
+On the final SPEF, the project's flat timing (``make flat-timing``) gave:
+
+.. code-block:: text
+
+   FLAT slow setup_wns_ps -75.9 tns_ps -5143.9 failing 245 hold_wns_ps -4.5 tns_ps -8.3 failing 2 parasitics spef
+   FLAT fast setup_wns_ps 98.2 tns_ps 0.0 failing 0 hold_wns_ps -33.8 tns_ps -9685.2 failing 1291 parasitics spef
+
+The worst setup paths start at a bank of port 2 and end at its adders'
+sum registers: the bank's clock arrives at 693 ps, 149 ps after the
+register that captures. The clock report (``make clock-report``) read:
+
+.. code-block:: text
+
+   CLOCK slow  insertion_ps                  655.1  latest leaf, limit 595 at slow
+   CLOCK slow  mean_ps                       594.7  aim about 560 at slow
+   CLOCK slow  skew_block_ps                  88.5  limit 100
+   CLOCK slow  skew_u_port0_ps                17.5  limit 80, 2774 leaves, mean 595.7
+   CLOCK slow  gate_spread_ps                 47.5  limit 40
+   CLOCK slow  macro_lead_ps                 -17.4  register mean less macro mean, aim about 40
+   CLOCK fast  insertion_ps                  410.1  latest leaf, limit 595 at slow
+   CLOCK fast  skew_block_ps                  80.0  limit 100
+   CLOCK fast  gate_spread_ps                 27.7  limit 40
+
+Three causes were read from the tree. The builder clocks the banks from a
+tree of their own whose leaf nets each span two bank groups. It balanced
+the gated trees by delay buffers ahead of the regional gates, so the gate
+outputs spread by 47.5 ps. In shift both trees hang from ``scan_clk``, and
+the MAC tree is about 200 ps shorter below its multiplexer than the core
+tree, which failed hold from the core side of the crossing FIFOs to the MAC
+side by up to 242 ps in shift at sign-off.
+
+5. Sign-off and the project's scripts
+=====================================
+
+The top's first whole sign-off run (``signoff run signoff/foe_top.toml``)
+found 12,631 crossings with no entry. The crossings are now listed
+(commit 29ab1dd) and the check passes alone, 7 of 7 items. The other
+misses of that run are in ``signoff/pending`` and the README. The
+project's scripts gave, on the final netlists of both levels:
+
+=====================================  ==========================================
+Script                                 Result
+=====================================  ==========================================
+``make scan-shift``                    partition 8 of 8 chains, top 40 of 40
+                                       (20,071 flops), pass
+``make idle-power``                    5.25% of full load (302.7 mW against
+                                       15.9 mW, TT, extracted), pass
+``make slvt-share``                    16.17% of 169,712 cells, pass
+``make utilization``                   top 31.1% of its free core against 52%,
+                                       partition 61.5% against 58%, fail;
+                                       channels 11.916 um, pass
+=====================================  ==========================================
+
+6. Next tree (t3-grt-3)
+=======================
+
+``flow/foe_top/clock.tcl`` now removes the banks' own tree and gives each
+bank group one buffer in its accumulate column, fed from a buffer beside
+the accumulate gate and delayed to 40 ps before the register mean. The five
+gates share one clock net, the builder's delay buffers ahead of them are
+removed, and each gate drives one buffer of the same size. The partitions,
+banks and enable registers are measured again on global routes, the root
+delay is set there with the latest leaf held under 575 ps, and the MAC
+multiplexer's scan input is delayed until the two trees meet in shift.
+Section 7 gives what that run reached.

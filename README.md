@@ -11,49 +11,56 @@ results leave on a second one. The block is implemented in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 top level (`foe_top`) with four hardened port partitions (`foe_port`).
 
-![Routed port partition](runs/foe_port_route_r2.png)
+![Routed top level](runs/foe_top_route_r3.png)
 
-The picture shows the routed port partition at R = 2 (run p2-route-2), with
-the tap and load word pins along its south edge.
+The picture shows the routed top at R = 2 (run t3-route-1): the four port
+partitions along the south edge, and the north band with the bank groups,
+the search, the sequencer and the MAC interface.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that produced it. The design is
 **not signed off**. The partition passes sign-off (SIGNOFF PASS, 27 checks,
-on the state of commit 9f3443e). The top has been taken through its clock
-tree and global routing, and its routing, GDS and sign-off are open.
+on the state of commit 9f3443e). The top is routed to GDS (run t3-route-1,
+flow of commit 4d1d15f) and its first whole sign-off run gave SIGNOFF FAIL
+with 25 checks passed and crossings, slack, electrical, IR drop and record
+failed. Crossings pass since commit 29ab1dd.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per port | 256 cycles per acquisition | 256 | bench `workload` in the partition's sign-off run, 9f3443e |
-| Load word latency, no contention | 80 cycles | 48 | bench `workload` in the partition's sign-off run, 9f3443e |
+| Throughput per port | 256 cycles per acquisition | 256 | bench `workload` in the top's sign-off run, 4d1d15f |
+| Load word latency, no contention | 80 cycles | 48 | bench `workload` in the top's sign-off run, 4d1d15f |
 | Setup at SS, 5% OCV, 30 ps uncertainty, partition | WNS >= 0 | +2.6 ps (func), +5.09 ns (shift), sign-off | p2-route-2 (flow of 4030637), sign-off at 9f3443e |
 | Hold at FF and SS, partition | >= 0 | +0.3 ps at FF, +25.4 ps at SS, sign-off | p2-route-2 (flow of 4030637), sign-off at 9f3443e |
-| Setup and hold, top | >= 0 | -9.3 ps setup, -11.0 ps hold after the tree's repair (placement parasitics) | t2-cts-6, ad3465f |
-| Setup at SS after placement, top (trial target) | about -44 ps | -136.1 ps before repair, -9.3 ps after, with the tree | t2-cts-6, ad3465f |
-| clk_core insertion, partition alone | part of 595 ps | 164.2 ps SS, 107.4 ps FF; mean 154.8 ps SS | p2-route-2, clock report (block scope) of e3302f3 |
-| Skew within a partition | 80 ps | 17.5 ps SS, 16.3 ps FF | p2-route-2, clock report (block scope) of e3302f3 |
-| Leaf balance at the top | every leaf about 560 ps at SS | top registers 459 ps, partitions 442-445 ps, then 556 ps mean after the root delay (flow estimate) | t2-cts-6, ad3465f |
-| Skew across the block, gate spread | 100 ps, 40 ps | not measured (top not routed) | none |
-| SLVT share | 35% of cells | 20.6% (partition, routed) | p2-route-2, script of e3302f3 |
-| Utilization, partition | 58% | 57.9% placed, 61.5% routed (miss, listed) | p2-route-2, sign-off at 9f3443e |
-| Utilization, top; channels | 52%; 12 um | 40.1% of the free core after global placement (miss, listed); channels 6.012 um | t2-gp-9 (RTL of 8c80bbe), script of e3302f3 |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6 | p2-route-2, sign-off at 9f3443e |
-| IR drop | 1.5% per level | 0.29% partition (sign-off, supply at its M6 pins); top not run | p2-route-2, sign-off at 9f3443e |
-| DRC, LVS | clean | partition: 0 violations, LVS pass (metal traced to pins; the kit has no device deck) | p2-route-2, sign-off at 9f3443e |
-| Idle standard-cell power | 18% of full load | 2.40% (estimate: placed top, routed partition, no parasitics) | placed top of t2-gp-8 with the partition of p2-route-2, script of e3302f3 |
-| Scan | full scan, all chains | partition 8 of 8 chains pass the shift simulation (routed netlist); top 40 of 40 on the netlist of t2-gp-8 | p2-route-2 and t2-gp-8, d2e73ed |
-| Reset: no unknown control output | none | 0 unknown samples over 1,025 clk_core and 356 clk_mac cycles | `make reset-xcheck`, d2e73ed |
-| Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage, 6083855 |
-| Cells, top | 36,000 | 53,453 own cells at synthesis (miss, listed) | synthesis of t2-gp-9, 8c80bbe |
-| Cells in all | about 122,000 placed | 4 x 26,653 + 57,108 at the top legalized (163,720) | p2-route-2 (4030637), t2-gp-9 (8c80bbe) |
+| Setup, top | WNS >= 0 | -75.9 ps func SS (210 endpoints, banks of port 2 to their sum registers), sign-off | t3-route-1, 4d1d15f |
+| Hold, top | >= 0 | -20.1 ps func FF (51 endpoints); -241.8 ps in shift at SS (77, crossing FIFOs), sign-off | t3-route-1, 4d1d15f |
+| Flat timing across the hierarchy | >= 0 | SS setup -75.9 ps, hold -4.5 ps; FF setup +98.2 ps, hold -33.8 ps | t3-route-1, `make flat-timing` at 4d1d15f |
+| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | mean 594.7 ps, latest 655.1 ps at SS (miss); latest 410.1 ps at FF | t3-route-1, `make clock-report` at 4d1d15f |
+| Skew across the block, within a partition | 100 ps, 80 ps | 88.5 ps SS, 80.0 ps FF; 17.5 ps SS and 16.3 ps FF in each partition | t3-route-1, `make clock-report` at 4d1d15f |
+| Regional gate outputs | within 40 ps | 47.5 ps SS (miss), 27.7 ps FF | t3-route-1, `make clock-report` at 4d1d15f |
+| Bank clocks ahead of their registers | about 40 ps | 17.4 ps after the register mean at SS (miss) | t3-route-1, `make clock-report` at 4d1d15f |
+| Slew, capacitance, fanout | Liberty's limits | 72 pins over 320 ps at SS, worst 457.5 ps (miss) | t3-route-1, sign-off at 4d1d15f |
+| SLVT share | 35% of cells | 16.17% of 169,712 (partition 20.55%, top 8.78%) | t3-route-1, `make slvt-share` at 4d1d15f |
+| Utilization, partition | 58% | 61.5% routed (miss, listed) | p2-route-2, sign-off at 9f3443e |
+| Utilization, top; channels | 52%; 12 um | 31.1% of the free core after routing (miss, listed); channels 11.916 um | t3-route-1, `make utilization` at 4d1d15f |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6; top M2-M7 | p2-route-2, t3-route-1 |
+| IR drop | 1.5% per level | partition 0.29%; top VDD 1.22%, VSS 1.63% (miss), with each partition's own power | p2-route-2 at 9f3443e; t3-route-1 at 4d1d15f |
+| DRC, LVS | clean | 0 violations and LVS pass at both levels (metal traced to pins; the kit has no device deck) | p2-route-2 at 9f3443e; t3-route-1 at 4d1d15f |
+| Idle standard-cell power | 18% of full load | 5.25% (302.7 mW full, 15.9 mW idle, TT, extracted parasitics of both levels) | t3-route-1 with p2-route-2, `make idle-power` at 4d1d15f |
+| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation on the final netlists | t3-route-1 with p2-route-2, `make scan-shift` at 4d1d15f |
+| Reset: no unknown control output | none | 0 unknown samples over 1,025 clk_core and 356 clk_mac cycles | `make reset-xcheck` at 4d1d15f |
+| Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage in the top's run, 4d1d15f |
+| Cells, top | 18,000 planned (limit file 36,000) | 53,453 own cells at synthesis (listed); sign-off's size check passes them against 54,000 | t3-route-1, 4d1d15f |
+| Cells in all | about 122,000 placed | 169,712 standard cells after routing (4 x 26,653 + 63,100) | p2-route-2, t3-route-1 |
 
 ## Closed and open
 
-Figures come from commits 8c80bbe to ad3465f, in runs p2-route-2 (partition)
-and t2-gp-9 to t2-grt-8 (top), recorded in `runs/`. A full `make ci` from a
-clean clone of f211e38 passed in about 20 minutes on 7 cores.
+Figures come from commits 9f3443e (partition, run p2-route-2) and 4d1d15f
+(top, run t3-route-1), recorded in `runs/`. The top took 2 h 22 min from
+synthesis to GDS on 8 threads, and its sign-off run 69 minutes. A full
+`make ci` from a clean clone of f211e38 passed in about 20 minutes on 7
+cores.
 
 Closed in this state:
 
@@ -61,9 +68,13 @@ Closed in this state:
   bit-exact reference model and its cases;
 - the RTL of both levels with `ROTATOR_PAIRS` = 2, the DR-03 clock
   assertion, and the self-checking testbench (nine runs, coverage 100% of
-  lines and branches, mutants 26 of 30 and 18 of 20);
+  lines and branches, now part of CI, mutants 26 of 30 and 18 of 20);
 - the partition from RTL to GDS, with its timing views written one corner a
   session, and its sign-off: SIGNOFF PASS;
+- the top from RTL to GDS on the 415.53 by 138.51 um outline, with no
+  global-route overflow, no router or DRC violation and LVS passing;
+- scan at both levels (48 chains pass on the final netlists), the idle
+  power ratio, the SLVT share and the channel widths;
 - the project's own sign-off scripts (flat timing, clock report, idle power,
   SLVT share, floorplan and utilization check, scan shift simulation,
   four-state reset check), each seen to fail on a bad input, and
@@ -71,22 +82,21 @@ Closed in this state:
 
 Open:
 
-- the top's routing and GDS: global routing left 3,418 tracks of horizontal
-  overflow in the north band (run t2-grt-8), and the incremental route after
-  repair had not finished when this state was landed; the detailed route,
-  GDS, the top's sign-off, flat timing, the clock report across the block
-  and the gate spread were not reached;
-- the top's cell count: 53,453 own cells against the specification's 36,000,
-  which also sets its congestion. A rework of the refine (time-shared
-  squarers, an iterative CORDIC and divider) and of the scan lanes is the
-  planned cure; the sequencer's head comparison was tried outside this
-  state and gave only 2.4%;
-- utilization: partition 61.5% after routing against 58%, top 40.1%
+- the top's clock tree: the banks' own tree clocks them late, the builder's
+  delay ahead of the regional gates spreads their outputs, and the tree was
+  balanced on estimated wires that routing made 25 to 35 ps longer; the
+  rework in `flow/foe_top/clock.tcl` is described with its global-route
+  result in `runs/top_route_r3.rst` and has not been routed yet;
+- the top's timing at sign-off (setup, hold in func and shift, slew) and
+  the VSS drop at the banks, as listed in `signoff/pending`; the timing
+  repair on the routed database (`make top-eco`) is described in the same
+  record;
+- the top's cell count: 53,453 own cells against the 18,000 planned; a
+  folded refine was tried outside this state and saved only 2%, since the
+  scan lanes, burst queues, accumulators and crossing FIFOs hold most cells;
+- utilization: partition 61.5% after routing against 58%, top 31.1%
   against 52%;
-- `make signoff` as a whole: its partition half has run (sign-off PASS,
-  utilization, SLVT and scan shift of the routed partition), its top half
-  waits for the top's routing;
-- RTL freeze, which waits for the top's cell count;
+- RTL freeze, which waits for the top's timing to close;
 - the seeded tracker's bound at R = 6, which does not affect the built R = 2;
 - six mutants survive the bench while it meets both bars (26 of 30 and 18
   of 20): bits in `foe_power` and `foe_magnitude`, the write count in
