@@ -9,6 +9,7 @@ JOBS    ?= 8
 
 include flow/foe_port/port.mk
 include flow/foe_top/top.mk
+include flow/foe_top/eco.mk
 
 .PHONY: ci ci-function ci-layout model cases cases-check bench mutants early floorplan-check clean
 

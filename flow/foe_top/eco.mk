@@ -1,0 +1,27 @@
+# ============================================================================
+# eco.mk : timing repair on the routed top, as a flow variant
+# ============================================================================
+
+# The routed database of the base variant is repaired with its own extracted
+# parasitics and written as the fill stage of the variant eco, whose final
+# report, SPEF and GDS then follow from the flow's own steps.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/foe_top/eco
+TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/foe_top/eco.tcl \
+                  $(TOP_ROOT)/flow/foe_top/eco.mk \
+                  $(TOP_RESULTS)/6_final.odb
+
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 5
+
+.PHONY: top-eco
+
+top-eco: top-final
+	$(TOP_STAMP) check $(TOP_WORK)/stamps/eco $(TOP_ECO_INPUTS) || { \
+	  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
+	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_INPUT_DB=../base/6_final.odb ECO_INPUT_SDC=../base/5_route.sdc \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  $(TOP_STAMP) write $(TOP_WORK)/stamps/eco $(TOP_ECO_INPUTS); }
