@@ -254,3 +254,15 @@ means that the figure does not exist at that stage.
      - 0
      - 8,868 own cells
      - ``top_route_r3.rst``
+   * - t3-eco-1
+     - c757e75
+     - ``foe_top``
+     - 2
+     - timing repair on t3-route-1, stopped in the detailed route
+     - -59.9 (flow SDC, extracted)
+     - -96,786
+     - -69.4
+     - -
+     - 877,890 at 30% of the first pass
+     - -
+     - ``top_route_r3.rst``

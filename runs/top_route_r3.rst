@@ -154,3 +154,34 @@ banks and enable registers are measured again on global routes, the root
 delay is set there with the latest leaf held under 575 ps, and the MAC
 multiplexer's scan input is delayed until the two trees meet in shift.
 Section 7 gives what that run reached.
+
+7. Timing repair on the routed database (t3-eco-1)
+==================================================
+
+``make top-eco`` was run once on the routed database of t3-route-1
+(``flow/foe_top/eco.tcl`` of c757e75, 8 threads on CPUs 0-7). With the
+extracted parasitics and the flow SDC at both corners it read:
+
+.. code-block:: text
+
+   worst slack max -59.88
+   worst slack min -69.37
+   tns max -96786.47
+   [INFO RSZ-0094] Found 2308 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 2590 instances: 1960 up, 0 up match, 0 down, 630 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 2670 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   [INFO FLW-0921] 2161 nets on new, resized or moved cells to route again
+
+repair_design found no slew to mend, although sign-off counts 72 pins over
+320 ps at SS. The incremental global route then stopped twice with
+GRT-0116 (congestion), first without the routing stage's layer settings and
+then with them. Allowed to go on with congestion, the detailed router
+reported 877,890 violations at 30% of its first pass and was stopped after
+18 minutes. Its markers were not read before this state was landed, so the
+cause is still open. No ECO database or GDS was written. The stage
+stays in the flow as written, and its next trial starts from the flow's own
+recipe for a routed database: parasitics from sign-off's SPEF per corner,
+guides kept, and only the touched nets' wires destroyed.

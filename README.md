@@ -89,8 +89,8 @@ Open:
   result in `runs/top_route_r3.rst` and has not been routed yet;
 - the top's timing at sign-off (setup, hold in func and shift, slew) and
   the VSS drop at the banks, as listed in `signoff/pending`; the timing
-  repair on the routed database (`make top-eco`) is described in the same
-  record;
+  repair on the routed database (`make top-eco`) does not work yet: its
+  first run stopped in the incremental routing (same record);
 - the top's cell count: 53,453 own cells against the 18,000 planned; a
   folded refine was tried outside this state and saved only 2%, since the
   scan lanes, burst queues, accumulators and crossing FIFOs hold most cells;
@@ -120,6 +120,7 @@ OpenROAD and Yosys), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make ci` | the test command: cases check, lock, design, bench and mutants at both levels, the four-state reset check, the partition through global placement, the top's synthesis, the early sign-off runs and the floorplan check |
 | `make signoff` | rebuilds both levels to GDS, then runs `signoff` on both and the project's own checks; logs in `build/checks/` |
 | `make port-final`, `make port-views`, `make top-final` | flow stages, each kept in `build/` and redone when its inputs' content changes |
+| `make top-eco` | timing repair on the routed top, written as the flow variant `eco` with its own final report and GDS |
 | `make model`, `make cases` | the reference model's checks; regenerates `tests/cases/` |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` may be a link
