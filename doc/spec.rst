@@ -525,17 +525,33 @@ own clock tree run and the top's tree delivers the rest, the same at all four
 ``clk`` pins. The macros' clock pins are about 40 ps earlier than their bank
 registers (Section 6).
 
-The flow builds the trees and then balances them in three steps
-(``flow/foe_top/clock.tcl``). The gate outputs to the partitions get
-repeaters, since the tree builder leaves a net with a single sink alone.
-Delay buffers in front of each partition's ``clk`` pin, or in front of the
-roots of the top's own trees, bring the partitions' mean leaf (pin arrival
-plus the partition's own mean latency, written with its views) to the mean
-of the top's registers. Delay buffers in front of the functional input of
-the root multiplexer, shared by every leaf, then raise the mean to the
-560 ps target without adding skew. In the first pass (run t2-cts-6) the
-top's trees gave 436 ps and the partitions 412 to 427 ps before these
-steps, and the mean reached 556 ps with four root buffers.
+The flow builds the trees and then reshapes and balances them
+(``flow/foe_top/clock.tcl``) in the steps below.
+
+#. The banks leave the tree that the builder gives them, whose leaf nets
+   span two bank groups. Each group gets one buffer in its accumulate
+   column, fed from one buffer beside the accumulate gate.
+#. The five gates share one clock net, and the builder's delay buffers
+   ahead of them are removed. Each gate drives one buffer of the same size,
+   so their outputs are equal by construction.
+#. The gate outputs to the partitions get repeaters, since the tree builder
+   leaves a net with a single sink alone.
+#. Delay buffers in front of each partition's ``clk`` pin, or in front of
+   the roots of the top's own trees, bring the partitions' mean leaf (pin
+   arrival plus the partition's own mean latency, written with its views)
+   to the mean of the top's registers. Delay buffers in front of each bank
+   group buffer bring the banks to 40 ps before that mean, and the enable
+   registers are brought to it as well.
+#. The design is routed globally, and the partitions, banks and enable
+   registers are measured again on those routes, because routing on M2 to
+   M7 made the top's trees 25 to 35 ps later than the M5 wires of the
+   builder's estimate (run t3-grt-1).
+#. Delay buffers in front of the functional input of the root multiplexer,
+   shared by every leaf, raise the mean towards 560 ps without adding skew,
+   and stop before the latest leaf passes 575 ps.
+#. Delay buffers in front of the scan input of the MAC multiplexer bring
+   the MAC tree to the core tree in shift, where both hang from
+   ``scan_clk``.
 
 8.2 Targets
 -----------

@@ -51,6 +51,29 @@ proc top_tree_delay {cell tag} {
     }
 }
 
+# Latest leaf among the top's own registers at the slow corner. The
+# partitions are balanced to the mean, and their own spread is 17.5 ps.
+proc latest_leaf {} {
+    sta::worst_slack -max
+    set latest 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrivals clk_core slow]} {
+            set latest [expr {max($latest, 1e12 * [dict get $arrivals clk_core slow])}]
+        }
+    }
+    return $latest
+}
+
+# The same on global routes: the new buffer's nets are routed alone and the
+# parasitics taken from the routes.
+proc routed_delay_in_front {pin_name cell tag} {
+    global_route -start_incremental
+    delay_in_front $pin_name $cell $tag
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
 # ============================================================================
 # Partition clock routes
 # ============================================================================
@@ -59,6 +82,156 @@ proc top_tree_delay {cell tag} {
 # at the north edge centre, up to 170 um. The builder leaves a net with a
 # single sink alone, so these routes get repeaters here.
 repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
+# ============================================================================
+# Bank clock structure
+# ============================================================================
+
+# The builder gives the banks a tree of their own, whose leaf nets span two
+# bank groups, so the banks came 17 ps after the register mean once routed
+# (t3-route-1) where the specification wants them about 40 ps before. The
+# banks' clock pins leave that tree, which is removed, and each bank group
+# gets a buffer in its accumulate column, fed by one buffer beside the
+# accumulate gate. The group buffers are delayed to their aim further down.
+set block       [ord::get_db_block]
+set dbu         [$block getDefUnits]
+set bank_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set acc_net     [$block findNet gclk_acc]
+if {$acc_net eq "NULL"} {
+    utl::error FLW 942 "no net gclk_acc"
+}
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        regexp {_p(\d+)\.} [$inst getName] -> port
+        dict lappend groups $port $inst
+    }
+}
+
+set gate_inst [$block findInst u_gate_acc.u_icg]
+lassign [$gate_inst getLocation] gate_x gate_y
+set bank_root [odb::dbInst_create $block $root_master clock_bank_root]
+$bank_root setLocation $gate_x [expr {$gate_y - [[$gate_inst getMaster] getHeight]}]
+$bank_root setPlacementStatus PLACED
+[$bank_root findITerm A] connect $acc_net
+set root_net [odb::dbNet_create $block clock_bank_root_net]
+$root_net setSigType CLOCK
+[$bank_root findITerm Y] connect $root_net
+
+set moved 0
+dict for {port banks} $groups {
+    set x 0
+    set y 0
+    foreach bank $banks {
+        foreach pin_name {rclk wclk} {
+            set box [[$bank findITerm $pin_name] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set x [expr {$x / (2 * [llength $banks])}]
+    set y [expr {$y / (2 * [llength $banks])}]
+
+    set buffer [odb::dbInst_create $block $bank_master clock_bank_p$port]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $root_net
+    set group_net [odb::dbNet_create $block clock_bank_p${port}_net]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach bank $banks {
+        foreach pin_name {rclk wclk} {
+            set iterm [$bank findITerm $pin_name]
+            $iterm disconnect
+            $iterm connect $group_net
+            incr moved
+        }
+    }
+}
+
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_gclk_acc [$inst getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                break
+            }
+        }
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            continue
+        }
+        $output disconnect
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set found 1
+    }
+}
+utl::info FLW 943 "$moved bank clock pins on [dict size $groups] group buffers, $removed bank tree buffers removed"
+estimate_parasitics -placement
+
+# ============================================================================
+# Gate inputs and outputs
+# ============================================================================
+
+# The builder balanced the gated trees by delay buffers ahead of the gates,
+# so the gate outputs spread over 47.5 ps at SS (t3-route-1). The five gates
+# now share the accumulate gate's clock net, the emptied delay buffers are
+# removed, and the partitions are balanced below their gates instead. Each
+# gate then drives one buffer of the same size beside it, which takes its
+# old load.
+set shared_net [[[$block findInst u_gate_acc.u_icg] findITerm CLK] getNet]
+foreach gate {p0 p1 p2 p3} {
+    set iterm [[$block findInst u_gate_$gate.u_icg] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $shared_net
+}
+
+set found 1
+set removed 0
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || ![string match BUF* [$master getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                break
+            }
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+            continue
+        }
+        $output disconnect
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $inst
+        incr removed
+        set found 1
+    }
+}
+utl::info FLW 945 "five gates on net [$shared_net getName], $removed delay buffers removed"
+estimate_parasitics -placement
+
+foreach gate {p0 p1 p2 p3 acc} {
+    lassign [[$block findInst u_gate_$gate.u_icg] getLocation] x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net gclk_$gate \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_gate_out_$gate -net_name gclk_${gate}_tree
+}
 estimate_parasitics -placement
 
 # ============================================================================
@@ -100,6 +273,112 @@ while {$latest - $top_mean > 6.0 && $added < 40} {
 puts [format "clock: top register mean %.1f ps after %d delay stages, latest partition %.1f ps" $top_mean $added $latest]
 
 # ============================================================================
+# Bank clock delay
+# ============================================================================
+
+proc bank_arrival {port} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_nets clock_bank_p${port}_net] -filter "direction == input"] {
+        set total [expr {$total + [clock_arrival [get_full_name $pin]]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+foreach port [lsort [dict keys $groups]] {
+    set added 0
+    set arrival [bank_arrival $port]
+    while {$top_mean - 40.0 - $arrival > 6.0 && $added < 40} {
+        delay_in_front clock_bank_p$port/A $delay_cell clock_delay_bank_p${port}_$added
+        incr added
+        estimate_parasitics -placement
+        set arrival [bank_arrival $port]
+    }
+    puts [format "clock: banks of port %s at %.1f ps after %d delay buffers, aim %.1f ps" $port $arrival $added [expr {$top_mean - 40.0}]]
+}
+
+# ============================================================================
+# Gate enable registers
+# ============================================================================
+
+# Each gate's enable register sits beside its gate on the root branch, where
+# the builder clocks it some 300 ps before the other leaves. It must be an
+# ordinary leaf of the balanced tree, or the sequencer's paths into it lose
+# that time, so it is delayed to the top's register mean as well.
+set enable_pins [get_pins -of_objects [get_cells u_gate_*.enable_q*] -filter "direction == input && is_clock"]
+if {[llength $enable_pins] != 5} {
+    utl::error FLW 941 "expected five gate enable registers, found [llength $enable_pins]"
+}
+set enable_pins [lmap pin $enable_pins {get_full_name $pin}]
+foreach pin $enable_pins {
+    set tag   clock_delay_[regsub -all {\W} [lindex [split $pin .] 0] _]
+    set added 0
+    set leaf  [clock_arrival $pin]
+    while {$top_mean - $leaf > 6.0 && $added < 40} {
+        delay_in_front $pin $delay_cell ${tag}_$added
+        incr added
+        estimate_parasitics -placement
+        set leaf [clock_arrival $pin]
+    }
+    puts [format "clock: %s at %.1f ps after %d delay buffers" $pin $leaf $added]
+}
+
+# ============================================================================
+# Balance on global routes
+# ============================================================================
+
+# The tree was built and balanced with every clock wire on M5. Routed on M2
+# to M7, the top's trees came 25 to 35 ps later and the partitions' clock
+# pins 12 to 19 ps later (run t3-grt-1), so the groups are measured again on
+# global routes and brought back together, and the root delay is set there.
+# The flow clears the routing stage's settings here, so the layers of
+# config.mk are named again for route.tcl.
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+source $::env(FOE_ROOT)/flow/foe_top/route.tcl
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+
+set top_mean [mean_clock_arrival clk_core slow]
+puts [format "clock: top register mean %.1f ps on global routes" $top_mean]
+
+for {set port 0} {$port < 4} {incr port} {
+    set pin   u_port$port/clk
+    set leaf  [expr {[clock_arrival $pin] + $::port_clock_mean(slow)}]
+    set added 0
+    while {$top_mean - $leaf > 6.0 && $added < 20} {
+        routed_delay_in_front $pin $delay_cell clock_routed_p${port}_$added
+        incr added
+        set leaf [expr {[clock_arrival $pin] + $::port_clock_mean(slow)}]
+    }
+    puts [format "clock: u_port%d leaves at %.1f ps on global routes after %d delay buffers" $port $leaf $added]
+}
+
+foreach pin $enable_pins {
+    set tag   clock_routed_[regsub -all {\W} [lindex [split $pin .] 0] _]
+    set added 0
+    set leaf  [clock_arrival $pin]
+    while {$top_mean - $leaf > 6.0 && $added < 20} {
+        routed_delay_in_front $pin $delay_cell ${tag}_$added
+        incr added
+        set leaf [clock_arrival $pin]
+    }
+    puts [format "clock: %s at %.1f ps on global routes after %d delay buffers" $pin $leaf $added]
+}
+
+foreach port [lsort [dict keys $groups]] {
+    set added 0
+    set arrival [bank_arrival $port]
+    while {$top_mean - 40.0 - $arrival > 6.0 && $added < 20} {
+        routed_delay_in_front clock_bank_p$port/A $delay_cell clock_routed_bank_p${port}_$added
+        incr added
+        set arrival [bank_arrival $port]
+    }
+    puts [format "clock: banks of port %s at %.1f ps on global routes after %d delay buffers" $port $arrival $added]
+}
+
+# ============================================================================
 # Root delay
 # ============================================================================
 
@@ -111,16 +390,69 @@ set root_pin u_clk_mux_core.u_mux/A1
 set root_target 560.0
 set added 0
 set mean [mean_clock_arrival clk_core slow]
-while {$root_target - $mean > 10.0 && $added < 60} {
-    delay_in_front $root_pin $delay_cell clock_delay_root_$added
+while {$root_target - $mean > 10.0 && [latest_leaf] < 575.0 && $added < 60} {
+    routed_delay_in_front $root_pin $delay_cell clock_delay_root_$added
     incr added
-    estimate_parasitics -placement
     set mean [mean_clock_arrival clk_core slow]
 }
-puts [format "clock: register mean %.1f ps after %d root delay buffers" $mean $added]
+puts [format "clock: register mean %.1f ps, latest leaf %.1f ps, on global routes after %d root delay buffers" $mean [latest_leaf] $added]
 
+# ============================================================================
+# Scan clock of the MAC tree
+# ============================================================================
+
+# In shift both trees hang from scan_clk, and the core tree below its
+# multiplexer is some 200 ps longer than the MAC tree below its own. Hold
+# then failed from the core side of the crossing FIFOs to the MAC side by
+# up to 242 ps in shift (t3-route-1). The MAC multiplexer's scan input is
+# delayed until the two trees' means meet, with scan_clk timed for the
+# measurement alone. Function mode never passes this input.
+set core_pins {}
+set mac_pins  {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrivals clk_mac slow]} {
+        lappend mac_pins $pin
+    } elseif {[dict exists $arrivals clk_core slow]} {
+        lappend core_pins $pin
+    }
+}
+
+proc scan_mean {pins} {
+    sta::worst_slack -max
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrivals scan_probe slow]} {
+            set total [expr {$total + 1e12 * [dict get $arrivals scan_probe slow]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        utl::error FLW 946 "no register reached by scan_clk"
+    }
+    return [expr {$total / $count}]
+}
+
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+set_case_analysis 1 [get_ports test_mode]
+set core_scan [scan_mean $core_pins]
+set mac_scan  [scan_mean $mac_pins]
+set added 0
+while {$core_scan - $mac_scan > 15.0 && $added < 40} {
+    routed_delay_in_front u_clk_mux_mac.u_mux/B1 $delay_cell clock_delay_scan_mac_$added
+    incr added
+    set mac_scan [scan_mean $mac_pins]
+}
+puts [format "clock: in shift, core registers at %.1f ps and MAC registers at %.1f ps after %d delay buffers" $core_scan $mac_scan $added]
+unset_case_analysis [get_ports test_mode]
+delete_clock [get_clocks scan_probe]
+
+# The SDC is read next with these parasitics, so that its port budgets take
+# the mean arrival of the routed tree.
 detailed_placement
-estimate_parasitics -placement
 
 # ============================================================================
 # Constraints on the balanced tree, then repair
