@@ -266,3 +266,15 @@ means that the figure does not exist at that stage.
      - 877,890 at 30% of the first pass
      - -
      - ``top_route_r3.rst``
+   * - t3-grt-3
+     - 95e8d0d
+     - ``foe_top``
+     - 2
+     - global route and repair, reworked tree
+     - -6.5
+     - -112
+     - -6.8
+     - 0 tracks
+     - -
+     - not kept
+     - ``top_route_r3.rst``

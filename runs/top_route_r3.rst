@@ -185,3 +185,46 @@ cause is still open. No ECO database or GDS was written. The stage
 stays in the flow as written, and its next trial starts from the flow's own
 recipe for a routed database: parasitics from sign-off's SPEF per corner,
 guides kept, and only the touched nets' wires destroyed.
+
+8. The reworked tree at global route (t3-grt-3)
+===============================================
+
+Run t3-grt-3 repeated the clock tree and global routing of t3 from the same
+placement with the reworked ``flow/foe_top/clock.tcl`` (7 threads on CPUs
+8-14). The tree step printed:
+
+.. code-block:: text
+
+   [INFO FLW-0943] 16 bank clock pins on 4 group buffers, 4 bank tree buffers removed
+   [INFO FLW-0945] five gates on net clknet_1_1__leaf_root_clk_core, 11 delay buffers removed
+   clock: top register mean 477.2 ps on global routes
+   clock: u_port0 leaves at 472.7 ps on global routes after 1 delay buffers
+   clock: u_port3 leaves at 494.2 ps on global routes after 2 delay buffers
+   clock: banks of port 0 at 439.0 ps on global routes after 2 delay buffers
+   clock: banks of port 1 at 450.3 ps on global routes after 2 delay buffers
+   clock: register mean 551.3 ps, latest leaf 585.2 ps, on global routes after 3 root delay buffers
+   clock: in shift, core registers at 513.0 ps and MAC registers at 518.7 ps after 11 delay buffers
+
+The table compares the two runs at global route, with the flow's own
+repair and global-route parasitics at SS.
+
+==============================  ==============  ==============
+Figure                          t3-grt-1        t3-grt-3
+==============================  ==============  ==============
+Setup WNS before repair (ps)    -153.9          -117.6
+Setup TNS before repair (ps)    -115,414        -39,915
+Failing endpoints               3,714           2,474
+Setup WNS after repair (ps)     -52.6           -6.5
+Setup TNS after repair (ps)     -58,278         -112
+Hold WNS after repair (ps)      -31.9           -6.8
+Hold buffers at global route    16              57
+Overflow                        0               0
+Tree and repair stage           14:48           50:13
+Global route and repair         37:04           38:22
+==============================  ==============  ==============
+
+The tree step took 35 minutes longer, most of it in hold repair of the scan
+inputs after the gates were moved, and 5 minutes in its own global route.
+The BUFx4 delay step of about 20 ps still leaves a partition up to 17 ps
+after the top's mean and a bank group 13 ps later than its aim. The
+reworked tree has not been routed in detail or signed off in this state.

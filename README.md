@@ -59,8 +59,7 @@ failed. Crossings pass since commit 29ab1dd.
 Figures come from commits 9f3443e (partition, run p2-route-2) and 4d1d15f
 (top, run t3-route-1), recorded in `runs/`. The top took 2 h 22 min from
 synthesis to GDS on 8 threads, and its sign-off run 69 minutes. A full
-`make ci` from a clean clone of f211e38 passed in about 20 minutes on 7
-cores.
+`make ci` from a clean clone of c757e75 passed in 18 min 43 s on 8 cores.
 
 Closed in this state:
 
@@ -82,11 +81,13 @@ Closed in this state:
 
 Open:
 
-- the top's clock tree: the banks' own tree clocks them late, the builder's
-  delay ahead of the regional gates spreads their outputs, and the tree was
-  balanced on estimated wires that routing made 25 to 35 ps longer; the
-  rework in `flow/foe_top/clock.tcl` is described with its global-route
-  result in `runs/top_route_r3.rst` and has not been routed yet;
+- the top's clock tree: in t3-route-1 the banks' own tree clocked them
+  late, the builder's delay ahead of the regional gates spread their
+  outputs, and the tree was balanced on estimated wires that routing made
+  25 to 35 ps longer. The rework in `flow/foe_top/clock.tcl` (95e8d0d)
+  reached -6.5 ps setup and -6.8 ps hold at global route (run t3-grt-3,
+  against -52.6 ps and -31.9 ps), and has not been routed in detail or
+  signed off yet;
 - the top's timing at sign-off (setup, hold in func and shift, slew) and
   the VSS drop at the banks, as listed in `signoff/pending`; the timing
   repair on the routed database (`make top-eco`) does not work yet: its
