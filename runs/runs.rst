@@ -278,3 +278,15 @@ means that the figure does not exist at that stage.
      - -
      - not kept
      - ``top_route_r3.rst``
+   * - t3-route-3
+     - 95e8d0d
+     - ``foe_top``
+     - 2
+     - detailed route and GDS, reworked tree; no sign-off run
+     - -22.6 (flat, SPEF)
+     - -21,432
+     - +0.9 SS, -21.0 FF (flat)
+     - 0 tracks
+     - 0
+     - not kept
+     - ``top_route_r3.rst``

@@ -228,3 +228,34 @@ inputs after the gates were moved, and 5 minutes in its own global route.
 The BUFx4 delay step of about 20 ps still leaves a partition up to 17 ps
 after the top's mean and a bank group 13 ps later than its aim. The
 reworked tree has not been routed in detail or signed off in this state.
+
+9. The reworked tree routed (t3-route-3)
+========================================
+
+The same run was taken on through detailed routing and GDS (14 threads on
+CPUs 0-13, so its detailed route does not repeat exactly at the flow's
+default of 8). The router reached 0 violations in its eighth iteration
+(18,678, 2,085, then 15, 2, 2, 0) in 42:48, with no antenna violation. The
+top's sign-off was not run on it. The project's clock report and flat
+timing on its final netlist and SPEF gave:
+
+.. code-block:: text
+
+   CLOCK slow  insertion_ps                  582.9  latest leaf, limit 595 at slow
+   CLOCK slow  mean_ps                       543.0  aim about 560 at slow
+   CLOCK slow  skew_block_ps                  83.2  limit 100
+   CLOCK slow  gate_spread_ps                  0.8  limit 40
+   CLOCK slow  macro_lead_ps                  34.3  register mean less macro mean, aim about 40
+   CLOCK slow PASS
+   CLOCK fast  skew_block_ps                  69.8  limit 100
+   CLOCK fast PASS
+   FLAT slow setup_wns_ps -22.6 tns_ps -21431.7 failing 2110 hold_wns_ps 0.9 tns_ps 0.0 failing 0 parasitics spef
+   FLAT fast setup_wns_ps 100.7 tns_ps 0.0 failing 0 hold_wns_ps -21.0 tns_ps -13236.3 failing 1694 parasitics spef
+
+Every clock target is met at both corners, and the bank setup paths of
+t3-route-1 are gone. The root delay stopped at three buffers with the
+latest leaf at its cap, so the mean is 17 ps under the 560 ps aim, and the
+tap paths into the partitions, whose budget grows with our mean, now fail
+setup by up to 21.8 ps at SS. The next pass narrows the top's own leaf
+spread (40 ps from mean to latest) so that the mean can reach 560 ps, and
+adds hold margin on the tap paths at FF.

@@ -25,7 +25,10 @@ measured figure, with the run and commit that produced it. The design is
 on the state of commit 9f3443e). The top is routed to GDS (run t3-route-1,
 flow of commit 4d1d15f) and its first whole sign-off run gave SIGNOFF FAIL
 with 25 checks passed and crossings, slack, electrical, IR drop and record
-failed. Crossings pass since commit 29ab1dd.
+failed. Crossings pass since commit 29ab1dd. With the reworked clock tree
+of commit 95e8d0d the top was routed again (run t3-route-3, no sign-off
+run yet): the clock report passes at both corners and flat timing improves,
+as the rows marked t3-route-3 show.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -35,11 +38,11 @@ failed. Crossings pass since commit 29ab1dd.
 | Hold at FF and SS, partition | >= 0 | +0.3 ps at FF, +25.4 ps at SS, sign-off | p2-route-2 (flow of 4030637), sign-off at 9f3443e |
 | Setup, top | WNS >= 0 | -75.9 ps func SS (210 endpoints, banks of port 2 to their sum registers), sign-off | t3-route-1, 4d1d15f |
 | Hold, top | >= 0 | -20.1 ps func FF (51 endpoints); -241.8 ps in shift at SS (77, crossing FIFOs), sign-off | t3-route-1, 4d1d15f |
-| Flat timing across the hierarchy | >= 0 | SS setup -75.9 ps, hold -4.5 ps; FF setup +98.2 ps, hold -33.8 ps | t3-route-1, `make flat-timing` at 4d1d15f |
-| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | mean 594.7 ps, latest 655.1 ps at SS (miss); latest 410.1 ps at FF | t3-route-1, `make clock-report` at 4d1d15f |
-| Skew across the block, within a partition | 100 ps, 80 ps | 88.5 ps SS, 80.0 ps FF; 17.5 ps SS and 16.3 ps FF in each partition | t3-route-1, `make clock-report` at 4d1d15f |
-| Regional gate outputs | within 40 ps | 47.5 ps SS (miss), 27.7 ps FF | t3-route-1, `make clock-report` at 4d1d15f |
-| Bank clocks ahead of their registers | about 40 ps | 17.4 ps after the register mean at SS (miss) | t3-route-1, `make clock-report` at 4d1d15f |
+| Flat timing across the hierarchy | >= 0 | SS setup -22.6 ps (tap registers), hold +0.9 ps; FF setup +100.7 ps, hold -21.0 ps (t3-route-1: SS setup -75.9 ps) | t3-route-3, flat timing script at 95e8d0d |
+| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | mean 543.0 ps, latest 582.9 ps at SS (t3-route-1: latest 655.1 ps) | t3-route-3, clock report at 95e8d0d |
+| Skew across the block, within a partition | 100 ps, 80 ps | 83.2 ps SS, 69.8 ps FF; 17.5 ps SS and 16.3 ps FF in each partition | t3-route-3, clock report at 95e8d0d |
+| Regional gate outputs | within 40 ps | 0.8 ps SS and FF (t3-route-1: 47.5 ps) | t3-route-3, clock report at 95e8d0d |
+| Bank clocks ahead of their registers | about 40 ps | 34.3 ps SS, 35.0 ps FF (t3-route-1: 17.4 ps after) | t3-route-3, clock report at 95e8d0d |
 | Slew, capacitance, fanout | Liberty's limits | 72 pins over 320 ps at SS, worst 457.5 ps (miss) | t3-route-1, sign-off at 4d1d15f |
 | SLVT share | 35% of cells | 16.17% of 169,712 (partition 20.55%, top 8.78%) | t3-route-1, `make slvt-share` at 4d1d15f |
 | Utilization, partition | 58% | 61.5% routed (miss, listed) | p2-route-2, sign-off at 9f3443e |
@@ -86,8 +89,9 @@ Open:
   outputs, and the tree was balanced on estimated wires that routing made
   25 to 35 ps longer. The rework in `flow/foe_top/clock.tcl` (95e8d0d)
   reached -6.5 ps setup and -6.8 ps hold at global route (run t3-grt-3,
-  against -52.6 ps and -31.9 ps), and has not been routed in detail or
-  signed off yet;
+  against -52.6 ps and -31.9 ps), and routed (t3-route-3) it meets every
+  clock target, but its mean of 543 ps leaves the tap paths 22.6 ps short
+  at SS; it has not been signed off yet;
 - the top's timing at sign-off (setup, hold in func and shift, slew) and
   the VSS drop at the banks, as listed in `signoff/pending`; the timing
   repair on the routed database (`make top-eco`) does not work yet: its
