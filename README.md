@@ -47,7 +47,7 @@ as the rows marked t3-route-3 show.
 | SLVT share | 35% of cells | 16.17% of 169,712 (partition 20.55%, top 8.78%) | t3-route-1, `make slvt-share` at 4d1d15f |
 | Utilization, partition | 58% | 61.5% routed (miss, listed) | p2-route-2, sign-off at 9f3443e |
 | Utilization, top; channels | 52%; 12 um | 31.1% of the free core after routing (miss, listed); channels 11.916 um | t3-route-1, `make utilization` at 4d1d15f |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6; top M2-M7 | p2-route-2, t3-route-1 |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6; top M2-M7 | p2-route-2 at 9f3443e; t3-route-1 at 4d1d15f |
 | IR drop | 1.5% per level | partition 0.29%; top VDD 1.22%, VSS 1.63% (miss), with each partition's own power | p2-route-2 at 9f3443e; t3-route-1 at 4d1d15f |
 | DRC, LVS | clean | 0 violations and LVS pass at both levels (metal traced to pins; the kit has no device deck) | p2-route-2 at 9f3443e; t3-route-1 at 4d1d15f |
 | Idle standard-cell power | 18% of full load | 5.25% (302.7 mW full, 15.9 mW idle, TT, extracted parasitics of both levels) | t3-route-1 with p2-route-2, `make idle-power` at 4d1d15f |
@@ -55,7 +55,7 @@ as the rows marked t3-route-3 show.
 | Reset: no unknown control output | none | 0 unknown samples over 1,025 clk_core and 356 clk_mac cycles | `make reset-xcheck` at 4d1d15f |
 | Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage in the top's run, 4d1d15f |
 | Cells, top | 18,000 planned (limit file 36,000) | 53,453 own cells at synthesis (listed); sign-off's size check passes them against 54,000 | t3-route-1, 4d1d15f |
-| Cells in all | about 122,000 placed | 169,712 standard cells after routing (4 x 26,653 + 63,100) | p2-route-2, t3-route-1 |
+| Cells in all | about 122,000 placed | 169,712 standard cells after routing (4 x 26,653 + 63,100) | p2-route-2 at 4030637; t3-route-1 at 4d1d15f, `make slvt-share` |
 
 ## Closed and open
 
@@ -102,6 +102,8 @@ Open:
 - utilization: partition 61.5% after routing against 58%, top 31.1%
   against 52%;
 - RTL freeze, which waits for the top's timing to close;
+- the floorplan check has no item yet for the port buffer strip, which the
+  review's DR-11 asks of it;
 - the seeded tracker's bound at R = 6, which does not affect the built R = 2;
 - six mutants survive the bench while it meets both bars (26 of 30 and 18
   of 20): bits in `foe_power` and `foe_magnitude`, the write count in
