@@ -82,6 +82,23 @@ proc routed_delay_in_front {pin_name cell tag} {
 # at the north edge centre, up to 170 um. The builder leaves a net with a
 # single sink alone, so these routes get repeaters here.
 repair_clock_nets -max_wire_length 60
+
+# A repeater that the wire repair put in front of several leaf buffers drove
+# six of them over 39 um with a BUFx12f, and its leaves were the latest of
+# the block, 50 ps after the top's register mean (t3-route-3). Such
+# repeaters take the tree's own buffer size.
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match wire* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 2} {
+        replace_cell [$inst getName] BUFx24_ASAP7_75t_L
+        incr upsized
+    }
+}
+utl::info FLW 947 "$upsized clock repeaters with several loads upsized"
 estimate_parasitics -placement
 
 # ============================================================================

@@ -13,3 +13,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::info FLW 911 "$cleared clock nets on default rules"
+
+# Repair after global routing keeps a margin on slew and capacitance. Sign-off
+# counted 72 pins over Liberty's 320 ps at SS on the routed top, all of them
+# passed by the repair on global-route parasitics (t3-route-1).
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN)  20
