@@ -489,6 +489,57 @@ if {[llength $partitions]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffer strip (top)
+# ----------------------------------------------------------------------------
+
+# The rows of the strip lie under the partitions, and every port on the south
+# edge meets exactly one buffer, placed in the strip.
+if {[llength $partitions] && ![dict exists $settings STRIP_ROWS]} {
+    fail strip "config.mk sets no STRIP_ROWS"
+} elseif {[llength $partitions]} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set strip_top  [expr {[$core yMin] + [dict get $settings STRIP_ROWS] * $row_height}]
+    set before     $failures
+    foreach name $partitions {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getBBox] yMin] < $strip_top} {
+            fail strip "$name reaches into the strip, [format %.3f [microns [expr {$strip_top - [[$inst getBBox] yMin]}]]] um"
+        }
+    }
+    set south      0
+    set unbuffered {}
+    set outside    {}
+    foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        if {[$box yMin] > [$die yMin]} {
+            continue
+        }
+        incr south
+        set net [$bterm getNet]
+        set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+        if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            lappend unbuffered [$bterm getName]
+            continue
+        }
+        if {[[[[lindex $iterms 0] getInst] getBBox] yMax] > $strip_top} {
+            lappend outside [$bterm getName]
+        }
+    }
+    if {!$south} {
+        fail strip "no port on the south edge"
+    }
+    if {[llength $unbuffered]} {
+        fail strip "[llength $unbuffered] south ports without a single buffer: [some $unbuffered]"
+    }
+    if {[llength $outside]} {
+        fail strip "[llength $outside] south port buffers above the strip: [some $outside]"
+    }
+    if {$failures == $before} {
+        pass strip "$south south ports, each on one buffer inside the [format %.3f [microns [expr {$strip_top - [$core yMin]}]]] um strip"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
