@@ -397,6 +397,7 @@
       wait_quiet();
     end
     log_entries();
+    close_words();
     /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++) reg_read(A_SEED + p, RD_EXACT, {1'b0, seed_register[p]});
     /*verilator unroll_disable*/
@@ -444,6 +445,44 @@
     foreach (ids[i])
       $display("log table entry %0d on port %0d: load word %h, latency %0d", entries[i], burst_port[ids[i]],
                burst_word[ids[i]], burst_load[ids[i]] - burst_last[ids[i]]);
+    wait_quiet();
+  endtask
+
+  // Two noise-free tones on the default seeds of ports 0 and 2. The first has
+  // a Y peak word whose I and Q differ by a few LSB, so that the approximate
+  // magnitude must take the larger of two close parts. The second is weak, so
+  // that its three powers stay below 2^20 and each partial product of the
+  // squares reaches the logarithm. Each tone was picked so that its peak
+  // magnitude or load word changes when one bit of such a term is lost.
+  task automatic close_words();
+    int          ids   [$];
+    int          peak;
+    longint      power;
+    logic [31:0] base;
+    make_set(51, 31'(32'h5A5A5A5A), -3.28, 1.64, 1.959, 13.0, 0.0);
+    peak = set_peak[51] + 4 * R;
+    check(absolute(accumulator[3][peak]) - absolute(accumulator[2][peak]) inside {[2:16]},
+          $sformatf("set 51: Y peak word %0d %0d is no close pair", accumulator[2][peak], accumulator[3][peak]));
+    make_set(52, 31'(32'h5A5A5A5C), -4.08, 0.35, 5.467, 0.7, 0.0);
+    peak = set_peak[52] + 4 * R;
+    /*verilator unroll_disable*/
+    for (int i = peak - 1; i <= peak + 1; i++) begin
+      if (i < 0 || i >= HYPS) continue;
+      power = 0;
+      /*verilator unroll_disable*/
+      for (int a = 0; a < 4; a++) power += accumulator[a][i] * accumulator[a][i];
+      check(power < (64'd1 << 20), $sformatf("set 52: power %0d at hypothesis %0d", power, i - 4 * R));
+    end
+
+    // apart, so that each has the search to itself
+    base = timer + 500;
+    ids.push_back(plan(0, epoch, base, 3, 51));
+    ids.push_back(plan(2, epoch, base + 200, 7, 52));
+    send_entries(ids);
+    wait_all(ids);
+    foreach (ids[i])
+      $display("close words on port %0d: load word %h, magnitude %0d", burst_port[ids[i]], burst_word[ids[i]],
+               set_magnitude[burst_set[ids[i]]]);
     wait_quiet();
   endtask
 
@@ -897,6 +936,14 @@
   // ==========================================================================
   // registers
   // ==========================================================================
+  // Read of a register whose value the mirror knows.
+  task automatic read_known(logic [7:0] address);
+    if (address == A_ID) reg_read(address, RD_EXACT, 32'h464F4500 + R);
+    else if (address >= A_SEED && address < A_SEED + 4) reg_read(address, RD_EXACT, {1'b0, seed_register[address - A_SEED]});
+    else if (address >= A_THRESHOLD && address < A_THRESHOLD + 4) reg_read(address, RD_EXACT, threshold_register[address - A_THRESHOLD]);
+    else reg_read(address, RD_EXACT, 0);
+  endtask
+
   task automatic run_registers();
     logic [31:0] values    [$];
     logic [7:0]  unused    [$];
@@ -905,6 +952,7 @@
     int          set;
     int          magnitude;
     logic [63:0] reserved  [4];
+    logic [7:0]  addresses [16];
     boot();
     tx_policy = TX_RANDOM;
     idle_valid = 2;
@@ -1035,6 +1083,26 @@
     reg_write_one(A_READ_DROPS, 0);
     reg_read(A_READ_DROPS, RD_EXACT, 0);
     wait_quiet();
+
+    // a full queue from every word position
+    // Sixteen one-word records fill the queue exactly and none may be dropped.
+    // One more record between the rounds moves the queue's first word by one
+    // position, so sixteen rounds hold it full from every position.
+    addresses = '{A_ID, A_SEED, A_SEED + 1, A_SEED + 2, A_SEED + 3, A_THRESHOLD, A_THRESHOLD + 1,
+                  A_THRESHOLD + 2, A_THRESHOLD + 3, 8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26};
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      tx_policy = TX_LOW;
+      wait_mac_cycles(4);
+      foreach (addresses[i]) read_known(addresses[(i + round) % 16]);
+      wait_rx_empty();
+      wait_mac_cycles(60);
+      check(mac_tx_valid === 1'b1, $sformatf("round %0d: no record waiting with the queue full", round));
+      tx_policy = TX_ALWAYS;
+      wait_quiet();
+      read_known(A_ID);
+      wait_quiet();
+    end
 
     // write data words with a reserved bit set are malformed and not written
     reserved = '{64'h0000_0001_0000_0123, 64'h0000_8000_0000_0456, 64'h8000_0000_0000_0789,
