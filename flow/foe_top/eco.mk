@@ -2,16 +2,22 @@
 # eco.mk : timing repair on the routed top, as a flow variant
 # ============================================================================
 
-# The routed database of the base variant is repaired with its own extracted
-# parasitics and written as the fill stage of the variant eco, whose final
-# report, SPEF and GDS then follow from the flow's own steps.
+# The routed database of the base variant is balanced and repaired with its
+# own extracted parasitics and written as the fill stage of the variant eco,
+# whose final report, SPEF and GDS then follow from the flow's own steps. The
+# clock balance and the repair run in two sessions, so that the repair reads
+# the SDC on the balanced tree.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/foe_top/eco
-TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/foe_top/eco.tcl \
+TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
+                  $(TOP_ROOT)/flow/foe_top/eco.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco.mk \
-                  $(TOP_RESULTS)/6_final.odb
+                  $(TOP_RESULTS)/5_route.odb
 
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN  ?= 5
+ECO_SETUP_MARGIN        ?= 0
+ECO_HOLD_MARGIN         ?= 5
+ECO_CLOCK_AIM_MAX       ?= 570
+ECO_CLOCK_TOP_LEAD      ?= 10
+ECO_RESET_DELAY_BUFFERS ?= 6
 
 .PHONY: top-eco
 
@@ -19,9 +25,14 @@ top-eco: top-final
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/eco $(TOP_ECO_INPUTS) || { \
 	  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_clock \
+	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \
+	    ECO_CLOCK_AIM_MAX=$(ECO_CLOCK_AIM_MAX) ECO_CLOCK_TOP_LEAD=$(ECO_CLOCK_TOP_LEAD) \
+	    ECO_RESET_DELAY_BUFFERS=$(ECO_RESET_DELAY_BUFFERS) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_INPUT_DB=../base/6_final.odb ECO_INPUT_SDC=../base/5_route.sdc \
+	    ECO_INPUT_DB=6_0_eco_clock.odb ECO_INPUT_SDC=../base/5_route.sdc \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(TOP_STAMP) write $(TOP_WORK)/stamps/eco $(TOP_ECO_INPUTS); }

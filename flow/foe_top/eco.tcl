@@ -2,84 +2,77 @@
 # eco.tcl : timing repair on the routed top
 # ============================================================================
 
+# The SDC is read here afresh, because its port budgets follow the mean
+# arrival, which the clock balance moved, and an input delay on a reference
+# pin can't be replaced within one session.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT_DB) $::env(ECO_INPUT_SDC)
+if {![grt::have_routes]} {
+    utl::error FLW 922 "$::env(ECO_INPUT_DB) holds no global routes"
+}
+global_route -start_incremental
+
+# Nets that the clock balance left alone keep the parasitics extracted from
+# the routed wires. Its new nets have none and are timed with their pin loads.
+read_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(FOE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set block [ord::get_db_block]
+
 # ============================================================================
-# Parasitics of the routed wires
+# Repair
 # ============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Nets that keep their wires keep their extracted parasitics through the
+# repair, so sizing is judged on the routed wires. Pin swaps, clones and
+# buffer removal would rewire cells that stay, so they are left out.
+set keep_nets {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$keep_nets
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$keep_nets
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # ============================================================================
-# Repair
+# Routing
 # ============================================================================
-
-# Every instance's place and master before the repair. A net on any cell
-# that is new, resized or moved loses its wires and is routed again. Pin
-# swaps, clones and buffer removal would change nets on cells that stay as
-# they were, so repair leaves them out.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-remove_fillers
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-
-# Slew and capacitance first, on the extracted parasitics: sign-off found
-# 72 pins over Liberty's 320 ps at SS after the flow's own repair.
-repair_design
-
-set keep_nets {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$keep_nets
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$keep_nets
 
 detailed_placement
 check_placement -verbose
 
-set touched {}
+set changed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now  [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    set name [$inst getName]
+    set now  [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        incr changed
     }
-  }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 921 "[dict size $touched] nets on new, resized or moved cells to route again"
+utl::info FLW 921 "$changed instances new, resized or moved by the repair and legalization"
 
-global_route -end_incremental -allow_congestion
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# ============================================================================
-# Routing of the touched nets
-# ============================================================================
-
+# The detailed router takes every net again from its guide, which the
+# incremental global route kept for the nets that did not change.
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -90,6 +83,8 @@ check_placement -verbose
 # ============================================================================
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
+read_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
