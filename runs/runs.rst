@@ -282,7 +282,7 @@ means that the figure does not exist at that stage.
      - 95e8d0d
      - ``foe_top``
      - 2
-     - detailed route and GDS, reworked tree; no sign-off run
+     - detailed route and GDS, reworked tree; sign-off in ``top_route_r4.rst``
      - -22.6 (flat, SPEF)
      - -21,432
      - +0.9 SS, -21.0 FF (flat)
@@ -290,3 +290,27 @@ means that the figure does not exist at that stage.
      - 0
      - not kept
      - ``top_route_r3.rst``
+   * - t3-signoff-3
+     - 6c5bea8 on the database of t3-route-3
+     - ``foe_top``
+     - 2
+     - sign-off: SIGNOFF OPEN, 26 checks passed, ir, slack, electrical and record open
+     - -9.1
+     - not given
+     - -18.5 FF, -96.9 in shift
+     - -
+     - 0 (deck on 118 of 588 windows)
+     - 8,574 own cells
+     - ``top_route_r4.rst``
+   * - t3-eco-5
+     - f95fe57
+     - ``foe_top``
+     - 2
+     - clock balance and repair on t3-route-3, not routed
+     - 0.0 (flow SDC, extracted, new nets unloaded)
+     - 0
+     - -21.1
+     - -
+     - -
+     - -
+     - ``top_route_r4.rst``

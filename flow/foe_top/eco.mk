@@ -15,6 +15,7 @@ TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
 
 ECO_SETUP_MARGIN        ?= 0
 ECO_HOLD_MARGIN         ?= 5
+ECO_CLOCK_AIM           ?= 560
 ECO_CLOCK_AIM_MAX       ?= 570
 ECO_CLOCK_TOP_LEAD      ?= 10
 ECO_RESET_DELAY_BUFFERS ?= 6
@@ -28,7 +29,7 @@ top-eco: top-final
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_clock \
 	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \
-	    ECO_CLOCK_AIM_MAX=$(ECO_CLOCK_AIM_MAX) ECO_CLOCK_TOP_LEAD=$(ECO_CLOCK_TOP_LEAD) \
+	    ECO_CLOCK_AIM=$(ECO_CLOCK_AIM) ECO_CLOCK_AIM_MAX=$(ECO_CLOCK_AIM_MAX) ECO_CLOCK_TOP_LEAD=$(ECO_CLOCK_TOP_LEAD) \
 	    ECO_RESET_DELAY_BUFFERS=$(ECO_RESET_DELAY_BUFFERS) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco \

@@ -141,10 +141,11 @@ proc bank_arrival {port} {
 # partitions sat 16 to 40 ps after the top's register mean (t3-route-3). At
 # FF that failed hold on every tap bit of port 3, and the early partitions
 # left the tap short of setup at SS. The balance is therefore finished
-# here, on the routed wires. The partitions are brought to the latest
-# partition's leaves, the top's leaf groups to a lead after that, and the
-# banks to 40 ps before the groups. A partition or group that is already
-# late stays as it is.
+# here, on the routed wires. The partitions are brought to the
+# specification's 560 ps, or to the latest partition's leaves if those come
+# later, the top's leaf groups to a lead after that, and the banks to 40 ps
+# before the groups. A partition or group that is already late stays as it
+# is.
 #
 # The tap is launched from our mean at a fixed time at SS, so its setup
 # follows the partitions alone, while its hold at FF gains from every
@@ -154,7 +155,7 @@ set delay_cell BUFx4_ASAP7_75t_L
 set delay_step 24.0
 
 set partition_leaves [lmap port {0 1 2 3} {partition_leaf $port}]
-set aim [tcl::mathfunc::max {*}$partition_leaves]
+set aim [tcl::mathfunc::max $::env(ECO_CLOCK_AIM) {*}$partition_leaves]
 set aim [expr {min($aim, $::env(ECO_CLOCK_AIM_MAX))}]
 set top_aim [expr {$aim + $::env(ECO_CLOCK_TOP_LEAD)}]
 puts [format "eco: partition aim %.1f ps, top aim %.1f ps, partitions at %s ps, top register mean %.1f ps" \
