@@ -68,7 +68,19 @@ global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # The detailed router takes every net again from its guide, which the
-# incremental global route kept for the nets that did not change.
+# incremental global route kept for the nets that did not change. Started on
+# the routed wires, it kept them and routed over them, and stood at 1.2
+# million violations at 60% of its first pass (t4-eco-1), so the old wires
+# are removed first.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+utl::info FLW 924 "$cleared routed nets cleared for the detailed router"
+
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
