@@ -70,7 +70,7 @@ OWN_CHECKS := flat-timing clock-report idle-power slvt-share utilization scan-sh
 .PHONY: signoff signoff-levels $(OWN_CHECKS)
 
 signoff:
-	$(MAKE) port-views top-final
+	$(MAKE) port-views top-eco
 	$(MAKE) -k signoff-levels $(OWN_CHECKS)
 
 # The top's check of its levels reads the partition's run, so the partition
@@ -112,7 +112,7 @@ idle-power:
 
 slvt-share:
 	mkdir -p $(CHECKS)
-	SLVT_PORT_DB=$(PORT_RESULTS)/6_final.odb SLVT_TOP_DB=$(TOP_RESULTS)/6_final.odb \
+	SLVT_PORT_DB=$(PORT_RESULTS)/6_final.odb SLVT_TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb \
 	openroad -no_init -no_splash -threads 1 -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_share.log 2>&1; \
 	status=$$?; grep -E "^(SLVT|slvt_share: FAIL)" $(CHECKS)/slvt_share.log; exit $$status
 
@@ -124,7 +124,7 @@ utilization:
 	for level in foe_port foe_top; do \
 	  case $$level in \
 	    foe_port) results=$(PORT_RESULTS) ;; \
-	    foe_top)  results=$(TOP_RESULTS) ;; \
+	    foe_top)  results=$(TOP_ECO_RESULTS) ;; \
 	  esac; \
 	  CHECK_LEVEL=$$level CHECK_DB=$$results/6_final.odb CHECK_CONFIG=$(CURDIR)/flow/$$level/config.mk \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_$$level.log 2>&1 || status=1; \
@@ -139,7 +139,7 @@ scan-shift:
 	SCAN_SHIFT_WORK=build/scan_shift/foe_port taskset -c $(CHECK_CPU) scripts/scan_shift.sh foe_port \
 	  $(PORT_RESULTS)/6_final.v > $(CHECKS)/scan_shift_foe_port.log 2>&1 || status=1; \
 	SCAN_SHIFT_WORK=build/scan_shift/foe_top taskset -c $(CHECK_CPU) scripts/scan_shift.sh foe_top \
-	  $(TOP_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.v > $(CHECKS)/scan_shift_foe_top.log 2>&1 || status=1; \
+	  $(TOP_ECO_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.v > $(CHECKS)/scan_shift_foe_top.log 2>&1 || status=1; \
 	grep -hE "scan_shift: (foe_|ERROR)" $(CHECKS)/scan_shift_foe_port.log $(CHECKS)/scan_shift_foe_top.log; \
 	exit $$status
 

@@ -146,9 +146,10 @@ listed in the pending list. The findings are listed below.
      - Strip of rows about 3 um tall along the south edge. The tap budget
        counts both levels' buffers (Specification, Section 7.5).
      - The flow's floorplan check. Sign-off electrical check.
-     - run t3-route-1 (4d1d15f): sign-off's port buffer item passes (no
-       port meets logic without a buffer); the floorplan check has no item
-       for the strip yet
+     - run t4-eco-2 (fb91bec): the floorplan check's strip item passes,
+       2,505 south ports each on one buffer inside the 3.24 um strip, and
+       fails with 1,769 buffers above a strip of 2 rows; sign-off's port
+       buffer item passes (run t4)
    * - DR-12
      - With 84 by 82 um partitions and a 32 um north band, the band's free
        centre (about 40 by 32 um) holds a third of the top's logic at 52%.

@@ -553,6 +553,19 @@ The flow builds the trees and then reshapes and balances them
    the MAC tree to the core tree in shift, where both hang from
    ``scan_clk``.
 
+Global routes put the top's own registers about 21 ps later than the routed
+wires do, while the partitions' leaves move by 6 to 11 ps (run t3-route-3),
+so the balance is finished on the routed database by the ECO stage
+(``flow/foe_top/eco_clock.tcl``). With the extracted parasitics, the
+partitions are brought to 560 ps, or to the latest partition if that is
+later, the top's flops, grouped by their leaf buffer, to 10 ps after the
+partitions, and the banks to 40 ps before the flops. The tap is launched at
+a fixed time at SS, so its setup follows the partitions' arrival, while its
+hold at FF gains from the top's registers, which set the mean, coming after
+the partitions. The reset inputs get delay in front of their synchronizers'
+first stage for their hold in shift. The repair that follows
+(``flow/foe_top/eco.tcl``) reads the SDC again on the balanced tree.
+
 8.2 Targets
 -----------
 

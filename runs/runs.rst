@@ -314,3 +314,39 @@ means that the figure does not exist at that stage.
      - -
      - -
      - ``top_route_r4.rst``
+   * - t4
+     - 127eb75
+     - ``foe_top``
+     - 2
+     - tree, routes and GDS from t3's placement; sign-off at f95fe57: SIGNOFF FAIL (clocks), 25 passed
+     - -43.4
+     - not given
+     - -7.8 FF, -87.2 in shift
+     - 0 tracks
+     - 0
+     - 8,608 own cells
+     - ``top_route_r4.rst``
+   * - t4-eco-1
+     - f95fe57 to c525b0c
+     - ``foe_top``
+     - 2
+     - ECO on t4, stopped twice (low aim; router on the old wires at 1,229,525 violations)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_route_r4.rst``
+   * - t4-eco-2
+     - fb91bec
+     - ``foe_top``
+     - 2
+     - ECO on t4: clock balance, repair, route and GDS; timing, power, IR and placement groups of sign-off
+     - -15.7
+     - -45 (flow SDC)
+     - -11.3 FF, -49.5 in shift
+     - 0 tracks
+     - 0 (router)
+     - not given
+     - ``top_route_r4.rst``

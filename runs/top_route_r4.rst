@@ -148,3 +148,146 @@ loaded database (a trial on t3-route-3 re-ran track assignment on 267,966
 wires and reached 20 GB at 20% of its first pass), so the ECO's routing
 takes as long as the flow's and needs the same 26 GB. It is not run beside
 another detailed route on this 47 GB machine.
+
+4. Run t4 (flow of 127eb75, 8 threads on CPUs 0-7)
+==================================================
+
+Run t4 repeated the tree, global and detailed routing and the final stage
+of the top from the placement of t3, with two changes: the repair after
+global routing keeps a 20% margin on slew and capacitance, and the clock
+repeaters that drive several leaf buffers take the tree's BUFx24 (five were
+upsized). The repair after global routing found 167 slew violations
+against 39 in t3-grt-3 and inserted 172 buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 167 slew violations.
+   [INFO RSZ-0039] Resized 52 instances.
+   [INFO RSZ-0038] Inserted 172 buffers in 138 nets.
+   Took 125 seconds: repair_design -verbose -cap_margin 20 -slew_margin 20
+
+Global routing ended without overflow, and the detailed router reached 0
+violations in its seventh iteration (17,982, 2,243, 1,151, 18, 5, 5, 0).
+The repair after global routing ended at -51.8 ps setup on the tap bits,
+against -6.5 ps in t3-grt-3. Those figures are timed against the reference
+register that the SDC chose in the tree step, before the root delay and
+the global routes moved the registers, and sign-off chooses its own; the
+repair spent 26 minutes on them.
+
+The table gives each stage's time.
+
+==========================  =========
+Stage                       Time
+==========================  =========
+Resize and legalize         2:09
+Tree, balance and repair    42:36
+Global route and repair     41:26
+Detailed route              1:04:33
+Fill and final report       5:49
+==========================  =========
+
+The project's clock report and flat timing on the final netlist and SPEF
+gave:
+
+.. code-block:: text
+
+   CLOCK slow  insertion_ps                  577.2  latest leaf, limit 595 at slow
+   CLOCK slow  mean_ps                       540.1  aim about 560 at slow
+   CLOCK slow  skew_block_ps                  68.1  limit 100
+   CLOCK slow  skew_u_port1_ps                17.5  limit 80, 2774 leaves, mean 525.6
+   CLOCK slow  gate_spread_ps                  1.1  limit 40
+   CLOCK slow  macro_lead_ps                  35.3  register mean less macro mean, aim about 40
+   FLAT slow setup_wns_ps -43.4 tns_ps -41447.0 failing 2394 hold_wns_ps -4.9 tns_ps -46.4 failing 14 parasitics spef
+   FLAT fast setup_wns_ps 97.2 tns_ps 0.0 failing 0 hold_wns_ps -23.7 tns_ps -10511.8 failing 1153 parasitics spef
+
+The upsized repeaters brought the latest leaf from 582.9 to 577.2 ps and
+the block skew from 83.2 to 68.1 ps. The partitions' leaves came at 551.4,
+525.6, 528.7 and 546.2 ps, so ports 1 and 2 lost 20 ps of tap setup against
+t3-route-3. The balance on global routes is no better than before at
+placing the partitions, which is what Section 3's ECO is for.
+
+5. Sign-off of t4 (t4-signoff)
+==============================
+
+The whole sign-off of the top ran on t4's database from the checkout at
+f95fe57 (4 jobs on CPUs 8 to 11, 1 h 43 min). It gave SIGNOFF FAIL with 25
+checks passed, three open on listed items (slack, electrical, ir) and the
+record open, and one failure not yet listed:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 13 items passed
+     fail slew/func/TT: 78.931 ps (at most 60), u_acquire.u_issue.event_word[42]$_SDFF_PP0_/CLK; 11 of 8975 pins over
+   OPEN  slack        29 of 36 items passed
+     fail setup/func/SS: -0.043379 ns, u_acquire.u_lane1.issue_port[1]$_SDFFE_PP0P_/QN to
+          u_acquire.u_accumulate_p3.g_pair[1].u_bank.u_macro/raddr_in[1]; 1755 of 21214 endpoints miss
+     fail hold/func/FF: -0.007832 ns, tap_p0_data[177] to u_port0/tap_data[177]; 132 of 21191 endpoints miss
+     fail hold/shift/SS: -0.087198 ns, rst_mac_n to u_mac_reset.u_sync.stage1_q$_DFF_P_/D; 28 of 21214 endpoints miss
+   OPEN  electrical   11 of 13 items passed
+     fail slew/func/SS: 2 pins over; worst _50989_/Y 0.3268 ns (at most 0.32)
+
+Of the 1,755 setup misses, 1,569 are tap bits, 1,099 of them at ports 1
+and 2, whose leaves came 20 ps early. The slew margin of the repair after
+global routing took the slew misses from 70 pins to 2. The bench caught 29
+of 30 and 18 of 20 mutants. DRC (118 of 588 windows), LVS, equivalence,
+crossings and gate-level simulation passed.
+
+6. The ECO on t4 (t4-eco-1 and t4-eco-2)
+========================================
+
+The ECO stage ran on t4's routed database with the commands of
+``flow/foe_top/eco.mk`` (8 threads on CPUs 0-7, started by hand beside the
+base variant's final stage, the stamp written afterwards). In t4-eco-1 the
+first balance aimed at the latest partition, 545.7 ps, which would have
+left ports 1 and 2 short of setup; it was stopped, and the aim became the
+specification's 560 ps at least (c525b0c). The repair session of that run
+then reached the detailed router, which stood at 1,229,525 violations at
+60% of its first pass with the routed wires still in place, and was
+stopped. In t4-eco-2 (fb91bec) the wires are cleared first:
+
+.. code-block:: text
+
+   eco: partition aim 560.0 ps, top aim 570.0 ps, partitions at 545.7 519.9 522.9 540.6 ps, top register mean 542.9 ps
+   eco: round 2, 8 delay buffers, leaf groups from 557.5 to 582.0 ps, register mean 572.5 ps
+   [INFO FLW-0923] 662 clock delay buffers
+   [INFO RSZ-0051] Resized 173 instances: 29 up, 0 up match, 0 down, 144 VT
+   [INFO RSZ-0032] Inserted 189 hold buffers.
+   [INFO FLW-0924] 62716 routed nets cleared for the detailed router
+   [INFO DRT-0199]   Number of violations = 18278.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The router took 57:57 and reached 0 violations in its fifth iteration
+(18,278, 2,185, 1,124, 14, 0). The clock session took 8 minutes and the
+repair 10. The timing groups of sign-off, power, IR drop and placement were
+run on the ECO database from a copy of the checkout with ``make signoff``
+pointed at it (8 jobs); the other groups were not run on it in this state.
+
+========================================  ==================  ==================
+Figure                                    t4                  t4-eco-2
+========================================  ==================  ==================
+Setup, func, SS (ps)                      -43.4 (1,755)       -15.7 (9)
+Hold, func, SS (ps)                       -1.1 (1)            -1.7 (1)
+Hold, func, FF (ps)                       -7.8 (132)          -11.3 (55)
+Hold, shift, SS (ps)                      -87.2 (28)          -22.0 (16)
+Hold, shift, FF (ps)                      -49.2 (161)         -49.5 (111)
+Slew pins over 320 ps at SS               2                   4
+VSS drop                                  1.635%              1.636%
+Flat setup at SS (ps)                     -43.4 (2,394)       -24.6 (102)
+Flat hold at SS, FF (ps)                  -4.9, -23.7         -5.4, -19.3 (1,572)
+Latest leaf at SS (ps)                    577.2               596.6
+Register mean at SS, flat (ps)            540.1               576.2
+Block skew at SS (ps)                     68.1                58.2
+========================================  ==================  ==================
+
+The balance brought every partition to within 7 ps of the others and took
+the tap bits out of the setup misses. What is left at SS are nine paths
+inside the north band and the reset path into port 3 (flat), which the
+repair met on the first session's parasitics. The reset delay removed the
+shift hold misses on the reset inputs. The hold misses at FF are now 48 tap
+bits and a few scan paths in the refine stage. The latest leaf passed the
+595 ps limit by 1.6 ps, because the top's groups were aimed 10 ps after the
+partitions while the latest group stayed at 582 ps, so the next run keeps
+the top's aim 5 ps lower. Flat timing still finds the tap registers 19 ps
+short of hold at FF inside the partitions, where the views give a hold
+requirement that the hierarchical check meets: the window of Section 1
+remains.

@@ -30,7 +30,7 @@ if {![info exists ::env(FOE_ROOT)]} {
     set ::env(FOE_ROOT) $flat_root
 }
 
-set top_results  $flat_root/build/top_flow/results/asap7/foe_top/base
+set top_results  $flat_root/build/top_flow/results/asap7/foe_top/eco
 set port_results $flat_root/build/port_flow/results/asap7/foe_port/base
 
 set defaults [dict create \

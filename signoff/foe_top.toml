@@ -13,8 +13,8 @@ port_views = "build/port_flow/views_final"
 
 [files]
 synth = "build/top_flow/results/asap7/foe_top/base/1_2_yosys.v"
-odb   = "build/top_flow/results/asap7/foe_top/base/6_final.odb"
-gds   = "build/top_flow/results/asap7/foe_top/base/6_final.gds"
+odb   = "build/top_flow/results/asap7/foe_top/eco/6_final.odb"
+gds   = "build/top_flow/results/asap7/foe_top/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

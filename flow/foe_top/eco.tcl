@@ -69,9 +69,9 @@ global_route -end_incremental -allow_congestion \
 
 # The detailed router takes every net again from its guide, which the
 # incremental global route kept for the nets that did not change. Started on
-# the routed wires, it kept them and routed over them, and stood at 1.2
-# million violations at 60% of its first pass (t4-eco-1), so the old wires
-# are removed first.
+# the routed wires, it stood at 1.2 million violations at 60% of its first
+# pass (t4-eco-1), and with them cleared it ran as the flow's own route does
+# (t4-eco-2), so the old wires are removed first.
 set cleared 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -11,58 +11,61 @@ results leave on a second one. The block is implemented in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 top level (`foe_top`) with four hardened port partitions (`foe_port`).
 
-![Routed top level](runs/foe_top_route_r3.png)
+![Routed top level](runs/foe_top_route_r4.png)
 
-The picture shows the routed top at R = 2 (run t3-route-1): the four port
-partitions along the south edge, and the north band with the bank groups,
-the search, the sequencer and the MAC interface.
+The picture shows the routed top at R = 2 after its ECO stage (run
+t4-eco-2): the four port partitions along the south edge, and the north
+band with the bank groups, the search, the sequencer and the MAC interface.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that produced it. The design is
 **not signed off**. The partition passes sign-off (SIGNOFF PASS, 27 checks,
-on the state of commit 9f3443e). The top is routed to GDS (run t3-route-1,
-flow of commit 4d1d15f) and its first whole sign-off run gave SIGNOFF FAIL
-with 25 checks passed and crossings, slack, electrical, IR drop and record
-failed. Crossings pass since commit 29ab1dd. With the reworked clock tree
-of commit 95e8d0d the top was routed again (run t3-route-3, no sign-off
-run yet): the clock report passes at both corners and flat timing improves,
-as the rows marked t3-route-3 show.
+on the state of commit 9f3443e). The top was routed again with the flow of
+127eb75 (run t4), and its whole sign-off run (at f95fe57) gave SIGNOFF FAIL
+with 25 checks passed: clocks failed (clock pin slew at TT), and slack,
+electrical, IR drop and record are open. The ECO stage on that database
+(run t4-eco-2, flow of fb91bec) balances the clock on the routed wires and
+repairs timing; the timing, power, IR and placement groups of sign-off were
+run on its result, the other groups were not. `make signoff` now builds and
+judges the ECO database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per port | 256 cycles per acquisition | 256 | bench `workload` in the top's sign-off run, 4d1d15f |
-| Load word latency, no contention | 80 cycles | 48 | bench `workload` in the top's sign-off run, 4d1d15f |
+| Throughput per port | 256 cycles per acquisition | 256 | bench `workload` in the top's sign-off run, f95fe57 |
+| Load word latency, no contention | 80 cycles | 48 | bench `workload` in the top's sign-off run, f95fe57 |
 | Setup at SS, 5% OCV, 30 ps uncertainty, partition | WNS >= 0 | +2.6 ps (func), +5.09 ns (shift), sign-off | p2-route-2 (flow of 4030637), sign-off at 9f3443e |
 | Hold at FF and SS, partition | >= 0 | +0.3 ps at FF, +25.4 ps at SS, sign-off | p2-route-2 (flow of 4030637), sign-off at 9f3443e |
-| Setup, top | WNS >= 0 | -75.9 ps func SS (210 endpoints, banks of port 2 to their sum registers), sign-off | t3-route-1, 4d1d15f |
-| Hold, top | >= 0 | -20.1 ps func FF (51 endpoints); -241.8 ps in shift at SS (77, crossing FIFOs), sign-off | t3-route-1, 4d1d15f |
-| Flat timing across the hierarchy | >= 0 | SS setup -22.6 ps (tap registers), hold +0.9 ps; FF setup +100.7 ps, hold -21.0 ps (t3-route-1: SS setup -75.9 ps) | t3-route-3, flat timing script at 95e8d0d |
-| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | mean 543.0 ps, latest 582.9 ps at SS (t3-route-1: latest 655.1 ps) | t3-route-3, clock report at 95e8d0d |
-| Skew across the block, within a partition | 100 ps, 80 ps | 83.2 ps SS, 69.8 ps FF; 17.5 ps SS and 16.3 ps FF in each partition | t3-route-3, clock report at 95e8d0d |
-| Regional gate outputs | within 40 ps | 0.8 ps SS and FF (t3-route-1: 47.5 ps) | t3-route-3, clock report at 95e8d0d |
-| Bank clocks ahead of their registers | about 40 ps | 34.3 ps SS, 35.0 ps FF (t3-route-1: 17.4 ps after) | t3-route-3, clock report at 95e8d0d |
-| Slew, capacitance, fanout | Liberty's limits | 72 pins over 320 ps at SS, worst 457.5 ps (miss) | t3-route-1, sign-off at 4d1d15f |
-| SLVT share | 35% of cells | 16.17% of 169,712 (partition 20.55%, top 8.78%) | t3-route-1, `make slvt-share` at 4d1d15f |
+| Setup, top | WNS >= 0 | -15.7 ps func SS, 9 endpoints in the north band (t4 before the ECO: -43.4 ps, 1,755 endpoints, mostly tap bits), sign-off | t4-eco-2, fb91bec |
+| Hold, top | >= 0 | -11.3 ps func FF (55 endpoints, 48 tap bits); -49.5 ps in shift at FF (111), -22.0 ps at SS (16), sign-off | t4-eco-2, fb91bec |
+| Flat timing across the hierarchy | >= 0 | SS setup -24.6 ps (102 endpoints), hold -5.4 ps; FF setup +100.4 ps, hold -19.3 ps (1,572 tap registers) | t4-eco-2, flat timing script at fb91bec |
+| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | mean 576.2 ps, latest 596.6 ps at SS (miss by 1.6 ps; t4 before the ECO: 540.1 and 577.2 ps) | t4-eco-2, clock report at fb91bec |
+| Skew across the block, within a partition | 100 ps, 80 ps | 58.2 ps SS, 45.0 ps FF; 17.5 ps in each partition at SS | t4-eco-2, clock report at fb91bec |
+| Regional gate outputs | within 40 ps | 1.3 ps SS | t4-eco-2, clock report at fb91bec |
+| Bank clocks ahead of their registers | about 40 ps | 49.8 ps SS | t4-eco-2, clock report at fb91bec |
+| Slew, capacitance, fanout | Liberty's limits | 4 pins over 320 ps at SS, worst 329.6 ps (t3-route-3: 70 pins); clock pin slew at TT 78.9 ps against the SDC's 60 ps on 11 pins (t4) | t4-eco-2 and t4, sign-off |
+| SLVT share | 35% of cells | 16.09% of 169,323 (partition 20.55%, top 8.52%) | t4-eco-2, `make slvt-share` at fb91bec |
 | Utilization, partition | 58% | 61.5% routed (miss, listed) | p2-route-2, sign-off at 9f3443e |
-| Utilization, top; channels | 52%; 12 um | 31.1% of the free core after routing (miss, listed); channels 11.916 um | t3-route-1, `make utilization` at 4d1d15f |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6; top M2-M7 | p2-route-2 at 9f3443e; t3-route-1 at 4d1d15f |
-| IR drop | 1.5% per level | partition 0.29%; top VDD 1.22%, VSS 1.63% (miss), with each partition's own power | p2-route-2 at 9f3443e; t3-route-1 at 4d1d15f |
-| DRC, LVS | clean | 0 violations and LVS pass at both levels (metal traced to pins; the kit has no device deck) | p2-route-2 at 9f3443e; t3-route-1 at 4d1d15f |
-| Idle standard-cell power | 18% of full load | 5.25% (302.7 mW full, 15.9 mW idle, TT, extracted parasitics of both levels) | t3-route-1 with p2-route-2, `make idle-power` at 4d1d15f |
-| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation on the final netlists | t3-route-1 with p2-route-2, `make scan-shift` at 4d1d15f |
+| Utilization, top; channels | 52%; 12 um | 31.2% of the free core after routing (miss, listed); channels 11.916 um; port buffer strip holds all 2,505 south port buffers | t4-eco-2, `make utilization` at fb91bec |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6; top M2-M7 | p2-route-2 at 9f3443e; t4-eco-2 at fb91bec |
+| IR drop | 1.5% per level | partition 0.29%; top VDD passes, VSS 1.636% (miss), with each partition's own power | p2-route-2 at 9f3443e; t4-eco-2 at fb91bec |
+| DRC, LVS | clean | 0 violations and LVS pass at both levels (metal traced to pins; the kit has no device deck); not run on the ECO database | p2-route-2 at 9f3443e; t4, sign-off at f95fe57 |
+| Idle standard-cell power | 18% of full load | 5.25% (302.7 mW full, 15.9 mW idle, TT, extracted parasitics of both levels); not measured on t4 | t3-route-1 with p2-route-2, `make idle-power` at 4d1d15f |
+| Scan | full scan, all chains | partition 8 of 8 chains; top 40 of 40 chains (t3-route-1) | `make scan-shift` at fb91bec (partition), 4d1d15f (top) |
 | Reset: no unknown control output | none | 0 unknown samples over 1,025 clk_core and 356 clk_mac cycles | `make reset-xcheck` at 4d1d15f |
-| Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage in the top's run, 4d1d15f |
-| Cells, top | 18,000 planned (limit file 36,000) | 53,453 own cells at synthesis (listed); sign-off's size check passes them against 54,000 | t3-route-1, 4d1d15f |
-| Cells in all | about 122,000 placed | 169,712 standard cells after routing (4 x 26,653 + 63,100) | p2-route-2 at 4030637; t3-route-1 at 4d1d15f, `make slvt-share` |
+| Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage in the top's run, f95fe57 |
+| Cells, top | 18,000 planned (limit file 36,000) | 53,441 own cells at synthesis (listed); sign-off's size check passes them against 54,000 | t4, f95fe57 |
+| Cells in all | about 122,000 placed | 169,323 standard cells after routing (4 x 26,653 + 62,711) | p2-route-2 at 4030637; t4-eco-2 at fb91bec, `make slvt-share` |
 
 ## Closed and open
 
-Figures come from commits 9f3443e (partition, run p2-route-2) and 4d1d15f
-(top, run t3-route-1), recorded in `runs/`. The top took 2 h 22 min from
-synthesis to GDS on 8 threads, and its sign-off run 69 minutes. A full
-`make ci` from a clean clone of c757e75 passed in 18 min 43 s on 8 cores.
+Figures come from commits 9f3443e (partition, run p2-route-2), f95fe57 (the
+top's sign-off of run t4, flow of 127eb75) and fb91bec (the ECO stage,
+run t4-eco-2), recorded in `runs/top_route_r4.rst`. On 8 threads the top
+took 2 h 37 min from resizing after placement to GDS, and the ECO stage
+about 1 h 25 min; the whole sign-off run of t4 took 1 h 43 min. The last full `make ci`
+ran from a clean clone of c757e75 in 18 min 43 s on 8 cores.
 
 Closed in this state:
 
@@ -70,46 +73,40 @@ Closed in this state:
   bit-exact reference model and its cases;
 - the RTL of both levels with `ROTATOR_PAIRS` = 2, the DR-03 clock
   assertion, and the self-checking testbench (nine runs, coverage 100% of
-  lines and branches, now part of CI, mutants 26 of 30 and 18 of 20);
+  lines and branches, part of CI, mutants 29 of 30 and 18 of 20; the three
+  survivors are shown to be invisible at the ports);
 - the partition from RTL to GDS, with its timing views written one corner a
   session, and its sign-off: SIGNOFF PASS;
 - the top from RTL to GDS on the 415.53 by 138.51 um outline, with no
-  global-route overflow, no router or DRC violation and LVS passing;
-- scan at both levels (48 chains pass on the final netlists), the idle
-  power ratio, the SLVT share and the channel widths;
+  global-route overflow, no router or DRC violation and LVS passing (run
+  t4), and the ECO stage (`make top-eco`), which balances the clock on the
+  routed wires, repairs timing and routes again without a violation;
+- scan at both levels, the SLVT share, the channel widths, and the port
+  buffer strip, which the floorplan check now holds (DR-11);
 - the project's own sign-off scripts (flat timing, clock report, idle power,
   SLVT share, floorplan and utilization check, scan shift simulation,
   four-state reset check), each seen to fail on a bad input, and
-  `make signoff`, which rebuilds both levels and runs them all.
+  `make signoff`, which rebuilds both levels, the ECO included, and runs
+  them all.
 
 Open:
 
-- the top's clock tree: in t3-route-1 the banks' own tree clocked them
-  late, the builder's delay ahead of the regional gates spread their
-  outputs, and the tree was balanced on estimated wires that routing made
-  25 to 35 ps longer. The rework in `flow/foe_top/clock.tcl` (95e8d0d)
-  reached -6.5 ps setup and -6.8 ps hold at global route (run t3-grt-3,
-  against -52.6 ps and -31.9 ps), and routed (t3-route-3) it meets every
-  clock target, but its mean of 543 ps leaves the tap paths 22.6 ps short
-  at SS; it has not been signed off yet;
-- the top's timing at sign-off (setup, hold in func and shift, slew) and
-  the VSS drop at the banks, as listed in `signoff/pending`; the timing
-  repair on the routed database (`make top-eco`) does not work yet: its
-  first run stopped in the incremental routing (same record);
-- the top's cell count: 53,453 own cells against the 18,000 planned; a
-  folded refine was tried outside this state and saved only 2%, since the
-  scan lanes, burst queues, accumulators and crossing FIFOs hold most cells;
-- utilization: partition 61.5% after routing against 58%, top 31.1%
-  against 52%;
+- the top's timing at sign-off: after the ECO, setup misses by 15.7 ps on
+  9 paths and hold by 11.3 ps at FF on 48 tap bits and a few scan paths,
+  and in shift by up to 49.5 ps. The tap's window between setup at SS and
+  hold at FF is spent by the 5% derates on the unshared part of its clock
+  paths (`runs/top_route_r4.rst` Section 1);
+- the latest leaf, 1.6 ps over 595 ps after the ECO, and the clock pin
+  slew at TT that the whole sign-off of t4 found over the SDC's 60 ps;
+- the ECO database has not had a whole sign-off run: DRC, LVS, equivalence,
+  the bench on its netlist and the clock check were run on t4 only;
+- the VSS drop at the banks of port 0 (1.636% against 1.5%), a matter of
+  the banks' connection to the grid;
+- the record of the top's figures, kept back until its timing closes;
+- the top's cell count: 53,441 own cells against the 18,000 planned;
+  utilization: partition 61.5% against 58%, top 31.2% against 52%;
 - RTL freeze, which waits for the top's timing to close;
-- the floorplan check has no item yet for the port buffer strip, which the
-  review's DR-11 asks of it;
 - the seeded tracker's bound at R = 6, which does not affect the built R = 2;
-- six mutants survive the bench while it meets both bars (26 of 30 and 18
-  of 20): bits in `foe_power` and `foe_magnitude`, the write count in
-  `foe_cross_fifo`, `force_hold_q` in `foe_core_reset`, `~stop` in
-  `foe_mac_rx` and the reset value of `in_valid` in `foe_accumulate`; no
-  test for them has been written yet;
 - accuracy: the approximate magnitude can pick the weaker neighbour near a
   half step, which sets the worst frequency error at 0.030 bin (R <= 4),
   not the plan's 0.016 bin (`doc/spec.rst` Section 5.6).
@@ -125,9 +122,9 @@ OpenROAD and Yosys), Verilator, Icarus Verilog and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: cases check, lock, design, bench and mutants at both levels, the four-state reset check, the partition through global placement, the top's synthesis, the early sign-off runs and the floorplan check |
-| `make signoff` | rebuilds both levels to GDS, then runs `signoff` on both and the project's own checks; logs in `build/checks/` |
+| `make signoff` | rebuilds both levels to GDS, the top's ECO included, then runs `signoff` on both and the project's own checks; logs in `build/checks/` |
 | `make port-final`, `make port-views`, `make top-final` | flow stages, each kept in `build/` and redone when its inputs' content changes |
-| `make top-eco` | timing repair on the routed top, written as the flow variant `eco` with its own final report and GDS |
+| `make top-eco` | clock balance and timing repair on the routed top, routed again and written as the flow variant `eco` with its own final report and GDS |
 | `make model`, `make cases` | the reference model's checks; regenerates `tests/cases/` |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` may be a link
