@@ -291,3 +291,8 @@ the top's aim 5 ps lower. Flat timing still finds the tap registers 19 ps
 short of hold at FF inside the partitions, where the views give a hold
 requirement that the hierarchical check meets: the window of Section 1
 remains.
+
+The project's scan shift simulation passed on the ECO netlist (40 of 40
+top chains with 20,071 flops, 8 of 8 partition chains), and the floorplan
+check's strip, scan and chain items passed on its database. The idle power
+ratio and the four-state reset check were not run on t4.

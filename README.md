@@ -52,7 +52,7 @@ judges the ECO database.
 | IR drop | 1.5% per level | partition 0.29%; top VDD passes, VSS 1.636% (miss), with each partition's own power | p2-route-2 at 9f3443e; t4-eco-2 at fb91bec |
 | DRC, LVS | clean | 0 violations and LVS pass at both levels (metal traced to pins; the kit has no device deck); not run on the ECO database | p2-route-2 at 9f3443e; t4, sign-off at f95fe57 |
 | Idle standard-cell power | 18% of full load | 5.25% (302.7 mW full, 15.9 mW idle, TT, extracted parasitics of both levels); not measured on t4 | t3-route-1 with p2-route-2, `make idle-power` at 4d1d15f |
-| Scan | full scan, all chains | partition 8 of 8 chains; top 40 of 40 chains (t3-route-1) | `make scan-shift` at fb91bec (partition), 4d1d15f (top) |
+| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation on the final netlists | t4-eco-2 with p2-route-2, `make scan-shift` at a4a834c |
 | Reset: no unknown control output | none | 0 unknown samples over 1,025 clk_core and 356 clk_mac cycles | `make reset-xcheck` at 4d1d15f |
 | Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage in the top's run, f95fe57 |
 | Cells, top | 18,000 planned (limit file 36,000) | 53,441 own cells at synthesis (listed); sign-off's size check passes them against 54,000 | t4, f95fe57 |
