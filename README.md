@@ -64,8 +64,8 @@ Figures come from commits 9f3443e (partition, run p2-route-2), f95fe57 (the
 top's sign-off of run t4, flow of 127eb75) and fb91bec (the ECO stage,
 run t4-eco-2), recorded in `runs/top_route_r4.rst`. On 8 threads the top
 took 2 h 37 min from resizing after placement to GDS, and the ECO stage
-about 1 h 25 min; the whole sign-off run of t4 took 1 h 43 min. The last full `make ci`
-ran from a clean clone of c757e75 in 18 min 43 s on 8 cores.
+about 1 h 25 min; the whole sign-off run of t4 took 1 h 43 min. A full `make ci`
+from a clean clone of a4a834c passed in 20 min 39 s, beside other runs.
 
 Closed in this state:
 
