@@ -44,7 +44,7 @@ judges the ECO database.
 | Skew across the block, within a partition | 100 ps, 80 ps | 58.2 ps SS, 45.0 ps FF; 17.5 ps in each partition at SS | t4-eco-2, clock report at fb91bec |
 | Regional gate outputs | within 40 ps | 1.3 ps SS | t4-eco-2, clock report at fb91bec |
 | Bank clocks ahead of their registers | about 40 ps | 49.8 ps SS | t4-eco-2, clock report at fb91bec |
-| Slew, capacitance, fanout | Liberty's limits | 4 pins over 320 ps at SS, worst 329.6 ps (t3-route-3: 70 pins); clock pin slew at TT 78.9 ps against the SDC's 60 ps on 11 pins (t4) | t4-eco-2 and t4, sign-off |
+| Slew, capacitance, fanout | Liberty's limits | 4 pins over 320 ps at SS, worst 329.6 ps (t3-route-3: 70 pins); clock pin slew at TT 78.9 ps against the SDC's 60 ps on 11 pins (t4) | t4-eco-2 (sign-off at fb91bec) and t4 (sign-off at f95fe57) |
 | SLVT share | 35% of cells | 16.09% of 169,323 (partition 20.55%, top 8.52%) | t4-eco-2, `make slvt-share` at fb91bec |
 | Utilization, partition | 58% | 61.5% routed (miss, listed) | p2-route-2, sign-off at 9f3443e |
 | Utilization, top; channels | 52%; 12 um | 31.2% of the free core after routing (miss, listed); channels 11.916 um; port buffer strip holds all 2,505 south port buffers | t4-eco-2, `make utilization` at fb91bec |
@@ -53,9 +53,9 @@ judges the ECO database.
 | DRC, LVS | clean | 0 violations and LVS pass at both levels (metal traced to pins; the kit has no device deck); not run on the ECO database | p2-route-2 at 9f3443e; t4, sign-off at f95fe57 |
 | Idle standard-cell power | 18% of full load | 5.25% (302.7 mW full, 15.9 mW idle, TT, extracted parasitics of both levels); not measured on t4 | t3-route-1 with p2-route-2, `make idle-power` at 4d1d15f |
 | Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation on the final netlists | t4-eco-2 with p2-route-2, `make scan-shift` at a4a834c |
-| Reset: no unknown control output | none | 0 unknown samples over 1,025 clk_core and 356 clk_mac cycles | `make reset-xcheck` at 4d1d15f |
+| Reset: no unknown control output | none | 0 unknown samples on the clk_core and clk_mac control outputs (PASS) | `make reset-xcheck` in the CI run of a clean clone of a4a834c |
 | Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage in the top's run, f95fe57 |
-| Cells, top | 18,000 planned (limit file 36,000) | 53,441 own cells at synthesis (listed); sign-off's size check passes them against 54,000 | t4, f95fe57 |
+| Cells, top | 18,000 planned (limit file 36,000) | 53,441 own cells in the synthesized netlist by sign-off's count (listed); sign-off's size check passes them against 54,000 | t4, sign-off at f95fe57 |
 | Cells in all | about 122,000 placed | 169,323 standard cells after routing (4 x 26,653 + 62,711) | p2-route-2 at 4030637; t4-eco-2 at fb91bec, `make slvt-share` |
 
 ## Closed and open
