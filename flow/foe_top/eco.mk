@@ -13,12 +13,14 @@ TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco.mk \
                   $(TOP_RESULTS)/5_route.odb
 
-ECO_SETUP_MARGIN        ?= 0
-ECO_HOLD_MARGIN         ?= 5
-ECO_CLOCK_AIM           ?= 560
-ECO_CLOCK_AIM_MAX       ?= 570
-ECO_CLOCK_TOP_LEAD      ?= 10
-ECO_RESET_DELAY_BUFFERS ?= 6
+ECO_SETUP_MARGIN           ?= 10
+ECO_HOLD_MARGIN            ?= 10
+ECO_CLOCK_AIM              ?= 560
+ECO_CLOCK_AIM_MAX          ?= 570
+ECO_CLOCK_TOP_LEAD         ?= 22
+ECO_CLOCK_SLEW             ?= 55
+ECO_RESET_DELAY_BUFFERS    ?= 6
+ECO_CROSSING_DELAY_BUFFERS ?= 6
 
 .PHONY: top-eco
 
@@ -30,7 +32,8 @@ top-eco: top-final
 	    RUN_LOG_NAME_STEM=6_0_eco_clock \
 	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \
 	    ECO_CLOCK_AIM=$(ECO_CLOCK_AIM) ECO_CLOCK_AIM_MAX=$(ECO_CLOCK_AIM_MAX) ECO_CLOCK_TOP_LEAD=$(ECO_CLOCK_TOP_LEAD) \
-	    ECO_RESET_DELAY_BUFFERS=$(ECO_RESET_DELAY_BUFFERS) && \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_RESET_DELAY_BUFFERS=$(ECO_RESET_DELAY_BUFFERS) \
+	    ECO_CROSSING_DELAY_BUFFERS=$(ECO_CROSSING_DELAY_BUFFERS) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_INPUT_DB=6_0_eco_clock.odb ECO_INPUT_SDC=../base/5_route.sdc \

@@ -52,6 +52,8 @@ proc delay_in_front {pin_name cell tag} {
     set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
         -location [list $x $y] -buffer_name $tag -net_name ${tag}_net
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    return [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
 }
 
 # Flop clock pins of the top's own trees, grouped by the buffer that drives
@@ -133,6 +135,53 @@ proc bank_arrival {port} {
 }
 
 # ============================================================================
+# Leaf nets with slow edges
+# ============================================================================
+
+# Clock pins must see at most 60 ps at the typical corner. The leaf that
+# missed in t4 drove 17 flops along 37 um from one BUFx24, at 77 ps at TT and
+# 81 ps at SS, so its edge is set by the wire. Such a leaf is split by
+# position into two halves, each behind a buffer of its own placed at its
+# centre, before the balance sees the groups.
+proc pin_centre {pin_name} {
+    set box [[[ord::get_db_block] findITerm $pin_name] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+sta::worst_slack -max
+set slow_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![is_flop [get_cells -of_objects $pin]]} {
+        continue
+    }
+    if {1e12 * [[lindex [$pin vertices] 0] slew rise max] > $::env(ECO_CLOCK_SLEW)} {
+        lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+
+set split_cell BUFx12f_ASAP7_75t_L
+set split 0
+foreach net_name [lsort -unique $slow_nets] {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        lassign [pin_centre [[sta::sta_to_db_pin $pin] getName]] x y
+        lappend loads [list $x $y $pin]
+    }
+    set loads [lsort -real -index 0 $loads]
+    set half  [expr {[llength $loads] / 2}]
+    foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+        insert_buffer -buffer_cell $split_cell -load_pins [lmap load $part {lindex $load 2}] -location [list $x $y] \
+            -buffer_name eco_clock_split_$split -net_name eco_clock_split_${split}_net
+        incr split
+    }
+    puts [format "eco: leaf net %s split in two, %d loads" $net_name [llength $loads]]
+}
+utl::info FLW 925 "$split split buffers on [llength [lsort -unique $slow_nets]] slow leaf nets"
+
+# ============================================================================
 # Clock balance
 # ============================================================================
 
@@ -151,6 +200,19 @@ proc bank_arrival {port} {
 # follows the partitions alone, while its hold at FF gains from every
 # picosecond that the top's registers, and with them the mean, come after
 # the partitions.
+#
+# A delay buffer put in front of a pin takes that pin off a net that keeps
+# its extracted parasitics, and arrivals behind such a buffer, timed in
+# this session after each round, came up to 20 ps earlier than the routed
+# result showed (t4-eco-2). Each target is therefore judged by its arrival
+# before the ECO plus the delay of its own chain, from the chain's first
+# input to the target, which the new short nets give well. The first buffer
+# of a chain has the input capacitance of the leaf buffer that it stands in
+# front of, because the smaller BUFx4 unloaded the upstream nets, and the
+# groups left beside them came up to 13 ps earlier once routed. The halves
+# of a split leaf are left as they are, since their new nets carry no
+# parasitics here.
+set first_cell BUFx12f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
 set delay_step 24.0
 
@@ -161,59 +223,141 @@ set top_aim [expr {$aim + $::env(ECO_CLOCK_TOP_LEAD)}]
 puts [format "eco: partition aim %.1f ps, top aim %.1f ps, partitions at %s ps, top register mean %.1f ps" \
     $aim $top_aim [join [lmap leaf $partition_leaves {format %.1f $leaf}] " "] [mean_clock_arrival clk_core slow]]
 
+# Targets: pin, arrival before the ECO, aim, flops behind it
+set targets {}
+dict for {cell entry} [leaf_groups] {
+    lassign $entry mean count
+    if {[string match eco_clock_split_* $cell]} {
+        continue
+    }
+    set input [get_full_name [lindex [get_pins -of_objects [get_cells $cell] -filter "direction == input"] 0]]
+    lappend targets [list $input $mean $top_aim $count]
+}
+for {set port 0} {$port < 4} {incr port} {
+    lappend targets [list u_port$port/clk [lindex $partition_leaves $port] $aim 0]
+    lappend targets [list clock_bank_p$port/A [bank_arrival $port] [expr {$top_aim - 40.0}] 0]
+}
+
+# Chain delays of every target, timed once for each round.
+proc chain_delays {targets} {
+    sta::worst_slack -max
+    set delays [dict create]
+    foreach target $targets {
+        set pin_name [lindex $target 0]
+        if {![info exists ::chain_first($pin_name)]} {
+            dict set delays $pin_name 0.0
+            continue
+        }
+        set end   [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise] clk_core slow]
+        set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins $::chain_first($pin_name)/A] vertices] 0] rise] clk_core slow]
+        dict set delays $pin_name [expr {1e12 * ($end - $start)}]
+    }
+    return $delays
+}
+
 set added 0
 set block [ord::get_db_block]
 for {set round 0} {$round < 3} {incr round} {
     set round_added 0
-    dict for {cell entry} [leaf_groups] {
-        lassign $entry mean count
-        set buffers [expr {int(floor(($top_aim - $mean) / $delay_step + 0.5))}]
+    set expected {}
+    set delays [chain_delays $targets]
+    foreach target $targets {
+        lassign $target pin_name before target_aim count
+        set buffers [expr {int(floor(($target_aim - $before - [dict get $delays $pin_name]) / $delay_step + 0.5))}]
         if {$round > 0} {
             set buffers [expr {min($buffers, 1)}]
         }
         for {set index 0} {$index < $buffers} {incr index} {
-            set input [lindex [get_pins -of_objects [get_cells $cell] -filter "direction == input"] 0]
-            delay_in_front [get_full_name $input] $delay_cell eco_clock_leaf_${added}
+            set tag eco_clock_${added}
+            if {[info exists ::chain_first($pin_name)]} {
+                delay_in_front $pin_name $delay_cell $tag
+            } else {
+                set ::chain_first($pin_name) [delay_in_front $pin_name $first_cell $tag]
+            }
             incr added
             incr round_added
         }
     }
 
-    for {set port 0} {$port < 4} {incr port} {
-        set buffers [expr {int(floor(($aim - [partition_leaf $port]) / $delay_step + 0.5))}]
-        if {$round > 0} {
-            set buffers [expr {min($buffers, 1)}]
-        }
-        for {set index 0} {$index < $buffers} {incr index} {
-            delay_in_front u_port$port/clk $delay_cell eco_clock_port_${added}
-            incr added
-            incr round_added
-        }
-    }
-
-    for {set port 0} {$port < 4} {incr port} {
-        set buffers [expr {int(floor(($top_aim - 40.0 - [bank_arrival $port]) / $delay_step + 0.5))}]
-        if {$round > 0} {
-            set buffers [expr {min($buffers, 1)}]
-        }
-        for {set index 0} {$index < $buffers} {incr index} {
-            delay_in_front clock_bank_p$port/A $delay_cell eco_clock_bank_${added}
-            incr added
-            incr round_added
+    set total 0.0
+    set flops 0
+    set delays [chain_delays $targets]
+    foreach target $targets {
+        lassign $target pin_name before target_aim count
+        set arrival [expr {$before + [dict get $delays $pin_name]}]
+        if {$count} {
+            lappend expected $arrival
+            set total [expr {$total + $count * $arrival}]
+            incr flops $count
         }
     }
-
-    set means [dict values [leaf_groups]]
-    set spread [lmap entry $means {lindex $entry 0}]
-    puts [format "eco: round %d, %d delay buffers, leaf groups from %.1f to %.1f ps, register mean %.1f ps" \
-        $round $round_added [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [mean_clock_arrival clk_core slow]]
+    puts [format "eco: round %d, %d delay buffers, leaf groups expected from %.1f to %.1f ps, flop mean %.1f ps" \
+        $round $round_added [tcl::mathfunc::min {*}$expected] [tcl::mathfunc::max {*}$expected] [expr {$total / $flops}]]
     if {!$round_added} {
         break
     }
 }
 
-for {set port 0} {$port < 4} {incr port} {
-    puts [format "eco: u_port%d leaves at %.1f ps, banks at %.1f ps" $port [partition_leaf $port] [bank_arrival $port]]
+# One step of 24 ps places a target coarsely, so the last buffer of each
+# chain takes the size that brings its target nearest the aim. Every chain
+# is tried at each size in one timing update. A chain of one buffer keeps
+# its first cell, whose input load the upstream net was timed with, except
+# at a partition pin or a bank group, which are alone on their nets.
+set last_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sized {}
+foreach target $targets {
+    lassign $target pin_name before target_aim count
+    if {![info exists ::chain_first($pin_name)]} {
+        continue
+    }
+    set net  [get_nets -of_objects [get_pins $pin_name]]
+    set last [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {$count && [get_full_name $last] eq $::chain_first($pin_name)} {
+        continue
+    }
+    lappend sized [list $target $last]
+}
+
+set errors [dict create]
+foreach size $last_sizes {
+    foreach entry $sized {
+        replace_cell [lindex $entry 1] $size
+    }
+    set delays [chain_delays [lmap entry $sized {lindex $entry 0}]]
+    foreach entry $sized {
+        lassign [lindex $entry 0] pin_name before target_aim count
+        dict lappend errors $pin_name [expr {abs($before + [dict get $delays $pin_name] - $target_aim)}]
+    }
+}
+foreach entry $sized {
+    set pin_name [lindex $entry 0 0]
+    set list_errors [dict get $errors $pin_name]
+    set best [lsearch -real -exact $list_errors [tcl::mathfunc::min {*}$list_errors]]
+    replace_cell [lindex $entry 1] [lindex $last_sizes $best]
+}
+utl::info FLW 927 "[llength $sized] chains sized at their last buffer"
+
+set delays [chain_delays $targets]
+set expected {}
+set total 0.0
+set flops 0
+foreach target $targets {
+    lassign $target pin_name before target_aim count
+    if {$count} {
+        set arrival [expr {$before + [dict get $delays $pin_name]}]
+        lappend expected $arrival
+        set total [expr {$total + $count * $arrival}]
+        incr flops $count
+    }
+}
+puts [format "eco: sized, leaf groups expected from %.1f to %.1f ps, flop mean %.1f ps" \
+    [tcl::mathfunc::min {*}$expected] [tcl::mathfunc::max {*}$expected] [expr {$total / $flops}]]
+
+foreach target $targets {
+    lassign $target pin_name before target_aim count
+    if {!$count} {
+        puts [format "eco: %s expected at %.1f ps, aim %.1f ps" $pin_name [expr {$before + [dict get $delays $pin_name]}] $target_aim]
+    }
 }
 utl::info FLW 923 "$added clock delay buffers"
 
@@ -283,6 +427,28 @@ foreach pin {u_core_reset.u_reset_sync.u_sync.stage1_q$_DFF_P_/D u_mac_reset.u_s
         incr reset_added
     }
 }
+
+# ============================================================================
+# Crossings in shift
+# ============================================================================
+
+# In shift both sides of each crossing run on scan_clk, and the first stage
+# of each synchronizer took the Gray pointers and the stop flags up to 50 ps
+# too early at FF (t4-eco-2). Each first stage therefore gets the reset's
+# delay buffers in front of it. Function mode bounds these paths by a
+# maximum delay of one period, which leaves the time.
+set crossing_added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {u_[rt]x_fifo.u_sync_*.stage1_q*} $name] && ![string match {u_flush.u_sync_*.stage1_q*} $name]} {
+        continue
+    }
+    for {set index 0} {$index < $::env(ECO_CROSSING_DELAY_BUFFERS)} {incr index} {
+        delay_in_front $name/D $delay_cell eco_crossing_delay_$crossing_added
+        incr crossing_added
+    }
+}
+utl::info FLW 926 "$crossing_added delay buffers in front of crossing synchronizers"
 
 # ============================================================================
 # Result
