@@ -558,13 +558,25 @@ wires do, while the partitions' leaves move by 6 to 11 ps (run t3-route-3),
 so the balance is finished on the routed database by the ECO stage
 (``flow/foe_top/eco_clock.tcl``). With the extracted parasitics, the
 partitions are brought to 560 ps, or to the latest partition if that is
-later, the top's flops, grouped by their leaf buffer, to 10 ps after the
+later, the top's flops, grouped by their leaf buffer, to 22 ps after the
 partitions, and the banks to 40 ps before the flops. The tap is launched at
 a fixed time at SS, so its setup follows the partitions' arrival, while its
 hold at FF gains from the top's registers, which set the mean, coming after
-the partitions. The reset inputs get delay in front of their synchronizers'
-first stage for their hold in shift. The repair that follows
-(``flow/foe_top/eco.tcl``) reads the SDC again on the balanced tree.
+the partitions.
+
+Each group, partition pin and bank group gets a chain of delay buffers in
+front of its buffer or pin, and is judged by its arrival before the ECO
+plus the delay of its own chain. Arrivals timed behind new buffers on a
+net that keeps its extracted parasitics came up to 20 ps early once routed
+(run t4-eco-2), so they are not used. The first buffer of a chain (BUFx12f)
+loads the upstream net as the leaf buffer did, and the last one is sized
+to bring its target nearest the aim. A leaf net with a clock pin over
+55 ps at SS is split into two halves, each behind a buffer of its own, to
+hold the sign-off limit of 60 ps on clock pin slew at TT. The reset inputs and
+the first stage of every crossing synchronizer get six delay buffers for
+their hold in shift, where both sides of a crossing run on ``scan_clk``.
+The repair that follows (``flow/foe_top/eco.tcl``) reads the SDC again on
+the balanced tree and keeps 10 ps of margin for setup and hold.
 
 8.2 Targets
 -----------
@@ -658,9 +670,17 @@ every partition's M6 pins. Each SRAM is taken at 1.5 mW, 24 mW for the 16 banks.
 The top's share must carry the four partitions' current as well as its own.
 The top is therefore analysed with each partition drawing its full-load power
 at its M6 supply pins, and the M7 straps over the partitions are sized for
-that current (DR-18). The partition's full-load power will come from the
-workload run, and the strap width and pitch are set from it before the top's
-power grid is built. The IR analyses run at sign-off and have not been run.
+that current (DR-18). The partition's full-load power comes from the
+workload run, and the strap width and pitch were set from it.
+
+The core grid's M5 straps, at a 5.4 um pitch, cross each 8.36 um bank
+twice, and the bank's current reaches them along its M4 rails. On the
+routed top of run t4 the banks of port 0 dropped 1.64% on VSS. The banks
+therefore get a grid of their own on M5, three strap pairs at a 2.7 um
+pitch over every bank (``flow/foe_top/pdn_banks.tcl``), which gave 1.00% on
+VSS and 0.99% on VDD on the same database. The ECO stage builds the grid
+again with these straps before it routes, because the top's floorplan was
+built before them.
 
 11. Resets
 ==========

@@ -11,6 +11,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/foe_top/eco
 TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco.mk \
+                  $(TOP_ROOT)/flow/foe_top/pdn_banks.tcl \
                   $(TOP_RESULTS)/5_route.odb
 
 ECO_SETUP_MARGIN           ?= 10

@@ -10,6 +10,20 @@ load_design $::env(ECO_INPUT_DB) $::env(ECO_INPUT_SDC)
 if {![grt::have_routes]} {
     utl::error FLW 922 "$::env(ECO_INPUT_DB) holds no global routes"
 }
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# The floorplan's grid left the banks at 1.64% VSS drop against the top's
+# 1.5% (t4), so it is built again here with the banks' own straps, before
+# the global router takes its capacities. On t4's routed database this grid
+# gave 1.00% on VSS and 0.99% on VDD in sign-off's IR check.
+pdngen -ripup
+source $::env(PDN_TCL)
+source [file dirname $::env(PDN_TCL)]/pdn_banks.tcl
+pdngen
+
 global_route -start_incremental
 
 # Nets that the clock balance left alone keep the parasitics extracted from
