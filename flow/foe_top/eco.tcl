@@ -108,11 +108,15 @@ check_placement -verbose
 # Result
 # ============================================================================
 
+# The database is written before the extraction, because the extractor
+# rewrites the routed wires without the router's min-area patches (all
+# 102,328 of them on t4's routed database, and sign-off's routing check of
+# t4-eco-3 found 23,953 M2 min-area violations).
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
 read_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
