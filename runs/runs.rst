@@ -350,3 +350,15 @@ means that the figure does not exist at that stage.
      - 0 (router)
      - not given
      - ``top_route_r4.rst``
+   * - t4-eco-3
+     - 9ecab71 (clock), 74b7529 (repair)
+     - ``foe_top``
+     - 2
+     - ECO on t4: balance on each target's chain, slow leaves split, crossings delayed, bank straps, repair, route and GDS; whole sign-off
+     - -42.0
+     - -287
+     - -12.3 SS, -1.2 FF, -29.1 in shift
+     - not given
+     - 0 (router); 33,793 in sign-off's routing check (patches lost)
+     - not given
+     - ``top_route_r5.rst``
