@@ -66,8 +66,8 @@ top's ECO run t4-eco-3 on t4 (flow of 127eb75), recorded in
 `runs/top_route_r5.rst`. On 8 threads the ECO's clock session took 8 min,
 its repair and route 1 h 6 min (router 52:54) and the final stage 5 min;
 the whole sign-off of the top took 1 h 15 min on 8 jobs and the
-partition's 35 min on 3. A full `make ci` from a clean clone of a4a834c
-passed in 20 min 39 s.
+partition's 35 min on 3. A full `make ci` from a clean clone of 9b9336b
+passed in 19 min 1 s, beside the ECO's router.
 
 **RTL freeze.** The RTL is frozen at 9f3443e, the last change to `rtl/`,
 on the outline of 415.53 by 138.51 um for the top and 88.884 by 75.6 um
