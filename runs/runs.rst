@@ -362,3 +362,15 @@ means that the figure does not exist at that stage.
      - 0 (router); 33,793 in sign-off's routing check (patches lost)
      - not given
      - ``top_route_r5.rst``
+   * - t4-eco-4
+     - 3542d54 (repair), clock session of 9ecab71
+     - ``foe_top``
+     - 2
+     - ECO on t4 again from the repair, database written before extraction; route and GDS
+     - -42.0 (as t4-eco-3)
+     - -287
+     - as t4-eco-3
+     - not given
+     - 0 (router); sign-off's routing, DRC and LVS not yet run
+     - not given
+     - ``top_route_r5.rst``

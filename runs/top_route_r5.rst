@@ -232,6 +232,27 @@ wires, which the GDS step drops. t4's DEF has none, and the run of
 Section 6 shows whether they came with the rewrite. t4-eco-2 had the same fault, which its partial sign-off did not
 look for. The ECO now writes its database before it extracts.
 
+6. Run t4-eco-4 (3542d54)
+=========================
+
+The repair session and the final stage were run again at 3542d54 from the
+same clock session (8 threads on CPUs 8 to 14, beside the sign-off of
+t4-eco-3 and a CI run, 1 h 32 min, in a variant folder of its own that then
+replaced the variant ``eco``; the stage's stamp was written afterwards on
+the inputs of 3542d54). The router repeated t4-eco-3's five iterations to
+0 violations, and the flow's timing at the end is the same (setup
+-41.96 ps, hold -19.29 ps against the flow SDC). The database now holds the
+patches, and the DEF no short stub:
+
+.. code-block:: text
+
+   6_final.odb nets 66583 rects 103771
+   short ext0 stubs 0
+
+Timing, clocks, IR drop and the project's checks of Section 4 stand for
+this database, whose wires only gained their patches. Its routing, DRC and
+LVS have not yet been judged by a sign-off run.
+
 7. Surviving mutants
 ====================
 
@@ -256,8 +277,8 @@ receive stream.
 8. Next
 =======
 
-- Judge the ECO database of 3542d54 with the whole sign-off, and take the
-  routing, DRC and LVS rows out of ``signoff/pending`` if they pass.
+- Judge t4-eco-4 with the whole sign-off, and take the routing, DRC and
+  LVS rows out of ``signoff/pending`` if they pass.
 - Move the repair after the route: the repair session times the clock on
   parasitics that no longer fit the rewired clock nets, and the 45 scan
   lane paths failed by up to 42 ps once routed. Repairing on the extracted

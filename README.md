@@ -104,7 +104,8 @@ Open:
 - the routing, DRC and LVS of the ECO database: t4-eco-3 lost the router's
   patches to the extraction before it was written (33,793 routing rule
   markers, 13 M2 stubs missing from the GDS); 3542d54 writes the database
-  first and has not yet had a sign-off run;
+  first, and its run t4-eco-4, which `build/` now holds, has the router's
+  103,771 patches and no stub but has not yet had a sign-off run;
 - the top's timing: setup misses by 42.0 ps on 45 paths inside the scan
   lanes, which the repair session judges on the parasitics read before
   routing; hold misses by 12.3 ps on `time_sync` at SS and, in shift, by
