@@ -371,6 +371,6 @@ means that the figure does not exist at that stage.
      - -287
      - as t4-eco-3
      - not given
-     - 0 (router); sign-off's routing, DRC and LVS not yet run
+     - 0 (router); sign-off's routing and LVS pass, DRC deck not run
      - not given
      - ``top_route_r5.rst``

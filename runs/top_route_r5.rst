@@ -250,8 +250,19 @@ patches, and the DEF no short stub:
    short ext0 stubs 0
 
 Timing, clocks, IR drop and the project's checks of Section 4 stand for
-this database, whose wires only gained their patches. Its routing, DRC and
-LVS have not yet been judged by a sign-off run.
+this database, whose wires only gained their patches. Sign-off's routing
+and LVS checks were run on it alone (``--only routing,lvs`` at 2afd98b,
+14 jobs, 10 min), and both passed but for the pending rows that t4-eco-3
+had left, which were then taken out:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 458 s
+           fail pending/*: nothing fails under the pending row foe_top:lvs: remove the row
+   FAIL  routing      6 of 7 items passed, 606 s
+           fail pending/*: nothing fails under the pending row foe_top:routing: remove the row
+
+The DRC deck and the other groups have not been run on t4-eco-4.
 
 7. Surviving mutants
 ====================
@@ -277,8 +288,8 @@ receive stream.
 8. Next
 =======
 
-- Judge t4-eco-4 with the whole sign-off, and take the routing, DRC and
-  LVS rows out of ``signoff/pending`` if they pass.
+- Judge t4-eco-4 with the whole sign-off, and take the DRC row out of
+  ``signoff/pending`` if it passes.
 - Move the repair after the route: the repair session times the clock on
   parasitics that no longer fit the rewired clock nets, and the 45 scan
   lane paths failed by up to 42 ps once routed. Repairing on the extracted

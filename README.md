@@ -27,8 +27,9 @@ database t4-eco-3 (clock balance of 9ecab71, bank straps and repair of
 74b7529, on the routed t4) had a whole sign-off run at 74b7529: SIGNOFF
 FAIL with 24 checks passed, routing, DRC and LVS failed because the ECO
 wrote its database after an extraction that drops the router's min-area
-patches (fixed in 3542d54, not yet judged), and slack, electrical and
-record open.
+patches, and slack, electrical and record open. With the database written
+before the extraction (3542d54, run t4-eco-4, same routes and timing), the
+routing and LVS checks pass; its DRC deck has not been run yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,7 +51,7 @@ record open.
 | Utilization, top; channels | 52%; 12 um | 31.6% of the free core after routing (miss, listed); channels 11.916 um; port buffer strip holds all 2,505 south port buffers | t4-eco-3, `make utilization` at 74b7529 |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6; top M2-M7 | p2-route-2; t4-eco-3 |
 | IR drop | 1.5% per level | partition 0.29%; top VSS 1.00%, VDD 0.99% (t4-eco-2: VSS 1.636%), with each partition's own power | p2-route-2 at 9f3443e; t4-eco-3, sign-off at 74b7529 |
-| DRC, LVS | clean | partition clean, LVS pass (metal traced to pins; the kit has no device deck); top fails on t4-eco-3 (lost patches, 3542d54), passed on t4 | p2-route-2, sign-off at 8ed7332; t4-eco-3, sign-off at 74b7529 |
+| DRC, LVS | clean | partition clean, LVS pass (metal traced to pins; the kit has no device deck); top: routing check and LVS pass on t4-eco-4, DRC deck not yet run on it (t4-eco-3 failed all three on lost patches) | p2-route-2, sign-off at 8ed7332; t4-eco-4, sign-off `--only routing,lvs` at 2afd98b |
 | Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-3, `make idle-power` at 74b7529 |
 | Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation on the final netlists | t4-eco-3 with p2-route-2, `make scan-shift` at 74b7529 |
 | Reset: no unknown control output | none | 0 unknown samples on the clk_core and clk_mac control outputs (PASS) | `make reset-xcheck` at 74b7529 |
@@ -101,11 +102,12 @@ Closed in this state:
 
 Open:
 
-- the routing, DRC and LVS of the ECO database: t4-eco-3 lost the router's
-  patches to the extraction before it was written (33,793 routing rule
-  markers, 13 M2 stubs missing from the GDS); 3542d54 writes the database
-  first, and its run t4-eco-4, which `build/` now holds, has the router's
-  103,771 patches and no stub but has not yet had a sign-off run;
+- the DRC of the ECO database: t4-eco-3 lost the router's patches to the
+  extraction before it was written (33,793 routing rule markers, 13 M2
+  stubs missing from the GDS); 3542d54 writes the database first, and its
+  run t4-eco-4, which `build/` now holds, passes sign-off's routing and LVS
+  checks (run with `--only routing,lvs` at 2afd98b), while its DRC deck and
+  the rest of a whole run have not been run on it;
 - the top's timing: setup misses by 42.0 ps on 45 paths inside the scan
   lanes, which the repair session judges on the parasitics read before
   routing; hold misses by 12.3 ps on `time_sync` at SS and, in shift, by
