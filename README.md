@@ -43,13 +43,13 @@ routing and LVS checks pass; its DRC deck has not been run yet.
 | clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | mean 565.2 ps, latest 587.9 ps at SS (t4-eco-2: 576.2 and 596.6 ps) | t4-eco-3, `make clock-report` at 74b7529 |
 | Skew across the block, within a partition | 100 ps, 80 ps | 40.5 ps SS, 42.0 ps FF; 17.5 ps in each partition at SS | t4-eco-3, `make clock-report` at 74b7529 |
 | Regional gate outputs | within 40 ps | 1.0 ps SS, 0.9 ps FF | t4-eco-3, `make clock-report` at 74b7529 |
-| Bank clocks ahead of their registers | about 40 ps | 24.1 ps SS | t4-eco-3, `make clock-report` at 74b7529 |
+| Bank clocks ahead of their registers | about 40 ps | 24.1 ps SS, 27.2 ps FF (miss, listed; bank hold passes at sign-off) | t4-eco-3, `make clock-report` at 74b7529 |
 | Clock pin slew at TT | sign-off's 60 ps | pass (t4: 78.9 ps on 11 pins of one leaf net, now split) | t4-eco-3, sign-off at 74b7529 |
 | Slew, capacitance, fanout | Liberty's limits | 3 pins over 320 ps at SS, worst 330.7 ps | t4-eco-3, sign-off at 74b7529 |
 | SLVT share | 35% of cells | 16.19% of 169,985 (partition 20.55%, top 8.84%) | t4-eco-3, `make slvt-share` at 74b7529 |
 | Utilization, partition | 58% | 61.5% routed (miss, listed) | p2-route-2, `make utilization` at 74b7529 |
 | Utilization, top; channels | 52%; 12 um | 31.6% of the free core after routing (miss, listed); channels 11.916 um; port buffer strip holds all 2,505 south port buffers | t4-eco-3, `make utilization` at 74b7529 |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6; top M2-M7 | p2-route-2; t4-eco-3 |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6, supply pins on M6; top M2-M7 | p2-route-2 (flow of 4030637), sign-off at 8ed7332; t4-eco-3, sign-off at 74b7529 |
 | IR drop | 1.5% per level | partition 0.29%; top VSS 1.00%, VDD 0.99% (t4-eco-2: VSS 1.636%), with each partition's own power | p2-route-2 at 9f3443e; t4-eco-3, sign-off at 74b7529 |
 | DRC, LVS | clean | partition clean, LVS pass (metal traced to pins; the kit has no device deck); top: routing check and LVS pass on t4-eco-4, DRC deck not yet run on it (t4-eco-3 failed all three on lost patches) | p2-route-2, sign-off at 8ed7332; t4-eco-4, sign-off `--only routing,lvs` at 2afd98b |
 | Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-3, `make idle-power` at 74b7529 |
@@ -58,7 +58,7 @@ routing and LVS checks pass; its DRC deck has not been run yet.
 | Coverage | 90% lines and branches | 100% and 100% at the top | sign-off coverage in the top's run, 74b7529 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | sign-off mutants in the top's run, 74b7529 |
 | Cells, top | 18,000 planned (limit file 36,000) | 53,441 own cells in the synthesized netlist by sign-off's count (listed); sign-off's size check passes them against 54,000 | t4-eco-3, sign-off at 74b7529 |
-| Cells in all | about 122,000 placed | 169,985 standard cells after routing (4 x 26,653 + 63,373) | p2-route-2; t4-eco-3, `make slvt-share` |
+| Cells in all | about 122,000 placed | 169,985 standard cells after routing (4 x 26,653 + 63,373) | p2-route-2 and t4-eco-3, `make slvt-share` at 74b7529 |
 
 ## Closed and open
 
@@ -116,6 +116,9 @@ Open:
   at FF), whose window is spent by the derates on unshared clock paths
   (`runs/top_route_r4.rst` Section 1);
 - 3 pins over Liberty's 320 ps slew at SS, worst 330.7 ps;
+- the banks' clock lead over the top's registers, 24.1 ps at SS against
+  the plan's about 40 ps, because the register mean came 6 ps short of its
+  aim while the banks met theirs; bank hold passes at sign-off;
 - the record of the top's figures, kept back until its timing closes;
 - the top's cell count: 53,441 own cells against the 18,000 planned;
   utilization: partition 61.5% against 58%, top 31.6% against 52%;
