@@ -578,6 +578,17 @@ their hold in shift, where both sides of a crossing run on ``scan_clk``.
 The repair that follows (``flow/foe_top/eco.tcl``) reads the SDC again on
 the balanced tree and keeps 10 ps of margin for setup and hold.
 
+The repair times the new clock nets with their pin loads alone, and once
+routed its result missed setup by 42 ps on 45 paths inside the scan lanes
+(run t4-eco-4). A last session (``flow/foe_top/eco_swap.tcl``) therefore
+times the routed database with its own extraction and changes threshold
+flavours only. The kit's flavours of a cell share their outline and pins,
+so the routing stays as it is. Cells on failing setup paths move to faster
+flavours, drivers whose slew comes within 5% of Liberty's limit move to a
+faster flavour, and cells on hold paths below 3 ps move to slower flavours
+while their own setup keeps 5 ps. A cell that the resizer replaced by one
+of another size is put back to its own size in the flavour chosen.
+
 8.2 Targets
 -----------
 
