@@ -371,6 +371,18 @@ means that the figure does not exist at that stage.
      - -287
      - as t4-eco-3
      - not given
-     - 0 (router); sign-off's routing and LVS pass, DRC deck not run
+     - 0 (router); sign-off's routing, LVS and DRC deck pass (whole sign-off at ae2df3f)
      - not given
-     - ``top_route_r5.rst``
+     - ``top_route_r5.rst``, ``top_route_r6.rst``
+   * - t4-eco-5
+     - f785da8 (threshold swaps), earlier sessions of t4-eco-4
+     - ``foe_top``
+     - 2
+     - ECO on t4-eco-4: threshold swaps on the routed database, final report and GDS; whole sign-off
+     - +0.06 (sign-off)
+     - 0
+     - -0.5 FF, -29.1 in shift
+     - not given
+     - 0; sign-off's routing, LVS and DRC deck pass
+     - not given
+     - ``top_route_r6.rst``
