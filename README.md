@@ -144,7 +144,7 @@ OpenROAD and Yosys), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make ci` | the test command: cases check, lock, design, bench and mutants at both levels, the four-state reset check, the partition through global placement, the top's synthesis, the early sign-off runs and the floorplan check |
 | `make signoff` | rebuilds both levels to GDS, the top's ECO included, then runs `signoff` on both and the project's own checks; logs in `build/checks/` |
 | `make port-final`, `make port-views`, `make top-final` | flow stages, each kept in `build/` and redone when its inputs' content changes |
-| `make top-eco` | clock balance and timing repair on the routed top, routed again and written as the flow variant `eco` with its own final report and GDS |
+| `make top-eco` | clock balance and timing repair on the routed top, routed again, then threshold swaps on the routed database, written as the flow variant `eco` with its own final report and GDS |
 | `make model`, `make cases` | the reference model's checks; regenerates `tests/cases/` |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` may be a link
