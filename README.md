@@ -66,8 +66,8 @@ top's ECO run t4-eco-5 on t4 (flow of 127eb75), recorded in
 its repair and route 1 h 6 min (router 52:54), its threshold swaps 12 min
 and the final stage 15 min; the whole sign-off of the top took
 1 h 12 min on 8 jobs and the partition's 35 min on 3. A full
-`make ci` from a clean clone of f785da8 passed in 22 min 49 s, beside
-the top's sign-off.
+`make ci` from a clean clone of b991de0 passed in 22 min 41 s (and of
+f785da8 in 22 min 49 s, beside the top's sign-off).
 
 **RTL freeze.** The RTL is frozen at 9f3443e, the last change to `rtl/`,
 on the outline of 415.53 by 138.51 um for the top and 88.884 by 75.6 um
