@@ -21,3 +21,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0                    # 100 MHz tester clock, shift only
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: utilization 58% (57% to 59%) at placement
+[[goal]]
+figure = "die_area_um2"
+min = 6600
+max = 6830

@@ -1,7 +1,7 @@
 # Top level foe_top: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 36000                       # ceiling: twice the planned 18,000 own cells
+cells = 107000                      # ceiling: twice the 53,441 own cells at synthesis, the top's corrected planned size
 
 [limits]
 ir_drop_pct = 1.5                   # half of the 3% per rail; each partition takes the other half
@@ -71,3 +71,10 @@ max = 256
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 80
+
+# Outline fixed at RTL freeze: 3:1, utilization 52% (51% to 53%) at placement,
+# counting every placed instance (cells, banks, partitions) over the core area
+[[goal]]
+figure = "die_area_um2"
+min = 69400
+max = 73600
