@@ -17,13 +17,16 @@ DR-01 to DR-12 came from that review and were fixed in the plan. Findings
 DR-13 to DR-18 were found later by reading the plan against the same kinds of
 case, and each is settled at the section named in the table, where
 Specification and Interface stand for the Mistassini-FOE Specification and
-the Mistassini-FOE Interface.
+the Mistassini-FOE Interface. Findings DR-19 to DR-22 came from the review
+of the change made at RTL freeze to the top's outline, the reading of
+utilization and the partition's tap budget, worked from the requirements,
+the plan and the figures measured at RTL freeze.
 
 A finding is high when it gives a wrong load word, loses a burst or record,
 or leaves a sign-off limit unmet. It is medium when it is confined to a corner
 case or an error of the MAC, or when resizing within the floorplan recovers
-it. The last column reads "planned" until the covering test or run
-has passed, and then names the run and commit, with any miss that remains
+it. The last column reads "open" until the covering test or run has
+passed, and then names the run and commit, with any miss that remains
 listed in the pending list. The findings are listed below.
 
 .. list-table::
@@ -42,7 +45,8 @@ listed in the pending list. The findings are listed below.
        offsets seed the tracker in the wrong quadrant.
      - high
      - Hann window (8-bit) on the segment sums, parabola on log2 of power.
-       Bias about 0.018 bin (Specification, Section 5.6).
+       Worst error 0.017 bin away from the half steps and 0.030 bin near
+       them at R ≤ 4 (Specification, Section 5.6).
      - ``model/check_model.py`` offset sweep across a bin at every R.
        ``tb/foe_tb.sv`` run ``cases`` at 0.3 to 0.45 bin.
      - model check passed at R = 2 to 6 (worst 0.030 bin at R <= 4); bench ``cases`` passed, 38cd3d9
@@ -215,3 +219,53 @@ listed in the pending list. The findings are listed below.
      - The top's IR analysis at sign-off.
      - run t3-route-1 (4d1d15f), each partition at its own run's 10.74 mW:
        VDD 1.22%, VSS 1.63% against 1.5% at a bank of port 0 (listed)
+   * - DR-19
+     - The taller outline puts the farthest partition's clock pin about
+       15 um further from the clock entry. At about 1 ps per um the latest
+       leaf, 587.9 ps on the old outline (run t4-eco-5), reaches about
+       603 ps against the 595 ps limit.
+     - high
+     - Before routing, a tree built at placement on the new outline must
+       bring the natural insertion to the farthest partition's leaves below
+       the 560 ps aim, with an M7 trunk from the clock entry to the root
+       cluster if needed. The latest leaf is judged at every corner
+       (Specification, Section 8).
+     - The clock report on the first tree of the new outline, and again on
+       the routed database.
+     - open
+   * - DR-20
+     - With the ends of the row counted as channels, the widest 3:1 outline
+       is 415.5 by 138.5 um and the top reads 63.6%, so 52% cannot be
+       reached. The new outline leaves 34.5 um at each end of the row.
+     - medium
+     - Channels are the gaps between partitions and between the row and the
+       north band. The ends of the row are regions of the top, as the
+       specification's own sizes need, with ends of about 23 um at its
+       estimates (Specification, Section 7).
+     - The floorplan and channel check, measuring the gaps between
+       partitions and below the band.
+     - open
+   * - DR-21
+     - The outline was sized from the 36,612 um² of the top's instances at
+       floorplan, before placement repair adds cells (9,023 um² of own cells
+       routed in run t4-eco-5 against 7,860 um²), and the plan still gave
+       R = 4.
+     - medium
+     - The outline is sized from the area at placement at the frozen R = 2,
+       for a utilization of 51% to 53% (die area 69,400 to 73,600 um²)
+       (Specification, Section 7).
+     - The utilization script at placement, and the die area goal in the
+       top's limits.
+     - open
+   * - DR-22
+     - A 5% derate on the top's 300 ps share of the clock path is 15 ps, less
+       than the gap measured between the partition alone and flat timing
+       (16.7 ps of setup at SS, 15.8 ps of hold at FF). A partition closed
+       to 0 ps alone still fails flat.
+     - medium
+     - The partition's SDC gives ``clk`` the top's share of the clock path
+       as early and late source latency, from the top's clock report at
+       each corner, and the tap budget includes the top's port buffer,
+       derated (Specification, Section 9).
+     - Flat timing of both netlists with their parasitics at SS and FF.
+     - open

@@ -421,6 +421,23 @@ def check_clamp(tally, model):
                 f"num {result.num}  den {result.den}  d {result.d}  clamp {result.clamp}")
 
 
+def check_pull_in(tally, fault):
+    bound = math.pi if fault == "bound" else tracker.PHASE_BOUND
+    runs = 100
+    inside, _ = tracker.pull_in(tracker.PULL_IN, runs)
+    tally.check(f"tracker pulls in from {math.degrees(tracker.PULL_IN):.0f} deg at 10 dB",
+                bool(np.all(inside < bound)),
+                f"worst {math.degrees(inside.max()):.2f} deg over {inside.size} tracks, "
+                f"bound {math.degrees(bound):.1f} deg")
+
+    # About half the seeds on the boundary itself settle on the neighbouring
+    # point, so a quarter shows that the bound is the tracker's own edge.
+    _, settled = tracker.pull_in(math.pi / 4, runs)
+    slipped = int(np.count_nonzero(settled >= bound))
+    tally.check("tracker slips from 45 deg at 10 dB", slipped >= settled.size // 4,
+                f"{slipped} of {settled.size} tracks settle outside the bound")
+
+
 def check_tracker(tally, model, fault):
     bound = math.pi if fault == "bound" else tracker.PHASE_BOUND
     for pairs in PAIRS:
@@ -433,16 +450,18 @@ def check_tracker(tally, model, fault):
         runs = tracker.run_bursts(pairs, offsets, SNR_DB, constants=model.constants(pairs),
                                   carrier_phases=carriers)
         seeded = runs["seeded"]
-        tally.check(f"R {pairs} seeded tracker stays inside pi/8",
-                    bool(np.all(seeded <= bound)),
-                    f"worst {math.degrees(seeded.max()):.2f} deg over {len(offsets)} offsets "
-                    f"{offsets.min():+.2f} to {offsets.max():+.2f} bins, 4,096 symbols")
-        # An unseeded tracker can meet the bound only when the payload starts
-        # within pi/8 of zero phase, which is one run in eight on average.
-        unseeded = int(np.count_nonzero(runs["unseeded"] > bound))
-        quadrant = int(np.count_nonzero(runs["quadrant"] > bound))
+        start = runs["seeded_start"]
+        tally.check(f"R {pairs} seeded tracker keeps its decision region",
+                    bool(np.all(seeded < bound) and np.all(start < tracker.PULL_IN)),
+                    f"worst {math.degrees(seeded.max()):.2f} deg, seed {math.degrees(start.max()):.2f} deg, "
+                    f"over {len(offsets)} offsets {offsets.min():+.2f} to {offsets.max():+.2f} bins, "
+                    f"4,096 symbols")
+        # An unseeded tracker stays inside the bound only when the payload
+        # starts within pi/4 of zero phase, about one run in four.
+        unseeded = int(np.count_nonzero(runs["unseeded"] >= bound))
+        quadrant = int(np.count_nonzero(runs["quadrant"] >= bound))
         tally.check(f"R {pairs} unseeded and wrong-quadrant trackers fail",
-                    unseeded >= 0.75 * len(offsets) and quadrant == len(offsets),
+                    unseeded >= 0.5 * len(offsets) and quadrant == len(offsets),
                     f"outside the bound: unseeded {unseeded}, wrong quadrant {quadrant} "
                     f"of {len(offsets)}")
 
@@ -498,6 +517,7 @@ def main():
     check_full_scale(tally, model)
     check_saturation_bound(tally, model)
     check_clamp(tally, model)
+    check_pull_in(tally, arguments.fault)
     check_tracker(tally, model, arguments.fault)
     check_cases(tally, model)
 

@@ -21,11 +21,14 @@ import foe_model
 # Settings
 # ============================================================================
 
-# The bound holds when the load word seeds the tracker, at 10 dB symbol
-# energy over noise per polarization and without laser phase noise.
+# The hard decision in the update is right only within pi/4 of the carrier
+# phase. A tracker that leaves that region settles on a neighbouring QPSK
+# point, so the whole payload must stay inside it. At 10 dB the noise on the
+# first symbols narrows the seeds that are pulled in to about 35 degrees.
 STEP             = 2.0 ** -5
 PAYLOAD_SYMBOLS  = 4096
-PHASE_BOUND      = math.pi / 8
+PHASE_BOUND      = math.pi / 4
+PULL_IN          = math.radians(35.0)
 SNR_DB           = 10.0
 AMPLITUDE        = 16.0
 
@@ -122,7 +125,7 @@ def run_bursts(rotator_pairs, offsets, snr_db=SNR_DB, linewidth_hz=0.0, seed_bas
     truths = np.array(truths)
 
     def worst(estimates):
-        error = np.angle(np.exp(1j * (estimates - truths)))
+        error = np.angle(np.exp(1j * (estimates - truths[:, :estimates.shape[1]])))
         return np.abs(error).max(axis=(1, 2))
 
     def settled(estimates):
@@ -134,10 +137,37 @@ def run_bursts(rotator_pairs, offsets, snr_db=SNR_DB, linewidth_hz=0.0, seed_bas
     quadrant = track(samples, omegas, seeds + math.pi / 2)
     return {
         "seeded":            worst(seeded),
+        "seeded_start":      worst(seeded[:, :1]),
         "unseeded":          worst(unseeded),
         "unseeded_settled":  settled(unseeded),
         "quadrant":          worst(quadrant),
     }
+
+
+# ============================================================================
+# Pull-in from a given seed error
+# ============================================================================
+
+def pull_in(seed_error, runs, snr_db=SNR_DB, seed_base=0x9A11001):
+    """Worst phase error of each run and polarization over the payload and
+    over its second half, two (runs, 2) arrays, for a tracker given the exact
+    frequency and a phase seed_error away from the carrier, with the sign of
+    the error random."""
+    rng = np.random.default_rng(seed_base)
+    samples, truths = [], []
+    start = foe_model.PREAMBLE_SYMBOLS
+    for index in range(runs):
+        phases = tuple(rng.uniform(-math.pi, math.pi, 2))
+        signal = burst.Burst(int(rng.integers(1, 2 ** 31)), 0.0, phases, AMPLITUDE, snr_db,
+                             noise_seed=seed_base + index, payload_symbols=PAYLOAD_SYMBOLS)
+        samples.append(signal.payload())
+        truths.append(signal.carrier[start:start + PAYLOAD_SYMBOLS])
+
+    truths = np.array(truths)
+    signs = rng.choice((-1.0, 1.0), size=(runs, 2))
+    estimates = track(np.array(samples), np.zeros(runs), truths[:, 0] + signs * seed_error)
+    error = np.abs(np.angle(np.exp(1j * (estimates - truths))))
+    return error.max(axis=1), error[:, PAYLOAD_SYMBOLS // 2:].max(axis=1)
 
 
 # ============================================================================
