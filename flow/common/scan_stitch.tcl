@@ -51,19 +51,21 @@ proc clock_root {iterm} {
     return ""
 }
 
-# The flop that a synchronizer's first stage feeds, directly or through one
-# buffer or inverter.
+# The flop that a synchronizer's first stage feeds, directly or through a
+# few buffers or inverters. Timing-driven placement may keep a buffer that it
+# put behind the inverter (t5, the core reset's synchronizer).
 proc second_stage {first} {
-    set nets [list [[$first findITerm QN] getNet]]
+    set nets [list [list [[$first findITerm QN] getNet] 0]]
     for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach load [[lindex $nets $index] getITerms] {
+        lassign [lindex $nets $index] net depth
+        foreach load [$net getITerms] {
             set inst [$load getInst]
             set name [[$inst getMaster] getName]
             if {[string match SDFH* $name] && [[$load getMTerm] getName] eq "D"} {
                 return $inst
             }
-            if {[regexp {^(BUF|INV|HB)} $name] && $index == 0 && ![$load isOutputSignal]} {
-                lappend nets [[$inst findITerm Y] getNet]
+            if {[regexp {^(BUF|INV|HB)} $name] && $depth < 3 && ![$load isOutputSignal]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
             }
         }
     }

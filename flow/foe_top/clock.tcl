@@ -342,7 +342,7 @@ foreach pin $enable_pins {
 }
 
 # ============================================================================
-# Balance on global routes
+# Global routes
 # ============================================================================
 
 # The tree was built and balanced with every clock wire on M5. Routed on M2
@@ -356,6 +356,59 @@ set ::env(MAX_ROUTING_LAYER) M7
 source $::env(FOE_ROOT)/flow/foe_top/route.tcl
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
+
+# ============================================================================
+# Leaf nets with slow edges
+# ============================================================================
+
+# Clock pins must see at most 60 ps at the typical corner. A leaf that
+# missed in t4 drove 17 flops along 37 um from one BUFx24, at 77 ps at TT
+# and 81 ps at SS, so its edge is set by the wire. Such a leaf is split by
+# position into two halves, each behind a buffer of its own at its centre,
+# before the groups are balanced.
+proc pin_centre {pin_name} {
+    set box [[[ord::get_db_block] findITerm $pin_name] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+sta::worst_slack -max
+set slow_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match *DF* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+        continue
+    }
+    if {1e12 * [[lindex [$pin vertices] 0] slew rise max] > $::env(CLOCK_SPLIT_SLEW)} {
+        lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+
+global_route -start_incremental
+set split 0
+foreach net_name [lsort -unique $slow_nets] {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        lassign [pin_centre [[sta::sta_to_db_pin $pin] getName]] x y
+        lappend loads [list $x $y $pin]
+    }
+    set loads [lsort -real -index 0 $loads]
+    set half  [expr {[llength $loads] / 2}]
+    foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $part {lindex $load 2}] \
+            -location [list $x $y] -buffer_name clock_split_$split -net_name clock_split_${split}_net
+        incr split
+    }
+    puts [format "clock: leaf net %s split in two, %d loads" $net_name [llength $loads]]
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 948 "$split split buffers on [llength [lsort -unique $slow_nets]] slow leaf nets"
+
+# ============================================================================
+# Group balance on global routes
+# ============================================================================
 
 set top_mean [mean_clock_arrival clk_core slow]
 puts [format "clock: top register mean %.1f ps on global routes" $top_mean]

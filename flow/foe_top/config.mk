@@ -59,16 +59,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 # Floorplan
 # ============================================================================
 
-# The outline is 3:1 and its width is set by the row of partitions: four of
-# 88.884 um at R = 2, channels of just under 12 um between them and at each
-# edge give 415.53 um, so 138.51 um tall and a north band of about 59 um.
-# The narrower 385.92 by 128.52 um outline left a 49 um band at 55 to 65%
-# density, whose horizontal tracks overflowed at global route (t2-grt-7),
-# because the top holds 53,453 cells against the 18,000 the band was sized
-# for. The core left free by partitions and banks is then well below the
-# 52% target.
-export DIE_AREA        = 0 0 415.53 138.51
-export CORE_AREA       = 0.216 0.27 415.314 138.24
+# The outline is 3:1 and sized from the placed area at R = 2: partitions,
+# banks and the top's own cells took 36,912 um2 after global placement and
+# its repair (run t4), and 52% of that is a core of about 71,000 um2. With 570
+# rows the core is 462.888 by 153.9 um (51.8%). The row of partitions keeps
+# channels of just under 12 um and is centred, so the rest of the width goes
+# to the two ends of the row, and the north band is about 63 um tall.
+export DIE_AREA        = 0 0 463.32 154.44
+export CORE_AREA       = 0.216 0.27 463.104 154.17
 
 export STRIP_ROWS      = 12
 export CHANNEL         = 11.8
@@ -114,6 +112,12 @@ export PRE_CTS_TCL            = $(FOE_COMMON)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+export CLOCK_SPLIT_SLEW       = 55
+
+# Shift is timed and repaired for hold in a session of its own after the
+# tree, because an input delay on a reference pin can't be replaced within
+# one session.
+export FOE_SHIFT_SDC          = $(FOE_ROOT)/constraints/foe_top.shift.sdc
 export SETUP_SLACK_MARGIN     = 5
 
 # ============================================================================

@@ -53,7 +53,12 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Banks
 # ============================================================================
 
-# The core M5 straps cross every bank, and the banks' M4 rails join them.
+# The banks' M4 rails join M5 straps. Two pairs of the core grid cross each
+# 8.36 um bank, and a bank drew 1.64% on VSS through its rails (t4), so three
+# pairs at a 2.7 um pitch of the banks' own cross them instead (1.00% in
+# t4-eco-3).
 define_pdn_grid -name banks -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {0 0 0 0}
+add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.35
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}

@@ -53,7 +53,9 @@ TOP_CTS_INPUTS       = $(TOP_ROOT)/flow/foe_top/legalize.tcl \
                        $(TOP_ROOT)/flow/foe_top/route.tcl \
                        $(TOP_ROOT)/flow/common/pre_cts.tcl \
                        $(TOP_ROOT)/flow/common/post_cts.tcl \
-                       $(TOP_ROOT)/flow/foe_top/clock.tcl
+                       $(TOP_ROOT)/flow/foe_top/clock.tcl \
+                       $(TOP_ROOT)/flow/foe_top/shift_hold.tcl \
+                       $(TOP_ROOT)/constraints/foe_top.shift.sdc
 
 TOP_TO_FLOORPLAN = $(TOP_SYNTH_INPUTS) $(TOP_FLOORPLAN_INPUTS)
 TOP_TO_PLACE     = $(TOP_TO_FLOORPLAN) $(TOP_PLACE_INPUTS)
@@ -85,7 +87,9 @@ top-cts: top-place-gp
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/cts $(TOP_TO_CTS) || $(TOP_ORFS) clean_cts
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/cts $(TOP_TO_CTS) || rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
 	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
-	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
+	$(TOP_STAMP) check $(TOP_WORK)/stamps/cts $(TOP_TO_CTS) || { \
+	  $(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold; }
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/cts $(TOP_TO_CTS)
 
 top-route: top-cts
