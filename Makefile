@@ -10,6 +10,7 @@ JOBS    ?= 8
 include flow/foe_port/port.mk
 include flow/foe_top/top.mk
 include flow/foe_top/eco.mk
+include flow/views.mk
 
 .PHONY: ci ci-function ci-layout model cases cases-check bench mutants early floorplan-check clean
 
@@ -116,19 +117,23 @@ slvt-share:
 	openroad -no_init -no_splash -threads 1 -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_share.log 2>&1; \
 	status=$$?; grep -E "^(SLVT|slvt_share: FAIL)" $(CHECKS)/slvt_share.log; exit $$status
 
-# Utilization, keep-outs, pin sides, chains and channels of the routed
-# databases at both levels.
+# Utilization at placement, keep-outs, pin sides, chains and channels at
+# both levels, on the placed database and again on the routed one, which
+# reports its utilization beside the judged figure.
 utilization:
 	mkdir -p $(CHECKS)
 	status=0; \
 	for level in foe_port foe_top; do \
 	  case $$level in \
-	    foe_port) results=$(PORT_RESULTS) ;; \
-	    foe_top)  results=$(TOP_ECO_RESULTS) ;; \
+	    foe_port) placed=$(PORT_RESULTS)/3_place.odb; routed=$(PORT_RESULTS)/6_final.odb ;; \
+	    foe_top)  placed=$(TOP_RESULTS)/3_place.odb;  routed=$(TOP_ECO_RESULTS)/6_final.odb ;; \
 	  esac; \
-	  CHECK_LEVEL=$$level CHECK_DB=$$results/6_final.odb CHECK_CONFIG=$(CURDIR)/flow/$$level/config.mk \
-	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_$$level.log 2>&1 || status=1; \
-	  grep -E "FAIL|utilization|channel" $(CHECKS)/floorplan_$$level.log | head -12; \
+	  for stage in placed routed; do \
+	    if [ $$stage = placed ]; then db=$$placed; else db=$$routed; fi; \
+	    CHECK_LEVEL=$$level CHECK_STAGE=$$stage CHECK_DB=$$db CHECK_CONFIG=$(CURDIR)/flow/$$level/config.mk \
+	      openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_$${level}_$$stage.log 2>&1 || status=1; \
+	    grep -E "FAIL|utilization|channel" $(CHECKS)/floorplan_$${level}_$$stage.log | head -12; \
+	  done; \
 	done; \
 	exit $$status
 

@@ -2,9 +2,11 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ============================================================================
 
-# Run in openroad with CHECK_LEVEL (foe_port or foe_top), CHECK_DB (a placed
-# database) and CHECK_CONFIG (the level's config.mk) in the environment.
-# Exits 1 with a line for each miss.
+# Run in openroad with CHECK_LEVEL (foe_port or foe_top), CHECK_DB and
+# CHECK_CONFIG (the level's config.mk) in the environment. CHECK_STAGE is
+# placed (the default) or routed. Utilization is judged on the placed
+# database and only reported on the routed one. Exits 1 with a line for
+# each miss.
 
 foreach name {CHECK_LEVEL CHECK_DB CHECK_CONFIG} {
     if {![info exists ::env($name)]} {
@@ -14,6 +16,15 @@ foreach name {CHECK_LEVEL CHECK_DB CHECK_CONFIG} {
 }
 set level $::env(CHECK_LEVEL)
 
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placed routed}} {
+    puts "check_floorplan: FAIL, CHECK_STAGE must be placed or routed, not $stage"
+    exit 1
+}
+
 # ----------------------------------------------------------------------------
 # Targets by level
 # ----------------------------------------------------------------------------
@@ -22,7 +33,7 @@ set level $::env(CHECK_LEVEL)
 set targets [dict create \
     foe_port [dict create \
         utilization 58.0 \
-        tolerance   3.0 \
+        tolerance   1.0 \
         top_layer   M6 \
         pin_sides   {{tap_* south} {load_* south} {* north}} \
         pin_layers  {M3 M5} \
@@ -30,7 +41,7 @@ set targets [dict create \
         channel     12.0] \
     foe_top [dict create \
         utilization 52.0 \
-        tolerance   3.0 \
+        tolerance   1.0 \
         top_layer   M7 \
         pin_sides   {{tap_* south} {load_* south} {time_sync south} {* north}} \
         pin_layers  {M3 M5 M7} \
@@ -107,46 +118,38 @@ if {![dict exists $settings CORE_AREA]} {
     }
 }
 
-# Utilization is the standard cells' area, taps and tie cells included and
-# fillers and decaps left out, over the core less the area that partitions
-# and banks cover. At the partition the core is wholly free.
-set cell_area 0.0
-set reserved_area 0.0
-set reserved {}
+# Utilization is OpenROAD's design utilization: the area of every placed
+# instance (standard cells with taps and ties, banks and partitions, fillers
+# and decaps left out) over the core area. It is judged after global
+# placement and its repair, before the tree, and the routed figure is
+# reported beside it.
+set instance_area 0.0
+set counted [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set instance_area [expr {$instance_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
-        set box [$inst getBBox]
-        set width  [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
-        set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
-        if {$width > 0 && $height > 0} {
-            set reserved_area [expr {$reserved_area + [microns $width] * [microns $height]}]
-        }
-        dict incr reserved [$master getName]
-        continue
+        dict incr counted [$master getName]
+    } else {
+        dict incr counted "standard cells"
     }
-    if {[$master getType] eq "CORE_SPACER"} {
-        continue
-    }
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set free_area   [expr {$core_area - $reserved_area}]
-set goal        [dict get $target utilization]
-set tolerance   [dict get $target tolerance]
-if {[dict size $reserved]} {
-    set taken_by [join [lmap {name count} $reserved {string cat "$count $name"}] ", "]
-    set definition "standard cells over the core less $taken_by"
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set goal      [dict get $target utilization]
+set tolerance [dict get $target tolerance]
+set taken_by  [join [lmap {name count} $counted {string cat "$count $name"}] ", "]
+if {$core_area <= 0 || $instance_area <= 0} {
+    fail utilization "no core or no instances: [format %.0f $core_area] um2 of core, [format %.0f $instance_area] um2 of instances"
 } else {
-    set definition "standard cells over the core"
-}
-if {$free_area <= 0} {
-    fail utilization "no free core: [format %.0f $core_area] um2 of core, [format %.0f $reserved_area] um2 under macros"
-} else {
-    set utilization [expr {100.0 * $cell_area / $free_area}]
-    set line [format "%.1f%% (%.0f of %.0f um2 free of %.0f um2), %s, target %.0f%% +- %.0f" \
-                  $utilization $cell_area $free_area $core_area $definition $goal $tolerance]
-    if {abs($utilization - $goal) > $tolerance} {
+    set utilization [expr {100.0 * $instance_area / $core_area}]
+    set line [format "%s %.1f%% (%.0f of %.0f um2 of core: %s), target %.0f%% +- %.0f at placement" \
+                  $stage $utilization $instance_area $core_area $taken_by $goal $tolerance]
+    if {$stage eq "routed"} {
+        puts "check_floorplan: utilization $line, not judged"
+    } elseif {abs($utilization - $goal) > $tolerance} {
         fail utilization $line
     } else {
         pass utilization $line
