@@ -461,66 +461,73 @@ each macro's clock pins are clocked about 40 ps ahead of its bank registers
 7. Floorplan
 ============
 
-7.1 Outline and regions
------------------------
+7.1 Outline and utilization
+---------------------------
 
-The outline is a 3:1 rectangle, first estimated at 384 by 128 um. It is fixed
-at RTL freeze from the first synthesis and the utilization targets (58% in
-partitions, 52% at the top). Data flows from south to north, and the regions
-are placed as below, with x from the west edge and y from the south edge.
+The outline is a 3:1 rectangle, fixed at RTL freeze, with the partitions in a
+row along the south edge and the north band above them. Data flows from south
+to north.
 
-=======================  ====================  ====================  ==============================================
-Region                   x (um)                y (um)                Contents
-=======================  ====================  ====================  ==============================================
-Port buffer strip        0 to 384              0 to 3                the top's buffer on every tap, load word and
-                                                                     ``time_sync`` port
-``u_port0`` to 3         3 + 96N, width 90     3 to 79.5             tap registers at the south edge, despread,
-                                                                     rotators, accumulate bus registers at the north
-Channels between ports   93, 189, 285, 6 wide  3 to 79.5             ``time_sync`` register between ports 1 and 2,
-                                                                     feedthroughs on M7
-Channel below the band   0 to 384              79.5 to 85.5          ``gclk`` routes to the partitions' ``clk`` pins
-North band               0 to 384              85.5 to 128           bank groups, search, sequencer, MAC interface,
-                                                                     clock roots and regional gates
-=======================  ====================  ====================  ==============================================
+Utilization is the design utilization that OpenROAD reports at placement:
+the area of every placed instance (standard cells, banks and, at the top, the
+four partitions) over the core area, after global placement and its repair
+and before the tree. The routed figure is reported beside it. This is the only
+reading that fits the specification's own sizes. Four partitions of 26,000
+cells at 58%, the banks and a top of 18,000 cells at 52% give about 438 by
+146 um with 12 um channels, while 52% of the top's own cells over the area
+that partitions and banks leave free would need an outline narrower than the
+row of partitions. Channels are the gaps between partitions and between the
+row and the north band. The west and east ends of the row are regions of the
+top.
 
-The channels are about 6 um, within the specification's 12 um. The outline
-adds up as 4 x 90 + 3 x 6 + 2 x 3 = 384 um wide (a 3 um margin at the east
-and west edges) and 3 + 76.5 + 6 + 42.5 = 128 um tall.
+The top's instances took 36,912 um² after placement in run t4 (partitions
+26,879 um², banks 1,873 um², own cells 8,160 um²), so 52% needs a core of
+about 70,985 um². A core of 570 rows (153.9 um) and a 3:1 die give the
+outline below, and the placed design of run t5 reads 51.8% (36,930 of
+71,238 um²), within the specification's 51% to 53%. The die is 71,555 um².
+
+=========================  ================================  ====================
+Region                     x (um)                            y (um)
+=========================  ================================  ====================
+Die                        0 to 463.32                       0 to 154.44
+Core                       0.216 to 463.104                  0.27 to 154.17
+Port buffer strip          core width                        0.27 to 3.51
+``u_portN``                36.0 + 100.8N, width 88.884       3.51 to 79.11
+Channels between ports     11.916 wide                       3.51 to 79.11
+West and east ends         0.216 to 36.0, 427.284 to 463.104 3.51 to 79.11
+Channel below the band     core width                        79.11 to 91.056
+North band                 core width                        91.056 to 154.17
+Bank groups                above each partition, 28 um tall  91.056 to 119.056
+=========================  ================================  ====================
+
+The row of partitions is 391.3 um wide and centred, so each end keeps
+35.8 um. The band is 63.1 um tall, above the 11.946 um channel below it. The
+ends and the band hold the top's own cells, the channels hold the
+``time_sync`` register, feedthroughs and the ``gclk`` routes, and the strip
+holds only port buffers and their hold buffers.
 
 7.2 Partition size
 ------------------
 
-A partition is 90 by 76.5 um, or 6,885 um². At 58% it holds 3,993 um² of
-cells, which is a mean of 0.154 um² for 26,000 cells (an ASAP7 scan flop
-SDFHx1 is 0.36 um² and a NAND2xp5 0.06 um²). The mean will be replaced by the
-cell area of the first synthesis run, and the partition is then resized at
-the same 58%. The outline then follows from it. Its width is four partition
-widths plus 24 um of channels and margins, the 3:1 ratio gives its height,
-and the north band takes what is left above the strip, the partitions and the
-6 um channel. The band must stay well taller than the 28 um macros, with
-room beside and above them for the search and the MAC interface.
+The partition was first estimated at 90 by 76.5 um from a mean cell area of
+0.154 um² for 26,000 cells. Its first synthesis at R = 2 gave its cell area,
+and at 58% the core became 1,606 sites by 272 rows inside 1.08 um margins.
+The partition is 88.884 by 75.6 um (6,720 um² of die) and reads 57.9% at
+placement in run p2-route-2 (3,688 of 6,369 um² of core).
 
 The 577 tap flops fill about nine rows at the partition's south edge
 (577 x 1.35 um of SDFHx1 in 90 um rows), so every tap pin is within a few
 um of its register.
 
-7.3 North band and the top's area
----------------------------------
+7.3 North band
+--------------
 
-The north band is 384 by 42.5 um, or 16,320 um². The 16 macros take
-3,745 um² of it in four groups of R macros, each group above its partition.
-The macros stand with their 28 um edge vertical, mirrored in pairs so that
-their pin edges face a shared accumulate column. The search, the sequencer,
-the MAC interface and the clock roots take the band's centre, above the
-channel between ports 1 and 2.
-
-The whole outline leaves 49,152 - 4 x 6,885 - 3,745 = 17,867 um² to the top,
-which is more than three times the top's logic at 52% (18,000 cells at the
-partitions' mean cell area need about 5,300 um²). The outline is set by the
-row of partitions and the 3:1 ratio, not by the top. The top's 52% is
-therefore its placement density target, the density of the regions that its
-logic occupies, and the ratio of its cell area to its whole free area is
-reported beside it.
+The eight banks (R per port) stand in four groups of R macros, each group
+above its partition at the bottom of the band, with the 28 um edge vertical
+and the pins of each pair facing a shared accumulate column. The search, the
+sequencer, the MAC interface, the clock roots and the regional gates take
+the band's centre, above the channel between ports 1 and 2, where the clock
+enters. The band holds the top's own cells at a placement density of 0.50.
 
 7.4 South edge pins
 -------------------
@@ -541,10 +548,10 @@ partition's span, and ``time_sync`` in the channel between ports 1 and 2.
 ---------------------
 
 Sign-off needs a buffer at every switching port of each level, and the top
-cannot reach a channel across a partition (DR-11). A strip of 11 rows (2.97
-um) along the south edge therefore holds the top's 2,505 port buffers. One
-partition's 626 buffers take 169 um of row at 0.27 um each (BUFx2), against
-990 um of row in its span, so the strip is about 17% full.
+cannot reach a channel across a partition (DR-11). A strip of 12 rows
+(3.24 um) along the south edge therefore holds the top's 2,505 port buffers.
+One partition's 626 buffers take 169 um of row at 0.27 um each (BUFx2),
+against 1,067 um of row in its span, so the strip is about 16% full.
 
 7.6 Layers
 ----------
@@ -558,34 +565,16 @@ Partition  M1 to M6  rails on M1, straps up to M6, the supply pins
 Top        M1 to M7  rails on M1, straps up to M7 joining the partitions
 =========  ========  =================================================
 
-7.7 Built outline
------------------
+7.7 Earlier outlines
+--------------------
 
-The design is built at R = 2. The partition came out of its first synthesis
-at 88.884 by 75.6 um for 58%, and the top's first synthesis gave 53,453
-cells, about three times the 18,000 that Section 7.3 sized the band for. On
-a 385.92 by 128.52 um outline with 6 um channels the band was 49 um tall,
-its cells sat at 55 to 65% density, and global routing kept 745 to 3,418
-tracks of horizontal overflow between the bank groups and the search. The
-channels were then widened to just under the 12 um limit, which gives the
-outline below (run t3-grt-1, no overflow).
-
-=======================  ================================  ====================
-Region                   x (um)                            y (um)
-=======================  ================================  ====================
-Die                      0 to 415.53                       0 to 138.51
-Core                     0.216 to 415.314                  0.27 to 138.24
-Port buffer strip        core width                        0.27 to 3.51
-``u_port0`` to 3         12.096 + 100.8N, width 88.884     3.51 to 79.11
-Channels                 11.916 wide, and 11.88 and 11.93  3.51 to 79.11
-                         at the west and east edges
-Bank row                 above each partition              91.056 to 119.056
-North band               core width                        79.11 to 138.24
-=======================  ================================  ====================
-
-The core left free by partitions and banks is 28,520 um², so the top's own
-cells fill well under the 52% target there, while the band holds them at a
-placement density of 0.50.
+The outline was first estimated at 384 by 128 um. At R = 2 the top's first
+synthesis gave 53,453 instances, about three times the 18,000 cells that the
+band was sized for, and on a 385.92 by 128.52 um outline with 6 um channels
+the 49 um band overflowed at global routing (run t2-grt-7). Channels of just
+under 12 um gave 415.53 by 138.51 um (runs t3 and t4), on which the top read
+about 64% at placement and the die missed the 69,400 to 73,600 um² that the
+specification fixes at RTL freeze. The outline above replaced it in run t5.
 
 8. Clock tree
 =============
@@ -635,9 +624,20 @@ The flow builds the trees and then reshapes and balances them
 #. Delay buffers in front of the functional input of the root multiplexer,
    shared by every leaf, raise the mean towards 560 ps without adding skew,
    and stop before the latest leaf passes 575 ps.
+#. A leaf net with a clock pin over 55 ps at SS on those routes is split
+   into two halves, each behind a buffer of its own at its centre, to hold
+   the sign-off limit of 60 ps on clock pin slew at TT.
 #. Delay buffers in front of the scan input of the MAC multiplexer bring
    the MAC tree to the core tree in shift, where both hang from
    ``scan_clk``.
+
+Shift is then timed in a session of its own (``flow/foe_top/shift_hold.tcl``)
+and repaired for hold. Both clock roots pass ``scan_clk`` there, so the
+crossings, the reset synchronizers and the receive FIFO's words into the
+parser become paths within one clock between two trees, which function
+mode bounds by a maximum delay with time to spare. On the outline of run t5
+the repair put 74 hold buffers on 72 endpoints and took shift hold from
+-67.2 ps to +10.0 ps on estimated wires.
 
 Global routes put the top's own registers about 21 ps later than the routed
 wires do, while the partitions' leaves move by 6 to 11 ps (run t3-route-3),
@@ -656,13 +656,14 @@ plus the delay of its own chain. Arrivals timed behind new buffers on a
 net that keeps its extracted parasitics came up to 20 ps early once routed
 (run t4-eco-2), so they are not used. The first buffer of a chain (BUFx12f)
 loads the upstream net as the leaf buffer did, and the last one is sized
-to bring its target nearest the aim. A leaf net with a clock pin over
-55 ps at SS is split into two halves, each behind a buffer of its own, to
-hold the sign-off limit of 60 ps on clock pin slew at TT. The reset inputs and
-the first stage of every crossing synchronizer get six delay buffers for
-their hold in shift, where both sides of a crossing run on ``scan_clk``.
-The repair that follows (``flow/foe_top/eco.tcl``) reads the SDC again on
-the balanced tree and keeps 10 ps of margin for setup and hold.
+to bring its target nearest the aim. The repair that follows
+(``flow/foe_top/eco.tcl``) reads the SDC again on the balanced tree and
+keeps 10 ps of margin for setup and hold, and a session in shift
+(``flow/foe_top/eco_shift.tcl``) repairs hold on the routed wires. The
+detailed router then routes the nets that these sessions changed and keeps
+every other wire, which on a trial of 40 new buffers and 200 resized cells
+on t4-eco-5 took one pass of about 28 minutes on 4 threads, against about
+an hour on 8 threads for a whole route.
 
 The repair times the new clock nets with their pin loads alone, and once
 routed its result missed setup by 42 ps on 45 paths inside the scan lanes
@@ -735,6 +736,62 @@ passes two port buffers, one at each level. Front-end outputs keep 578 ps, which
 888 - 578 - 30 = 280 ps for clock-to-output, two buffers and the wire. The
 MAC streams leave 2,560 - 1,150 - 30 = 1,380 ps.
 
+The partition is timed alone from its ``clk`` pin, but flat timing puts the
+5% derates on the whole clock path, the top's share included, and nothing
+removes them between the reference register of the port budgets and a port
+register. The partition's SDC therefore gives ``clk`` the top's share as
+source latency, early at 0.95 and late at 1.05 of the latest partition clock
+pin in the top's clock report of each corner. The shares below come from run
+t4-eco-5.
+
+======  ============  ================  =================
+Corner  Top's share   Early and late    Spread (0.1 x)
+======  ============  ================  =================
+SS      424 ps        402.8, 445.2 ps   42.4 ps
+TT      314 ps        298.3, 329.7 ps   31.4 ps
+FF      251 ps        238.5, 263.6 ps   25.1 ps
+======  ============  ================  =================
+
+The flow loads SS and FF in one session, where the timer keeps one source
+latency. There the FF share is given, and the extra 17.3 ps of the SS spread
+is added to every maximum port delay of the partition. Each sign-off session
+holds one corner and takes its own share. The partition's port budgets count
+the top's port buffer and its strip wire, 30 ps at SS and at least 9 ps at
+FF (20 to 25 ps and 9.5 ps measured in run t4-eco-5 on bits without a hold
+buffer of the top), and take the mean register arrival of the flat clock
+report at SS (565 ps in run t4-eco-5) for m. The partition's budgets are
+given below.
+
+===================  ========================  =======
+Port                 Maximum delay             Minimum
+===================  ========================  =======
+``tap_*`` input      578 + (595 - 565) + 30    9 ps
+                     = 638 ps
+``load_*`` output    578 + 30 = 608 ps         0
+North ports          888 / 2 = 444 ps          0
+===================  ========================  =======
+
+The tap path from the partition pin to its register must then fit a window.
+At SS its longest delay may be at most 888 - 638 - 30 (uncertainty) - 25
+(setup) - 42.4 (the top's share) - 0.1 x 210 (the partition's own tree) =
+132 ps, and at FF its shortest must be at least 10 (uncertainty) + 5 (hold)
++ 25.1 + 0.1 x 130 - 9 = 44 ps, each less the skew between the tap register
+and the reference register at that corner. A chain of SLVT buffers is about
+1.9 times slower at SS (late) than at FF (early), so 44 ps at FF takes about
+84 ps at SS, and the window holds with about 48 ps to spare at zero skew.
+The partition's repairs add hold buffers of the SLVT flavour only, since
+LVT and RVT buffers are 2.0 and 2.2 times slower at SS than at FF.
+
+The window is narrower than one hold buffer's reach, about 13 ps at FF and
+30 ps at SS, so the repair's margin and its over-repair decide whether it
+holds. In run p7 the repair left tap bits with 20 to 38 ps of hold to
+spare at FF while their setup at SS failed by up to 57 ps. The partition's
+flow therefore repairs hold with a margin of 1 ps, and then takes off each
+tap bit's hold buffers again wherever its hold at FF keeps that margin
+without them (``flow/foe_port/hold_trim.tcl``, after the tree and after
+global routing). In run p8 the trim took off 640 buffers after the tree,
+and setup went from -57.1 ps to -2.9 ps with hold at -1.0 ps.
+
 Crossings between ``clk_core`` and ``clk_mac`` go only through the crossing
 FIFOs and through synchronizers. Their paths are bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period, so that a
@@ -774,10 +831,9 @@ The core grid's M5 straps, at a 5.4 um pitch, cross each 8.36 um bank
 twice, and the bank's current reaches them along its M4 rails. On the
 routed top of run t4 the banks of port 0 dropped 1.64% on VSS. The banks
 therefore get a grid of their own on M5, three strap pairs at a 2.7 um
-pitch over every bank (``flow/foe_top/pdn_banks.tcl``), which gave 1.00% on
-VSS and 0.99% on VDD on the same database. The ECO stage builds the grid
-again with these straps before it routes, because the top's floorplan was
-built before them.
+pitch over every bank, which gave 1.00% on VSS and 0.99% on VDD on the
+same database (run t4-eco-3). The floorplan builds them with the rest of
+the grid (``flow/foe_top/pdn.tcl``).
 
 11. Resets
 ==========

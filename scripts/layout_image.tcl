@@ -22,6 +22,14 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# A heat map is laid over the layout where one is named, for example
+# "Placement Density" on a placed database or "Routing Congestion" once it
+# has global routes. Layers are left out of such a picture.
+if {[info exists ::env(IMAGE_HEAT_MAP)]} {
+  gui::set_display_controls "Heat Maps/$::env(IMAGE_HEAT_MAP)" visible true
+  gui::set_display_controls "Layers/*" visible false
+}
+
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 save_image -resolution [expr {$height / $::env(IMAGE_HEIGHT)}] $::env(IMAGE_PNG)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed top
+# eco.tcl : timing repair on the routed top, function mode
 # ============================================================================
 
 # The SDC is read here afresh, because its port budgets follow the mean
@@ -10,20 +10,6 @@ load_design $::env(ECO_INPUT_DB) $::env(ECO_INPUT_SDC)
 if {![grt::have_routes]} {
     utl::error FLW 922 "$::env(ECO_INPUT_DB) holds no global routes"
 }
-
-# ============================================================================
-# Power grid
-# ============================================================================
-
-# The floorplan's grid left the banks at 1.64% VSS drop against the top's
-# 1.5% (t4), so it is built again here with the banks' own straps, before
-# the global router takes its capacities. On t4's routed database this grid
-# gave 1.00% on VSS and 0.99% on VDD in sign-off's IR check.
-pdngen -ripup
-source $::env(PDN_TCL)
-source [file dirname $::env(PDN_TCL)]/pdn_banks.tcl
-pdngen
-
 global_route -start_incremental
 
 # Nets that the clock balance left alone keep the parasitics extracted from
@@ -38,16 +24,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-set block [ord::get_db_block]
-
 # ============================================================================
 # Repair
 # ============================================================================
-
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
 
 # Nets that keep their wires keep their extracted parasitics through the
 # repair, so sizing is judged on the routed wires. Pin swaps, clones and
@@ -61,62 +40,15 @@ report_worst_slack -min
 report_tns
 
 # ============================================================================
-# Routing
+# Result
 # ============================================================================
 
+# The changed cells are legalized and their nets routed globally. Shift is
+# repaired and every changed net is routed in the next session.
 detailed_placement
 check_placement -verbose
-
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now  [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        incr changed
-    }
-}
-utl::info FLW 921 "$changed instances new, resized or moved by the repair and legalization"
-
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# The detailed router takes every net again from its guide, which the
-# incremental global route kept for the nets that did not change. Started on
-# the routed wires, it stood at 1.2 million violations at 60% of its first
-# pass (t4-eco-1), and with them cleared it ran as the flow's own route does
-# (t4-eco-2), so the old wires are removed first.
-set cleared 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-utl::info FLW 924 "$cleared routed nets cleared for the detailed router"
-
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# ============================================================================
-# Result
-# ============================================================================
-
-# The database is written before the extraction, because the extractor
-# rewrites the routed wires without the router's min-area patches (all
-# 102,328 of them on t4's routed database, and sign-off's routing check of
-# t4-eco-3 found 23,953 M2 min-area violations).
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb

@@ -135,53 +135,6 @@ proc bank_arrival {port} {
 }
 
 # ============================================================================
-# Leaf nets with slow edges
-# ============================================================================
-
-# Clock pins must see at most 60 ps at the typical corner. The leaf that
-# missed in t4 drove 17 flops along 37 um from one BUFx24, at 77 ps at TT and
-# 81 ps at SS, so its edge is set by the wire. Such a leaf is split by
-# position into two halves, each behind a buffer of its own placed at its
-# centre, before the balance sees the groups.
-proc pin_centre {pin_name} {
-    set box [[[ord::get_db_block] findITerm $pin_name] getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-sta::worst_slack -max
-set slow_nets {}
-foreach pin [get_pins -hierarchical */CLK] {
-    if {![is_flop [get_cells -of_objects $pin]]} {
-        continue
-    }
-    if {1e12 * [[lindex [$pin vertices] 0] slew rise max] > $::env(ECO_CLOCK_SLEW)} {
-        lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
-    }
-}
-
-set split_cell BUFx12f_ASAP7_75t_L
-set split 0
-foreach net_name [lsort -unique $slow_nets] {
-    set loads {}
-    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
-        lassign [pin_centre [[sta::sta_to_db_pin $pin] getName]] x y
-        lappend loads [list $x $y $pin]
-    }
-    set loads [lsort -real -index 0 $loads]
-    set half  [expr {[llength $loads] / 2}]
-    foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-        set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / [llength $part]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
-        insert_buffer -buffer_cell $split_cell -load_pins [lmap load $part {lindex $load 2}] -location [list $x $y] \
-            -buffer_name eco_clock_split_$split -net_name eco_clock_split_${split}_net
-        incr split
-    }
-    puts [format "eco: leaf net %s split in two, %d loads" $net_name [llength $loads]]
-}
-utl::info FLW 925 "$split split buffers on [llength [lsort -unique $slow_nets]] slow leaf nets"
-
-# ============================================================================
 # Clock balance
 # ============================================================================
 
@@ -209,9 +162,7 @@ utl::info FLW 925 "$split split buffers on [llength [lsort -unique $slow_nets]] 
 # input to the target, which the new short nets give well. The first buffer
 # of a chain has the input capacitance of the leaf buffer that it stands in
 # front of, because the smaller BUFx4 unloaded the upstream nets, and the
-# groups left beside them came up to 13 ps earlier once routed. The halves
-# of a split leaf are left as they are, since their new nets carry no
-# parasitics here.
+# groups left beside them came up to 13 ps earlier once routed.
 set first_cell BUFx12f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
 set delay_step 24.0
@@ -227,9 +178,6 @@ puts [format "eco: partition aim %.1f ps, top aim %.1f ps, partitions at %s ps, 
 set targets {}
 dict for {cell entry} [leaf_groups] {
     lassign $entry mean count
-    if {[string match eco_clock_split_* $cell]} {
-        continue
-    }
     set input [get_full_name [lindex [get_pins -of_objects [get_cells $cell] -filter "direction == input"] 0]]
     lappend targets [list $input $mean $top_aim $count]
 }
@@ -410,45 +358,6 @@ while {$core_scan - $mac_scan > 15.0 && $scan_added < 20} {
 puts [format "eco: in shift, core registers at %.1f ps and MAC registers at %.1f ps after %d delay buffers" $core_scan $mac_scan $scan_added]
 unset_case_analysis [get_ports test_mode]
 delete_clock [get_clocks scan_probe]
-
-# ============================================================================
-# Reset inputs in shift
-# ============================================================================
-
-# In shift the resets are inputs of the scan_clk domain with a hold check,
-# which the flow's SDC for function mode does not make. The first stage of
-# each synchronizer took the port 58 to 97 ps too early (t3-route-3), so
-# each reset gets delay buffers in front of that stage. Function mode bounds
-# these paths by a maximum delay of one period and has the time.
-set reset_added 0
-foreach pin {u_core_reset.u_reset_sync.u_sync.stage1_q$_DFF_P_/D u_mac_reset.u_sync.stage1_q$_DFF_P_/D} {
-    for {set index 0} {$index < $::env(ECO_RESET_DELAY_BUFFERS)} {incr index} {
-        delay_in_front $pin $delay_cell eco_reset_delay_$reset_added
-        incr reset_added
-    }
-}
-
-# ============================================================================
-# Crossings in shift
-# ============================================================================
-
-# In shift both sides of each crossing run on scan_clk, and the first stage
-# of each synchronizer took the Gray pointers and the stop flags up to 50 ps
-# too early at FF (t4-eco-2). Each first stage therefore gets the reset's
-# delay buffers in front of it. Function mode bounds these paths by a
-# maximum delay of one period, which leaves the time.
-set crossing_added 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match {u_[rt]x_fifo.u_sync_*.stage1_q*} $name] && ![string match {u_flush.u_sync_*.stage1_q*} $name]} {
-        continue
-    }
-    for {set index 0} {$index < $::env(ECO_CROSSING_DELAY_BUFFERS)} {incr index} {
-        delay_in_front $name/D $delay_cell eco_crossing_delay_$crossing_added
-        incr crossing_added
-    }
-}
-utl::info FLW 926 "$crossing_added delay buffers in front of crossing synchronizers"
 
 # ============================================================================
 # Result
