@@ -14,6 +14,20 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10 [get_clocks scan_clk]
 
+# The top's share of the clock path, as in function mode: scan_clk passes
+# the same multiplexer, gates and routes to clk. Shift has 10 ns of setup,
+# so the flow's session takes the fast share alone.
+set top_share [dict create SS 424 TT 314 FF 251]
+if {[info exists ::env(SIGNOFF_CORNER)] && [dict exists $top_share $::env(SIGNOFF_CORNER)]} {
+    set share [dict get $top_share $::env(SIGNOFF_CORNER)]
+} else {
+    set share [dict get $top_share FF]
+}
+if {![info exists ::foe_write_views]} {
+    set_clock_latency -source -early [expr {0.95 * $share}] [get_clocks scan_clk]
+    set_clock_latency -source -late  [expr {1.05 * $share}] [get_clocks scan_clk]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -40,11 +54,15 @@ set_timing_derate -late  1.05 -net_delay
 
 # The tester takes 4.0 ns of the shift period at the top's pins, and the
 # top's wiring from its north edge down to this partition takes 0.5 ns more.
+# The tap passes the top's port buffer and strip wire, at least 9 ps at FF.
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
-set data_inputs [get_ports {rst tap_* ctl_* ld_in_* test_mode scan_en scan_in[*]}]
+set tap_inputs  [get_ports {tap_*}]
+set data_inputs [get_ports {rst ctl_* ld_in_* test_mode scan_en scan_in[*]}]
 
+set_input_delay  {*}$scan_clock -max 4500 $tap_inputs
+set_input_delay  {*}$scan_clock -min 9    $tap_inputs
 set_input_delay  {*}$scan_clock -max 4500 $data_inputs
 set_input_delay  {*}$scan_clock -min 0    $data_inputs
 set_output_delay {*}$scan_clock -max 4500 [all_outputs]

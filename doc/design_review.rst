@@ -164,8 +164,9 @@ listed in the pending list. The findings are listed below.
      - run t2-grt-8: with 53,453 top cells the 49 um band overflowed at
        global routing; run t3-grt-1 on the 415.53 by 138.51 um outline
        (channels of 11.916 um, band 59 um) routed with no overflow
-       (Specification, Section 7.7). The top's cells fill well under 52% of
-       its free core (listed in the pending list)
+       (Specification, Section 7.7). On the outline of run t5 (d7007bc) the
+       placed top reads 51.8% by the utilization script, and the band is
+       63.1 um
    * - DR-13
      - At R = 4 an offset of +15.7 bins peaks at h = -16, and the parabola
        gives -16.3 bins, 140.6 MHz too low. The extrapolated phase is then

@@ -28,18 +28,19 @@ sdc  = ["constraints/foe_port.shift.sdc"]
 
 # Derived from the top's budgets in the timing section of the specification:
 # the tap keeps 578 ps, plus the slow corner's gap between 595 ps and the
-# mean arrival, plus 60 ps for the top's port buffer and strip wiring.
+# mean arrival, plus 30 ps for the top's port buffer and strip wiring, which
+# take at least 9 ps at FF. The load word keeps 578 ps plus the same 30 ps.
 [[timing.port]]
 name      = ["tap_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.673]
+input_ns  = [0.009, 0.638]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["load_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.638]
+output_ns = [0.0, 0.608]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
@@ -52,7 +53,15 @@ output_ns = [0.0, 0.444]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
-# Tester budget of 4.0 ns plus 0.5 ns of the top's wiring.
+# Tester budget of 4.0 ns plus 0.5 ns of the top's wiring. The tap passes
+# the top's port buffer and strip wire in shift as well.
+[[timing.port]]
+name      = ["tap_*"]
+modes     = ["shift"]
+input_ns  = [0.009, 4.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]

@@ -81,20 +81,38 @@ export POST_GLOBAL_PLACE_TCL  = $(FOE_COMMON)/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 # Timing is repaired once the tree is built and the SDC has been read again
-# with the tree's mean arrival (post_cts.tcl). Hold keeps 5 ps, because hold
-# inside a block reads 4 to 6 ps worse in flat timing than alone. A larger
-# margin does not fit the tap: its minimum delay is 0 from the mean arrival
-# and its maximum 673 ps, so at 15 ps the hold buffers on all 577 tap bits
-# broke setup by 41 ps (run p2-cts).
+# with the tree's mean arrival (post_cts.tcl). Hold kept 5 ps while hold
+# inside a block read 4 to 6 ps worse in flat timing than alone. The SDC now
+# gives clk the top's share with its derates, which is that gap, and the
+# tap's window can't spare a margin: a hold buffer is some 13 ps at FF and
+# 30 ps at SS, and at 5 ps the tap bits failed setup by up to 57 ps with up
+# to 38 ps of hold to spare (run p7).
 export FOE_FLOW_SDC           = $(FOE_ROOT)/constraints/foe_port.flow.sdc
+export FOE_FLOW_DIR           = $(FOE_FLOW)
 export PRE_CTS_TCL            = $(FOE_COMMON)/pre_cts.tcl
-export POST_CTS_TCL           = $(FOE_COMMON)/post_cts.tcl
+export POST_CTS_TCL           = $(FOE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 1
 export SETUP_SLACK_MARGIN     = 5
+
+# The tap registers' leaf buffers hang at the far end of level nets some 30
+# to 45 um long, whose wire delay is the same at every corner. Their clock
+# then came 7.4 ps before the budget's reference register at SS and 11.9 ps
+# after it at FF (run p6, leaf stages 1.30 times slower at SS than at FF
+# against 1.59 at the reference register), and the tap's hold at FF took
+# the buffers that its setup at SS needed. Smaller clusters and a buffer
+# every 20 um keep the clock's delay in its cells.
+export CTS_CLUSTER_SIZE       = 10
+export CTS_CLUSTER_DIAMETER   = 20
+export CTS_BUF_DISTANCE       = 20
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
+
+# The repair after global routing takes SLVT hold buffers too, and the
+# tap's hold buffers are trimmed after it.
+export PRE_GLOBAL_ROUTE_TCL  = $(FOE_FLOW)/hold_buffers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FOE_FLOW)/post_grt.tcl
 
 export SKIP_REPORT_METRICS = 1

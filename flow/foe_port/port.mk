@@ -42,7 +42,11 @@ PORT_FLOORPLAN_INPUTS := $(PORT_ROOT)/flow/foe_port/pins.tcl \
                          $(PORT_ROOT)/flow/common/scan_swap.tcl
 PORT_PLACE_INPUTS     := $(PORT_ROOT)/flow/common/scan_stitch.tcl
 PORT_CTS_INPUTS       := $(PORT_ROOT)/flow/common/pre_cts.tcl \
-                         $(PORT_ROOT)/flow/common/post_cts.tcl
+                         $(PORT_ROOT)/flow/common/post_cts.tcl \
+                         $(PORT_ROOT)/flow/foe_port/post_cts.tcl \
+                         $(PORT_ROOT)/flow/foe_port/hold_buffers.tcl \
+                         $(PORT_ROOT)/flow/foe_port/hold_trim.tcl \
+                         $(PORT_ROOT)/flow/foe_port/post_grt.tcl
 
 PORT_STAMP = $(PORT_ROOT)/scripts/stage_stamp.sh
 
