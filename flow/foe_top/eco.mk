@@ -5,13 +5,16 @@
 # The routed database of the base variant is trimmed and repaired with its
 # own extracted parasitics and written as the fill stage of the variant eco,
 # whose final report, SPEF and GDS then follow from the flow's own steps.
-# The clock trim, the repair in function mode and the hold repair in shift
-# run in sessions of their own, because each reads its SDC on the tree as
-# it then stands. The last of them routes what the others changed and keeps
+# The routed wires are extracted in a session that writes no database, so
+# that the router's patches stay on the wires that the ECO keeps. The clock
+# trim, the repair in function mode and the hold repair in shift run in
+# sessions of their own, because each reads its SDC on the tree as it then
+# stands. The last of them routes what the others changed and keeps
 # every other wire. A fourth session swaps threshold flavours on the routed
 # result, timed with its own extraction, and routes nothing.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/foe_top/eco
-TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
+TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/foe_top/eco_extract.tcl \
+                  $(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco_shift.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco_swap.tcl \
@@ -32,6 +35,9 @@ top-eco: top-final
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/eco $(TOP_ECO_INPUTS) || { \
 	  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_extract \
+	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_clock \
 	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \

@@ -17,12 +17,12 @@ global_route -start_incremental
 # Parasitics of the routed wires
 # ============================================================================
 
-# The extraction reaches the timer only through a SPEF. A net that the ECO
-# rewires loses its extracted parasitics and is timed with its pin loads
-# alone, which is close for a buffer placed on the pin that it drives.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
+# The routed wires were extracted in a session of their own
+# (eco_extract.tcl), because the extractor rewrites the wires it reads
+# without the router's patches, and this session's database keeps its
+# wires for the router. A net that the ECO rewires loses its extracted
+# parasitics and is timed with its pin loads alone, which is close for a
+# buffer placed on the pin that it drives.
 read_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
 
 set ::clock_tree_built 1
