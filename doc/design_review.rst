@@ -233,7 +233,10 @@ listed in the pending list. The findings are listed below.
        (Specification, Section 8).
      - The clock report on the first tree of the new outline, and again on
        the routed database.
-     - open
+     - run t5 (d7007bc): natural insertion 412 to 437 ps at placement and
+       467 to 484 ps on global routes at SS, no M7 trunk needed; routed,
+       before the ECO, latest leaf 579.8 ps at SS and 366.8 ps at FF (clock
+       report passes at both corners)
    * - DR-20
      - With the ends of the row counted as channels, the widest 3:1 outline
        is 415.5 by 138.5 um and the top reads 63.6%, so 52% cannot be
@@ -245,7 +248,9 @@ listed in the pending list. The findings are listed below.
        estimates (Specification, Section 7).
      - The floorplan and channel check, measuring the gaps between
        partitions and below the band.
-     - open
+     - run t5 (d7007bc): channels 11.916 um between partitions and
+       11.946 um below the band, ends of 35.8 um (floorplan check at
+       3c90b3a)
    * - DR-21
      - The outline was sized from the 36,612 um² of the top's instances at
        floorplan, before placement repair adds cells (9,023 um² of own cells
@@ -257,7 +262,8 @@ listed in the pending list. The findings are listed below.
        (Specification, Section 7).
      - The utilization script at placement, and the die area goal in the
        top's limits.
-     - open
+     - run t5 (d7007bc): 51.8% at placement (36,930 of 71,238 um²), die
+       71,555 um²; the top's sign-off has not been run on it
    * - DR-22
      - A 5% derate on the top's 300 ps share of the clock path is 15 ps, less
        than the gap measured between the partition alone and flat timing
@@ -269,4 +275,7 @@ listed in the pending list. The findings are listed below.
        each corner, and the tap budget includes the top's port buffer,
        derated (Specification, Section 9).
      - Flat timing of both netlists with their parasitics at SS and FF.
-     - open
+     - open: the partition's SDC carries the share from 815ed30, and built
+       under it (run p8) the partition alone misses tap setup by 6.2 ps at
+       SS and hold by 12.6 ps at FF (listed); flat timing not yet run on a
+       top built with that partition

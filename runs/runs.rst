@@ -386,3 +386,75 @@ means that the figure does not exist at that stage.
      - 0; sign-off's routing, LVS and DRC deck pass
      - not given
      - ``top_route_r6.rst``
+   * - p5
+     - SDC of this record's first trial (not committed)
+     - ``foe_port``
+     - 2
+     - tree; stopped
+     - -78.9
+     - not kept
+     - -231.0 (source latency keyed wrongly)
+     - -
+     - -
+     - not given
+     - ``port_clock_r3.rst``
+   * - p6
+     - SDC of 815ed30, SLVT hold buffers, earlier tree settings
+     - ``foe_port``
+     - 2
+     - tree; stopped
+     - -63.8
+     - not kept
+     - +5.0 (2,197 hold buffers)
+     - -
+     - -
+     - not given
+     - ``port_clock_r3.rst``
+   * - p7
+     - as p6, clusters of 10 within 20 um
+     - ``foe_port``
+     - 2
+     - tree; stopped
+     - -57.1
+     - not kept
+     - +1.0 (1,884 hold buffers)
+     - -
+     - -
+     - not given
+     - ``port_clock_r3.rst``
+   * - p8
+     - 815ed30
+     - ``foe_port``
+     - 2
+     - GDS and views
+     - -2.9 after the tree, -0.05 after global routing
+     - not kept
+     - -1.0 after the tree, -12.8 after global routing
+     - 0 tiles
+     - 0
+     - not given
+     - ``port_clock_r3.rst``
+   * - t5
+     - d7007bc, partition views of p2-route-2
+     - ``foe_top``
+     - 2
+     - new outline 463.32 by 154.44 um; placement 51.8%, tree, shift hold session, global and detailed route, GDS
+     - -41.0 (routed, extracted, before the ECO)
+     - -11,700
+     - -21.8 (routed); shift +10.0 after its session (estimated)
+     - 0 (13.2% used)
+     - 0 (router)
+     - 36,930 placed, with partitions and banks
+     - ``top_route_r7.rst``
+   * - t5-eco
+     - 6a9066e on t5
+     - ``foe_top``
+     - 2
+     - ECO: clock trim (1,010 delay buffers), repair, shift hold repair; stopped in the router
+     - +10.1 after the repair (estimated on new nets)
+     - not kept
+     - -13.9 after the repair; shift +10.0
+     - -
+     - 621,021 at 40% of the first pass
+     - -
+     - ``top_route_r7.rst``
