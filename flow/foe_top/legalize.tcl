@@ -1,5 +1,5 @@
 # ============================================================================
-# legalize.tcl : density caps lifted ahead of detailed placement
+# legalize.tcl : density caps lifted and supplies joined, then legalization
 # ============================================================================
 
 # The caps over the port buffer strip and the channels steer global
@@ -14,3 +14,8 @@ foreach blockage [$block getBlockages] {
     }
 }
 utl::info FLW 910 "$lifted density caps lifted ahead of detailed placement"
+
+# Buffers that timing-driven global placement keeps come without supply
+# connections, which nothing else makes before the tree (four of them in
+# run t5, reported by the floorplan check of the placed database).
+global_connect
