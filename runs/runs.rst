@@ -458,3 +458,15 @@ means that the figure does not exist at that stage.
      - 621,021 at 40% of the first pass
      - -
      - ``top_route_r7.rst``
+   * - t5-eco-2
+     - 8b7feec on t5, sessions run by hand
+     - ``foe_top``
+     - 2
+     - ECO as t5-eco with the extraction in its own session; stopped in the router's second pass
+     - as t5-eco
+     - not kept
+     - as t5-eco
+     - -
+     - 14,512 after the first pass (15:41), 7,374 at 60% of the second
+     - -
+     - ``top_route_r7.rst``

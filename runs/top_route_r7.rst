@@ -168,7 +168,23 @@ routed, so the loss did not show. In a trial on t4-eco-5 of 40 buffers and
 200 resized cells, whose database had not been extracted in the session,
 the router's first pass over the kept wires ended with 1,188 violations.
 The extraction now runs in a session of its own that writes no database
-(``flow/foe_top/eco_extract.tcl``). That change has not been run.
+(``flow/foe_top/eco_extract.tcl``, 8b7feec). The sessions of that commit
+were then run again by hand on t5's routed database, up to the router
+(t5-eco-2, the same 1,010 clock delay buffers, the same repairs, 7,854
+nets to route).
+
+.. code-block:: text
+
+   Completing 40% with 4931 violations.
+   Completing 100% with 12340 violations.
+   [INFO DRT-0199]   Number of violations = 14512.
+   [INFO DRT-0267] cpu time = 01:57:01, elapsed time = 00:15:41, memory = 24559.17 (MB), peak = 26061.38 (MB)
+
+The first pass over the kept wires ended with 14,512 violations in 15:41
+on 8 threads, against 17,874 after the first pass of t5's whole route,
+which then converged to none. The second pass stood at 7,374 violations
+at 60%, when the run was stopped at the end of the session's time, so the ECO's final result, its swaps and
+its checks were not reached.
 
 7. Checks on the routed database before the ECO
 ===============================================
@@ -251,6 +267,6 @@ routed top of the earlier outline, also before its ECO, and with t4-eco-5.
 ==============
 
 The top of t5 had no whole sign-off run, and no idle power, scan shift or
-IR check. Its ECO stage stopped in its router, and the fix of its
-extraction has not been run. The partition views that t5 used are those of
+IR check. Its ECO stage did not finish: the first run lost the router's
+patches, and the second was stopped in the router's second pass. The partition views that t5 used are those of
 p2-route-2, not those of the partition built with the top's share (p8).

@@ -122,8 +122,11 @@ Open:
   mode, a hold repair in shift and a route of the changed nets that keeps
   every other wire, stopped on t5 in its router (621,021 violations at 40%
   of the first pass), most likely because its clock session wrote the
-  database after an extraction that drops the router's patches; the
-  extraction now runs in a session of its own (8b7feec), not yet run;
+  database after an extraction that drops the router's patches; with the
+  extraction in a session of its own (8b7feec) the router's first pass
+  over the kept wires ended at 14,512 violations in 15:41 and its second
+  pass stood at 7,374 at 60% when the run was stopped, so the ECO's
+  result has not been reached (`runs/top_route_r7.rst`);
 - the top's hold repair at the tree puts hold buffers on the tap paths at
   the partition pins (2,544 after the tree, -21.4 ps left), because the
   partitions' leaves come after the top's register mean there;
