@@ -190,7 +190,8 @@ its checks were not reached.
 ===============================================
 
 The project's checks were run on the routed t5 with the partition of
-p2-route-2.
+p2-route-2, from the checkout at 815ed30 (the scripts are those of earlier
+commits, unchanged).
 
 .. code-block:: text
 

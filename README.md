@@ -42,16 +42,16 @@ t5 used the partition views of p2-route-2.
 | Slew, partition | Liberty's limits | 15 pins over 320 ps at SS, worst 333.5 ps (p8); pass on p2-route-2 | p8 (815ed30), sign-off electrical check |
 | Setup, top | WNS >= 0 | routed t5 before its ECO: -41.0 ps (TNS -11,700 ps); t4-eco-5 at sign-off: +0.06 ps func SS, +5.26 ns shift SS | t5 (d7007bc), ECO session's first report; t4-eco-5, sign-off at f785da8 |
 | Hold, top | >= 0 | routed t5 before its ECO: -21.8 ps; t4-eco-5 at sign-off: func -0.5 ps at FF, shift -29.1 ps at FF (48), -12.4 ps at TT (4) | t5 (d7007bc); t4-eco-5, sign-off at f785da8 |
-| Hold in shift, top, at the tree | >= 0 | -67.2 ps before, +10.0 ps after the flow's shift hold session (74 hold buffers) | t5 (d7007bc), estimated wires |
-| Flat timing across the hierarchy | >= 0 | routed t5 before its ECO: SS setup -40.9 ps (2,239 endpoints), FF hold -21.3 ps (2,327), the worst at tap registers; t4-eco-5: -14.1 ps and -15.5 ps | t5 (d7007bc) with p2-route-2, `scripts/flat_timing.tcl` at 8b7feec; t4-eco-5 at f785da8 |
-| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | routed t5 before its ECO: latest 579.8 ps, mean 534.0 ps at SS; natural insertion on global routes 467 to 484 ps (DR-19) | t5 (d7007bc), `scripts/clock_report.tcl` |
-| Skew across the block, within a partition | 100 ps, 80 ps | routed t5 before its ECO: 80.1 ps SS, 65.0 ps FF; 17.5 ps in each partition | t5 (d7007bc), `scripts/clock_report.tcl` |
-| Regional gate outputs | within 40 ps | 1.9 ps SS and FF | t5 (d7007bc), `scripts/clock_report.tcl` |
-| Bank clocks ahead of their registers | about 40 ps | 11.7 ps SS, 8.0 ps FF before the ECO's trim (t4-eco-5: 24.1 ps, listed) | t5 (d7007bc), `scripts/clock_report.tcl` |
-| SLVT share | 35% of cells | 16.19% of 167,928 (partition 20.55%, top 8.61%) | t5 (d7007bc) with p2-route-2, `scripts/slvt_share.tcl` at 8b7feec |
+| Hold in shift, top, at the tree | >= 0 | -67.2 ps before, +10.0 ps after the flow's shift hold session (74 hold buffers) | t5 (d7007bc), the session's own report on estimated wires |
+| Flat timing across the hierarchy | >= 0 | routed t5 before its ECO: SS setup -40.9 ps (2,239 endpoints), FF hold -21.3 ps (2,327), the worst at tap registers; t4-eco-5: -14.1 ps and -15.5 ps | t5 (d7007bc) with p2-route-2, `scripts/flat_timing.tcl` at 815ed30; t4-eco-5 at f785da8 |
+| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | routed t5 before its ECO: latest 579.8 ps, mean 534.0 ps at SS; natural insertion on global routes 467 to 484 ps (DR-19) | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
+| Skew across the block, within a partition | 100 ps, 80 ps | routed t5 before its ECO: 80.1 ps SS, 65.0 ps FF; 17.5 ps in each partition | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
+| Regional gate outputs | within 40 ps | 1.9 ps SS and FF | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
+| Bank clocks ahead of their registers | about 40 ps | 11.7 ps SS, 8.0 ps FF before the ECO's trim (t4-eco-5: 24.1 ps, listed) | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
+| SLVT share | 35% of cells | 16.19% of 167,928 (partition 20.55%, top 8.61%) | t5 (d7007bc) with p2-route-2, `scripts/slvt_share.tcl` at 815ed30 |
 | Utilization at placement, partition | 58% | 57.9% placed, 61.5% routed | p2-route-2, `scripts/check_floorplan.tcl` at 3c90b3a |
-| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t5 (d7007bc), `scripts/check_floorplan.tcl` at 3c90b3a |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2, p8; t5 |
+| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t5 (d7007bc), `scripts/check_floorplan.tcl` at 3c90b3a (placed) and 815ed30 (routed) |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
 | Routing, top | no overflow, no violation | global route 0 overflow (13.2% of resources); detailed route 0 violations | t5 (d7007bc) |
 | IR drop | 1.5% per level | partition 0.29%; top VDD 1.00%, VSS 0.99% | p2-route-2 at 9f3443e; t4-eco-5, sign-off at f785da8 |
 | DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p2-route-2, sign-off at 8ed7332; t4-eco-5, sign-off at f785da8 |
@@ -115,7 +115,8 @@ Open:
   -57.1 ps to -2.9 ps, and routing then moved both (`runs/port_clock_r3.rst`);
 - the top on its new outline has not had its whole sign-off; before its
   ECO it read -41.0 ps of setup and -21.8 ps of hold, and the flow's tree
-  left the top's registers 80 ps apart, so the ECO's trim took 1,010
+  left the top's registers 80 ps apart and their mean at 534.0 ps against
+  the aim of about 560 ps, so the ECO's trim took 1,010
   delay buffers; the balance by leaf group belongs in the flow's tree
   (`runs/top_route_r7.rst`);
 - the ECO stage (`make top-eco`), now a clock trim, a repair in function
