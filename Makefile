@@ -113,7 +113,7 @@ idle-power:
 
 slvt-share:
 	mkdir -p $(CHECKS)
-	SLVT_PORT_DB=$(PORT_RESULTS)/6_final.odb SLVT_TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	SLVT_PORT_DB=$(PORT_FINAL)/6_final.odb SLVT_TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb \
 	openroad -no_init -no_splash -threads 1 -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_share.log 2>&1; \
 	status=$$?; grep -E "^(SLVT|slvt_share: FAIL)" $(CHECKS)/slvt_share.log; exit $$status
 
@@ -125,7 +125,7 @@ utilization:
 	status=0; \
 	for level in foe_port foe_top; do \
 	  case $$level in \
-	    foe_port) placed=$(PORT_RESULTS)/3_place.odb; routed=$(PORT_RESULTS)/6_final.odb ;; \
+	    foe_port) placed=$(PORT_RESULTS)/3_place.odb; routed=$(PORT_FINAL)/6_final.odb ;; \
 	    foe_top)  placed=$(TOP_RESULTS)/3_place.odb;  routed=$(TOP_ECO_RESULTS)/6_final.odb ;; \
 	  esac; \
 	  for stage in placed routed; do \
@@ -142,9 +142,9 @@ scan-shift:
 	mkdir -p $(CHECKS)
 	status=0; \
 	SCAN_SHIFT_WORK=build/scan_shift/foe_port taskset -c $(CHECK_CPU) scripts/scan_shift.sh foe_port \
-	  $(PORT_RESULTS)/6_final.v > $(CHECKS)/scan_shift_foe_port.log 2>&1 || status=1; \
+	  $(PORT_FINAL)/6_final.v > $(CHECKS)/scan_shift_foe_port.log 2>&1 || status=1; \
 	SCAN_SHIFT_WORK=build/scan_shift/foe_top taskset -c $(CHECK_CPU) scripts/scan_shift.sh foe_top \
-	  $(TOP_ECO_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.v > $(CHECKS)/scan_shift_foe_top.log 2>&1 || status=1; \
+	  $(TOP_ECO_RESULTS)/6_final.v $(PORT_FINAL)/6_final.v > $(CHECKS)/scan_shift_foe_top.log 2>&1 || status=1; \
 	grep -hE "scan_shift: (foe_|ERROR)" $(CHECKS)/scan_shift_foe_port.log $(CHECKS)/scan_shift_foe_top.log; \
 	exit $$status
 

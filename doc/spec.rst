@@ -621,15 +621,25 @@ The flow builds the trees and then reshapes and balances them
    registers are measured again on those routes, because routing on M2 to
    M7 made the top's trees 25 to 35 ps later than the M5 wires of the
    builder's estimate (run t3-grt-1).
-#. Delay buffers in front of the functional input of the root multiplexer,
-   shared by every leaf, raise the mean towards 560 ps without adding skew,
-   and stop before the latest leaf passes 575 ps.
 #. A leaf net with a clock pin over 55 ps at SS on those routes is split
    into two halves, each behind a buffer of its own at its centre, to hold
    the sign-off limit of 60 ps on clock pin slew at TT.
+#. Every target is then brought to its aim on those routes: the
+   partitions' mean leaf to 580 ps, the top's flops, grouped by their leaf
+   buffer, 10 ps later, and the bank groups 40 ps before the flops. Global
+   routes put the top's registers about 20 ps and the partitions 9 to 18 ps
+   later than the routed wires do (run t5), so these aims give about 565 ps
+   and 570 ps once routed. Delay buffers in front of the functional input
+   of the root multiplexer serve every leaf alike and come first, while
+   every target is short of its aim by more than half a step (24 ps). Each
+   target's remaining shortfall is then made up by a chain of its own, a
+   BUFx12f that loads the upstream net as the leaf buffer did, then BUFx4.
+   With the root alone delayed the top's groups had spread over 80 ps
+   (run t5).
 #. Delay buffers in front of the scan input of the MAC multiplexer bring
    the MAC tree to the core tree in shift, where both hang from
-   ``scan_clk``.
+   ``scan_clk``, in a session of its own after the tree
+   (``flow/foe_top/shift_clock.tcl``).
 
 Shift is then timed in a session of its own (``flow/foe_top/shift_hold.tcl``)
 and repaired for hold. Both clock roots pass ``scan_clk`` there, so the
@@ -639,16 +649,17 @@ mode bounds by a maximum delay with time to spare. On the outline of run t5
 the repair put 74 hold buffers on 72 endpoints and took shift hold from
 -67.2 ps to +10.0 ps on estimated wires.
 
-Global routes put the top's own registers about 21 ps later than the routed
-wires do, while the partitions' leaves move by 6 to 11 ps (run t3-route-3),
-so the balance is finished on the routed database by the ECO stage
-(``flow/foe_top/eco_clock.tcl``). With the extracted parasitics, the
-partitions are brought to 560 ps, or to the latest partition if that is
-later, the top's flops, grouped by their leaf buffer, to 22 ps after the
-partitions, and the banks to 40 ps before the flops. The tap is launched at
-a fixed time at SS, so its setup follows the partitions' arrival, while its
-hold at FF gains from the top's registers, which set the mean, coming after
-the partitions.
+Routing still moves the groups by different amounts, so the ECO stage
+(``flow/foe_top/eco_clock.tcl``) measures the same targets on the routed
+database and makes up what routing took. With the extracted parasitics,
+the partitions are brought to 565 ps, or to the latest partition if that is
+later, the top's flops to 10 ps after the partitions, and the banks to
+40 ps before the flops. The tap is launched at a fixed time at SS, so its
+setup follows the partitions' arrival against the 565 ps that the
+partition's budget takes for m (Section 9), while its hold at FF gains from
+the top's registers, which share the mean, coming after the partitions.
+In run t5, whose tree delayed only the root, this step put 1,010 delay
+buffers on the routed wires (t5-eco).
 
 Each group, partition pin and bank group gets a chain of delay buffers in
 front of its buffer or pin, and is judged by its arrival before the ECO
@@ -791,6 +802,25 @@ tap bit's hold buffers again wherever its hold at FF keeps that margin
 without them (``flow/foe_port/hold_trim.tcl``, after the tree and after
 global routing). In run p8 the trim took off 640 buffers after the tree,
 and setup went from -57.1 ps to -2.9 ps with hold at -1.0 ps.
+
+Routing then moves each bit by a few picoseconds either way, and p8 missed
+setup by 6.2 ps on 17 tap bits and hold by 12.6 ps at FF on 40 others. The
+last misses are therefore mended on the routed partition by a scripted ECO
+(``flow/foe_port/eco.tcl``, ``make port-eco``), which times every tap bit
+and every other endpoint that misses in place, with the extracted
+parasitics, and edits it alone. A bit short of hold gets up to two delay
+buffers in front of its register, each of the flavour (BUFx2 in SLVT, LVT
+or RVT) that leaves the best balance of setup at SS against hold at FF and
+SS, and a bit short of setup has the buffers that drive it sized up. Only
+the changed nets are routed again. New nets are timed without wires, so a
+second round runs on the routed result of the first with its own
+extraction and a setup margin of 10 ps, since its router moves bits
+that it did not touch.
+
+The top's repairs leave the tap nets between the port and the partition
+pin alone (``flow/foe_top/legalize.tcl``), since the partition's budget
+already counts the top's port buffer and strip wire. In run t5 the top's
+repair at the tree had put 2,544 hold buffers there.
 
 Crossings between ``clk_core`` and ``clk_mac`` go only through the crossing
 FIFOs and through synchronizers. Their paths are bounded by

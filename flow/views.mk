@@ -6,7 +6,7 @@ VIEWS_GOAL := $(.DEFAULT_GOAL)
 
 VIEWS_DIR     ?= build/views
 VIEWS_WORK     = $(VIEWS_DIR)/logs
-VIEWS_PORT_DB ?= $(PORT_RESULTS)/6_final.odb
+VIEWS_PORT_DB ?= $(PORT_FINAL)/6_final.odb
 VIEWS_TOP_DB  ?= $(TOP_ECO_RESULTS)/6_final.odb
 VIEWS_CPU     ?= $(CHECK_CPU)
 VIEWS_THREADS ?= 1
@@ -120,12 +120,12 @@ views-gds:
 # whose verdict is FAIL is still handed over, and the summary shows it. The
 # report reads the flow's own results, so other databases have none.
 VIEWS_CLOCK_INPUTS = $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef \
-                     $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.spef
+                     $(PORT_FINAL)/6_final.v $(PORT_FINAL)/6_final.spef
 
 views-clock:
 	for database in $(abspath $(VIEWS_TOP_DB)) $(abspath $(VIEWS_PORT_DB)); do \
 	  case $$database in \
-	    $(abspath $(TOP_ECO_RESULTS)/6_final.odb)|$(abspath $(PORT_RESULTS)/6_final.odb)) ;; \
+	    $(abspath $(TOP_ECO_RESULTS)/6_final.odb)|$(abspath $(PORT_FINAL)/6_final.odb)) ;; \
 	    *) echo "views: make clock-report reads the flow's results, not $$database"; exit 1 ;; \
 	  esac; \
 	done; \

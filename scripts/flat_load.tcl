@@ -31,7 +31,7 @@ if {![info exists ::env(FOE_ROOT)]} {
 }
 
 set top_results  $flat_root/build/top_flow/results/asap7/foe_top/eco
-set port_results $flat_root/build/port_flow/results/asap7/foe_port/base
+set port_results $flat_root/build/port_flow/results/asap7/foe_port/eco
 
 set defaults [dict create \
     FLAT_TOP_NETLIST  $top_results/6_final.v \

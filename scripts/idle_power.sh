@@ -10,7 +10,7 @@ cd "$root"
 work=${POWER_WORK:-build/power}
 jobs=${POWER_JOBS:-1}
 top_results=build/top_flow/results/asap7/foe_top/eco
-port_results=build/port_flow/results/asap7/foe_port/base
+port_results=build/port_flow/results/asap7/foe_port/eco
 
 # Messages go to stderr, so that a failure inside a command substitution
 # is still seen.

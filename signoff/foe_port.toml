@@ -7,8 +7,8 @@ design  = "designs/foe_port.json"
 
 [files]
 synth = "build/port_flow/results/asap7/foe_port/base/1_2_yosys.v"
-odb   = "build/port_flow/results/asap7/foe_port/base/6_final.odb"
-gds   = "build/port_flow/results/asap7/foe_port/base/6_final.gds"
+odb   = "build/port_flow/results/asap7/foe_port/eco/6_final.odb"
+gds   = "build/port_flow/results/asap7/foe_port/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

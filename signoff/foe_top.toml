@@ -53,7 +53,7 @@ model = ["rtl/sim/fakeregfile_64x64.v"]
 [[macro]]
 name = "foe_port"
 lef  = "$port_views/foe_port.lef"
-gds  = "build/port_flow/results/asap7/foe_port/base/6_final.gds"
+gds  = "build/port_flow/results/asap7/foe_port/eco/6_final.gds"
 lib  = { slow = "$port_views/foe_port_slow.lib", fast = "$port_views/foe_port_fast.lib", typical = "$port_views/foe_port_typical.lib" }
 
 # ----------------------------------------------------------------------------

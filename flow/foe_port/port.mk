@@ -90,26 +90,69 @@ port-final: port-route
 	$(PORT_ORFS) $(PORT_RESULTS)/6_final.gds
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/final $(PORT_ALL_INPUTS)
 
-# Timing views and abstract of the routed partition, one corner a session.
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The routed partition's last slew, tap window and hold misses are mended
+# in sessions of their own on the routed database, with extracted
+# parasitics, and only the nets that they change are routed again. The
+# second round works on the routed result of the first with its own
+# extraction, since the first times its new nets without wires. The result
+# is the variant eco, whose final report, SPEF and GDS follow from the
+# flow's own steps and are the partition of record.
+PORT_FINAL       := $(PORT_WORK)/results/asap7/foe_port/eco
+PORT_ECO_INPUTS  := $(PORT_ROOT)/flow/foe_port/eco.tcl \
+                    $(PORT_ROOT)/flow/common/eco_extract.tcl \
+                    $(PORT_ROOT)/flow/common/eco_spef.tcl
+PORT_ECO_SETUP_MARGIN ?= 2
+PORT_ECO_LAST_MARGIN  ?= 10
+PORT_ECO_HOLD_MARGIN  ?= 2
+PORT_ECO_SLEW_MARGIN  ?= 5
+PORT_ECO_MARGINS = ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(PORT_ECO_SLEW_MARGIN) \
+                   ECO_SDC=$(PORT_ROOT)/constraints/foe_port.func.sdc
+
+.PHONY: port-eco
+
+port-eco: port-final
+	$(PORT_STAMP) check $(PORT_WORK)/stamps/eco $(PORT_ALL_INPUTS) $(PORT_ECO_INPUTS) || { \
+	  rm -rf $(PORT_FINAL) $(PORT_WORK)/logs/asap7/foe_port/eco && mkdir -p $(PORT_FINAL) && \
+	  cp $(PORT_RESULTS)/5_route.sdc $(PORT_FINAL)/6_1_fill.sdc && \
+	  $(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PORT_ROOT)/flow/foe_port/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_1 $(PORT_ECO_MARGINS) ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN) \
+	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \
+	    ECO_INPUT_SPEF=$(PORT_RESULTS)/6_final.spef ECO_OUTPUT_DB=6_0_eco_1.odb && \
+	  $(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PORT_ROOT)/flow/common/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_extract \
+	    ECO_INPUT_DB=6_0_eco_1.odb ECO_INPUT_SDC=6_1_fill.sdc ECO_OUTPUT_SPEF=6_0_eco_1.spef && \
+	  $(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PORT_ROOT)/flow/foe_port/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_2 $(PORT_ECO_MARGINS) ECO_SETUP_MARGIN=$(PORT_ECO_LAST_MARGIN) \
+	    ECO_INPUT_DB=6_0_eco_1.odb ECO_INPUT_SDC=6_1_fill.sdc \
+	    ECO_INPUT_SPEF=$(PORT_FINAL)/6_0_eco_1.spef ECO_OUTPUT_DB=6_1_fill.odb && \
+	  $(PORT_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  $(PORT_STAMP) write $(PORT_WORK)/stamps/eco $(PORT_ALL_INPUTS) $(PORT_ECO_INPUTS); }
+
+# Timing views and abstract of the partition of record, one corner a
+# session.
 PORT_VIEWS_FINAL := $(PORT_WORK)/views_final
 PORT_VIEW_INPUTS := $(PORT_ROOT)/flow/common/write_views.tcl \
                     $(PORT_ROOT)/constraints/foe_port.func.sdc
 
-port-views: port-final
-	$(PORT_STAMP) check $(PORT_WORK)/stamps/views $(PORT_ALL_INPUTS) $(PORT_VIEW_INPUTS) || { \
+port-views: port-eco
+	$(PORT_STAMP) check $(PORT_WORK)/stamps/views $(PORT_ALL_INPUTS) $(PORT_ECO_INPUTS) $(PORT_VIEW_INPUTS) || { \
 	for corner in slow fast typical; do \
 	  cd $(PORT_ROOT) && \
 	  VIEW_CORNER=$$corner \
-	  VIEW_DB=$(PORT_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(PORT_RESULTS)/6_final.spef \
+	  VIEW_DB=$(PORT_FINAL)/6_final.odb \
+	  VIEW_SPEF=$(PORT_FINAL)/6_final.spef \
 	  VIEW_SDC=constraints/foe_port.func.sdc \
 	  VIEW_DIR=$(PORT_VIEWS_FINAL) \
 	  FOE_ROOT=$(PORT_ROOT) \
 	  openroad -no_init -no_splash -threads 4 -exit flow/common/write_views.tcl \
 	    > $(PORT_WORK)/views_final_$$corner.log || exit 1; \
 	done; }
-	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS_FINAL)/6_final.gds
-	$(PORT_STAMP) write $(PORT_WORK)/stamps/views $(PORT_ALL_INPUTS) $(PORT_VIEW_INPUTS)
+	cp $(PORT_FINAL)/6_final.gds $(PORT_VIEWS_FINAL)/6_final.gds
+	$(PORT_STAMP) write $(PORT_WORK)/stamps/views $(PORT_ALL_INPUTS) $(PORT_ECO_INPUTS) $(PORT_VIEW_INPUTS)
 
 # Early views of the placed partition, so that the top can be synthesized and
 # placed before the partition is routed. The final views come from the routed

@@ -10,32 +10,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source $::env(PORT_CLOCK_FILE)
+source $::env(FOE_ROOT)/flow/foe_top/clock_groups.tcl
 
 # ============================================================================
 # Procedures
 # ============================================================================
-
-# Rising arrival of clk_core at a pin at the slow corner, from the clock
-# edge, midway between early and late, as the SDC's mean arrival counts
-# it, in ps. The pin's arrival property can't serve, since it may come from
-# the next edge.
-proc clock_arrival {pin_name} {
-    sta::worst_slack -max
-    set vertex [lindex [[get_pins $pin_name] vertices] 0]
-    return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow]}]
-}
-
-# One delay buffer in front of a load pin, placed on the pin and legalized
-# later. The buffer takes the pin's old driver.
-proc delay_in_front {pin_name cell tag} {
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    set box   [$iterm getBBox]
-    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
-    set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
-        -location [list $x $y] -buffer_name $tag -net_name ${tag}_net
-}
 
 # Register mean of the top's own two trees. A buffer in front of the input of
 # each tree's root buffer delays all of its leaves alike.
@@ -293,16 +272,6 @@ puts [format "clock: top register mean %.1f ps after %d delay stages, latest par
 # Bank clock delay
 # ============================================================================
 
-proc bank_arrival {port} {
-    set total 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [get_nets clock_bank_p${port}_net] -filter "direction == input"] {
-        set total [expr {$total + [clock_arrival [get_full_name $pin]]}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
-
 foreach port [lsort [dict keys $groups]] {
     set added 0
     set arrival [bank_arrival $port]
@@ -449,76 +418,111 @@ foreach port [lsort [dict keys $groups]] {
 }
 
 # ============================================================================
-# Root delay
+# Leaf balance and root delay
 # ============================================================================
 
 # The front end clocks its flops at 595 ps, and the tap budget is counted
-# from our mean arrival, so every leaf is aimed at about 560 ps at the slow
-# corner. The shortfall is made up in front of the functional input of the
-# root multiplexer, shared by every leaf, so it adds no skew.
-set root_pin u_clk_mux_core.u_mux/A1
-set root_target 560.0
-set added 0
-set mean [mean_clock_arrival clk_core slow]
-while {$root_target - $mean > 10.0 && [latest_leaf] < 575.0 && $added < 60} {
-    routed_delay_in_front $root_pin $delay_cell clock_delay_root_$added
-    incr added
-    set mean [mean_clock_arrival clk_core slow]
-}
-puts [format "clock: register mean %.1f ps, latest leaf %.1f ps, on global routes after %d root delay buffers" $mean [latest_leaf] $added]
+# from a mean arrival of 565 ps at the slow corner, so the partitions' leaves
+# are aimed there once routed, the top's leaf groups a lead after them, which
+# the tap's hold at FF gains, and the banks 40 ps before the groups. On
+# global routes the top's registers read about 20 ps later than once routed
+# and the partitions 9 to 18 ps later (run t5), so the aims here are set
+# that much higher. Delay buffers in front of the root multiplexer's
+# functional input serve every target alike and come first, while every
+# target is still short by more than half a step. Each target's remaining
+# shortfall is then made up by a chain of its own. With the root alone
+# delayed, the top's leaf groups spread over 80 ps and the ECO had to put
+# 1,010 delay buffers on the routed wires (t5-eco).
+set ::partition_aim $::env(CLOCK_AIM)
+set ::top_aim       [expr {$::partition_aim + $::env(CLOCK_TOP_LEAD)}]
+set ::bank_aim      [expr {$::top_aim - 40.0}]
+set first_cell    BUFx12f_ASAP7_75t_L
+set delay_step    24.0
 
-# ============================================================================
-# Scan clock of the MAC tree
-# ============================================================================
-
-# In shift both trees hang from scan_clk, and the core tree below its
-# multiplexer is some 200 ps longer than the MAC tree below its own. Hold
-# then failed from the core side of the crossing FIFOs to the MAC side by
-# up to 242 ps in shift (t3-route-1). The MAC multiplexer's scan input is
-# delayed until the two trees' means meet, with scan_clk timed for the
-# measurement alone. Function mode never passes this input.
-set core_pins {}
-set mac_pins  {}
-foreach pin [get_pins -hierarchical */CLK] {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {[dict exists $arrivals clk_mac slow]} {
-        lappend mac_pins $pin
-    } elseif {[dict exists $arrivals clk_core slow]} {
-        lappend core_pins $pin
+# Targets: pin, arrival, aim, flops behind it
+proc balance_targets {} {
+    set targets {}
+    dict for {cell entry} [leaf_groups] {
+        lassign $entry mean count
+        set input [get_full_name [lindex [get_pins -of_objects [get_cells $cell] -filter "direction == input"] 0]]
+        lappend targets [list $input $mean $::top_aim $count]
     }
+    for {set port 0} {$port < 4} {incr port} {
+        lappend targets [list u_port$port/clk [partition_leaf $port] $::partition_aim 0]
+        lappend targets [list clock_bank_p$port/A [bank_arrival $port] $::bank_aim 0]
+    }
+    return $targets
 }
 
-proc scan_mean {pins} {
-    sta::worst_slack -max
-    set total 0.0
-    set count 0
-    foreach pin $pins {
-        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        if {[dict exists $arrivals scan_probe slow]} {
-            set total [expr {$total + 1e12 * [dict get $arrivals scan_probe slow]}]
-            incr count
+proc report_targets {label targets} {
+    set groups {}
+    set total  0.0
+    set flops  0
+    foreach target $targets {
+        lassign $target pin_name arrival aim count
+        if {$count} {
+            lappend groups $arrival
+            set total [expr {$total + $count * $arrival}]
+            incr flops $count
+        } else {
+            puts [format "clock: %s %s at %.1f ps, aim %.1f ps" $label $pin_name $arrival $aim]
         }
     }
-    if {!$count} {
-        utl::error FLW 946 "no register reached by scan_clk"
-    }
-    return [expr {$total / $count}]
+    puts [format "clock: %s, %d leaf groups from %.1f to %.1f ps, flop mean %.1f ps" $label \
+        [llength $groups] [tcl::mathfunc::min {*}$groups] [tcl::mathfunc::max {*}$groups] [expr {$total / $flops}]]
 }
 
-create_clock -name scan_probe -period 10000 [get_ports scan_clk]
-set_propagated_clock [get_clocks scan_probe]
-set_case_analysis 1 [get_ports test_mode]
-set core_scan [scan_mean $core_pins]
-set mac_scan  [scan_mean $mac_pins]
+set root_pin u_clk_mux_core.u_mux/A1
 set added 0
-while {$core_scan - $mac_scan > 15.0 && $added < 40} {
-    routed_delay_in_front u_clk_mux_mac.u_mux/B1 $delay_cell clock_delay_scan_mac_$added
+while {$added < 60} {
+    set shortfall [tcl::mathfunc::min {*}[lmap target [balance_targets] {expr {[lindex $target 2] - [lindex $target 1]}}]]
+    if {$shortfall < $delay_step / 2} {
+        break
+    }
+    routed_delay_in_front $root_pin $delay_cell clock_delay_root_$added
     incr added
-    set mac_scan [scan_mean $mac_pins]
 }
-puts [format "clock: in shift, core registers at %.1f ps and MAC registers at %.1f ps after %d delay buffers" $core_scan $mac_scan $added]
-unset_case_analysis [get_ports test_mode]
-delete_clock [get_clocks scan_probe]
+utl::info FLW 949 "$added root delay buffers"
+report_targets "after the root delay" [balance_targets]
+
+# A chain's first buffer has the input capacitance of the leaf buffer that
+# it stands in front of, so the nets above it keep their load. Later rounds
+# add at most one buffer a target, so that no target overshoots. The
+# targets are timed before the global router opens its incremental session,
+# since timing inside it, and sizing after it, left the parasitics in a
+# state that the next estimate refused (EST-0104 in t6).
+set chained 0
+for {set round 0} {$round < 3} {incr round} {
+    set round_added 0
+    set targets [balance_targets]
+    global_route -start_incremental
+    foreach target $targets {
+        lassign $target pin_name arrival aim count
+        set buffers [expr {int(floor(($aim - $arrival) / $delay_step + 0.5))}]
+        if {$round > 0} {
+            set buffers [expr {min($buffers, 1)}]
+        }
+        for {set index 0} {$index < $buffers} {incr index} {
+            set tag clock_leaf_$chained
+            if {[info exists chain_first($pin_name)]} {
+                delay_in_front $pin_name $delay_cell $tag
+            } else {
+                set chain_first($pin_name) [delay_in_front $pin_name $first_cell $tag]
+            }
+            incr chained
+            incr round_added
+        }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_targets "round $round, $round_added delay buffers" [balance_targets]
+    if {!$round_added} {
+        break
+    }
+}
+
+utl::info FLW 950 "$chained leaf delay buffers"
+puts [format "clock: register mean %.1f ps, latest leaf %.1f ps, on global routes" [mean_clock_arrival clk_core slow] [latest_leaf]]
 
 # The SDC is read next with these parasitics, so that its port budgets take
 # the mean arrival of the routed tree.

@@ -113,6 +113,8 @@ export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export CLOCK_SPLIT_SLEW       = 55
+export CLOCK_AIM              = 580
+export CLOCK_TOP_LEAD         = 10
 
 # Shift is timed and repaired for hold in a session of its own after the
 # tree, because an input delay on a reference pin can't be replaced within

@@ -13,8 +13,10 @@
 # every other wire. A fourth session swaps threshold flavours on the routed
 # result, timed with its own extraction, and routes nothing.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/foe_top/eco
-TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/foe_top/eco_extract.tcl \
+TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/common/eco_extract.tcl \
+                  $(TOP_ROOT)/flow/common/eco_spef.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
+                  $(TOP_ROOT)/flow/foe_top/clock_groups.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco_shift.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco_swap.tcl \
@@ -25,9 +27,9 @@ ECO_SETUP_MARGIN      ?= 10
 ECO_HOLD_MARGIN       ?= 10
 ECO_SWAP_SETUP_MARGIN ?= 5
 ECO_SWAP_HOLD_MARGIN  ?= 3
-ECO_CLOCK_AIM         ?= 560
-ECO_CLOCK_AIM_MAX     ?= 570
-ECO_CLOCK_TOP_LEAD    ?= 22
+ECO_CLOCK_AIM         ?= 565
+ECO_CLOCK_AIM_MAX     ?= 575
+ECO_CLOCK_TOP_LEAD    ?= 10
 
 .PHONY: top-eco
 
@@ -35,9 +37,10 @@ top-eco: top-final
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/eco $(TOP_ECO_INPUTS) || { \
 	  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_extract.tcl \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_extract.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_extract \
-	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc && \
+	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \
+	    ECO_OUTPUT_SPEF=6_0_eco_routed.spef && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_clock \
 	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \

@@ -14,7 +14,8 @@ global_route -start_incremental
 
 # Nets that the clock balance left alone keep the parasitics extracted from
 # the routed wires. Its new nets have none and are timed with their pin loads.
-read_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
+source $::env(FOE_COMMON)/eco_spef.tcl
+read_routed_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(FOE_FLOW_SDC)

@@ -23,7 +23,8 @@ global_route -start_incremental
 # wires for the router. A net that the ECO rewires loses its extracted
 # parasitics and is timed with its pin loads alone, which is close for a
 # buffer placed on the pin that it drives.
-read_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
+source $::env(FOE_COMMON)/eco_spef.tcl
+read_routed_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(FOE_FLOW_SDC)
@@ -34,105 +35,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ============================================================================
-# Procedures
-# ============================================================================
-
-proc clock_arrival {pin_name} {
-    sta::worst_slack -max
-    set vertex [lindex [[get_pins $pin_name] vertices] 0]
-    return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow]}]
-}
-
-proc delay_in_front {pin_name cell tag} {
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    set box   [$iterm getBBox]
-    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
-    set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
-        -location [list $x $y] -buffer_name $tag -net_name ${tag}_net
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    return [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
-}
-
-# Flop clock pins of the top's own trees, grouped by the buffer that drives
-# them, with their mean arrival at the slow corner. A buffer that also drives
-# other clock buffers or gates is no leaf, so its pins are left out. The
-# builder's dummy loads drive nothing and don't count.
-proc is_flop {cell} {
-    return [string match *DF* [get_property [get_lib_cells -of_objects $cell] name]]
-}
-
-proc drives_nothing {cell} {
-    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc leaf_groups {} {
-    sta::worst_slack -max
-    set sums   [dict create]
-    set leaves [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {![is_flop [get_cells -of_objects $pin]]} {
-            continue
-        }
-        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        if {![dict exists $arrivals clk_core slow]} {
-            continue
-        }
-        set net    [get_nets -of_objects $pin]
-        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-        set cell   [get_cells -of_objects $driver]
-        if {![string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
-            continue
-        }
-        set name [get_full_name $cell]
-        if {![dict exists $leaves $name]} {
-            set only_flops 1
-            foreach load [get_pins -of_objects $net -filter "direction == input"] {
-                set load_cell [get_cells -of_objects $load]
-                if {![is_flop $load_cell] && ![drives_nothing $load_cell]} {
-                    set only_flops 0
-                    break
-                }
-            }
-            dict set leaves $name $only_flops
-        }
-        if {![dict get $leaves $name]} {
-            continue
-        }
-        dict update sums [get_full_name $cell] entry {
-            lassign [expr {[info exists entry] ? $entry : {0.0 0}}] total count
-            set entry [list [expr {$total + 1e12 * [dict get $arrivals clk_core slow]}] [incr count]]
-        }
-    }
-    set means [dict create]
-    dict for {cell entry} $sums {
-        lassign $entry total count
-        dict set means $cell [list [expr {$total / $count}] $count]
-    }
-    return $means
-}
-
-proc partition_leaf {port} {
-    return [expr {[clock_arrival u_port$port/clk] + $::port_clock_mean(slow)}]
-}
-
-proc bank_arrival {port} {
-    set total 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [get_nets clock_bank_p${port}_net] -filter "direction == input"] {
-        set total [expr {$total + [clock_arrival [get_full_name $pin]]}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
+source $::env(FOE_ROOT)/flow/foe_top/clock_groups.tcl
 
 # ============================================================================
 # Clock balance
@@ -316,48 +219,7 @@ utl::info FLW 923 "$added clock delay buffers"
 # The core registers moved later, so the MAC multiplexer's scan input is
 # delayed again until the two trees' means meet in shift, as in the tree
 # step of the flow.
-set core_pins {}
-set mac_pins  {}
-foreach pin [get_pins -hierarchical */CLK] {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {[dict exists $arrivals clk_mac slow]} {
-        lappend mac_pins $pin
-    } elseif {[dict exists $arrivals clk_core slow]} {
-        lappend core_pins $pin
-    }
-}
-
-proc scan_mean {pins} {
-    sta::worst_slack -max
-    set total 0.0
-    set count 0
-    foreach pin $pins {
-        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        if {[dict exists $arrivals scan_probe slow]} {
-            set total [expr {$total + 1e12 * [dict get $arrivals scan_probe slow]}]
-            incr count
-        }
-    }
-    if {!$count} {
-        utl::error FLW 946 "no register reached by scan_clk"
-    }
-    return [expr {$total / $count}]
-}
-
-create_clock -name scan_probe -period 10000 [get_ports scan_clk]
-set_propagated_clock [get_clocks scan_probe]
-set_case_analysis 1 [get_ports test_mode]
-set core_scan [scan_mean $core_pins]
-set mac_scan  [scan_mean $mac_pins]
-set scan_added 0
-while {$core_scan - $mac_scan > 15.0 && $scan_added < 20} {
-    delay_in_front u_clk_mux_mac.u_mux/B1 $delay_cell eco_clock_scan_mac_$scan_added
-    incr scan_added
-    set mac_scan [scan_mean $mac_pins]
-}
-puts [format "eco: in shift, core registers at %.1f ps and MAC registers at %.1f ps after %d delay buffers" $core_scan $mac_scan $scan_added]
-unset_case_analysis [get_ports test_mode]
-delete_clock [get_clocks scan_probe]
+puts "eco: [balance_scan_mac $delay_cell eco_clock_scan_mac 20 {}]"
 
 # ============================================================================
 # Result

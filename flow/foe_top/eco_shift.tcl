@@ -16,7 +16,8 @@ global_route -start_incremental
 # so that its port budgets take the mean arrival of the routed tree.
 set ::clock_tree_built 0
 read_sdc $::env(FOE_SHIFT_SDC)
-read_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
+source $::env(FOE_COMMON)/eco_spef.tcl
+read_routed_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(FOE_SHIFT_SDC)
 set_propagated_clock [all_clocks]

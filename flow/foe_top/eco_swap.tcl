@@ -16,7 +16,8 @@ if {![grt::have_routes]} {
     utl::error FLW 930 "$::env(ECO_INPUT_DB) holds no global routes"
 }
 global_route -start_incremental
-read_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
+source $::env(FOE_COMMON)/eco_spef.tcl
+read_routed_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(FOE_FLOW_SDC)

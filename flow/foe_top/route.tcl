@@ -12,7 +12,7 @@ foreach net [[ord::get_db_block] getNets] {
         incr cleared
     }
 }
-utl::info FLW 911 "$cleared clock nets on default rules"
+utl::info FLW 915 "$cleared clock nets on default rules"
 
 # Repair after global routing keeps a margin on slew and capacitance. Sign-off
 # counted 72 pins over Liberty's 320 ps at SS on the routed top, all of them

@@ -54,6 +54,8 @@ TOP_CTS_INPUTS       = $(TOP_ROOT)/flow/foe_top/legalize.tcl \
                        $(TOP_ROOT)/flow/common/pre_cts.tcl \
                        $(TOP_ROOT)/flow/common/post_cts.tcl \
                        $(TOP_ROOT)/flow/foe_top/clock.tcl \
+                       $(TOP_ROOT)/flow/foe_top/clock_groups.tcl \
+                       $(TOP_ROOT)/flow/foe_top/shift_clock.tcl \
                        $(TOP_ROOT)/flow/foe_top/shift_hold.tcl \
                        $(TOP_ROOT)/constraints/foe_top.shift.sdc
 
@@ -89,7 +91,8 @@ top-cts: top-place-gp
 	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/cts $(TOP_TO_CTS) || { \
 	  $(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold; }
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/shift_clock.tcl RUN_LOG_NAME_STEM=4_2_shift_clock && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold; }
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/cts $(TOP_TO_CTS)
 
 top-route: top-cts

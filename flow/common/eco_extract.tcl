@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_extract.tcl : parasitics of the routed top for the ECO
+# eco_extract.tcl : parasitics of a routed database for the ECO
 # ============================================================================
 
 # The extractor rewrites the routed wires without the router's min-area
@@ -12,4 +12,4 @@ load_design $::env(ECO_INPUT_DB) $::env(ECO_INPUT_SDC)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_SPEF)
