@@ -470,3 +470,15 @@ means that the figure does not exist at that stage.
      - 14,512 after the first pass (15:41), 7,374 at 60% of the second
      - -
      - ``top_route_r7.rst``
+   * - p9
+     - 2c61890 (ECO stage) on the routed p8
+     - ``foe_port``
+     - 2
+     - ECO in two rounds, GDS, views, sign-off
+     - +1.5
+     - 0
+     - +0.07 at FF
+     - -
+     - 0 (router and deck)
+     - 4,014
+     - ``port_eco_r4.rst``

@@ -5,15 +5,15 @@ foe_port,bench_full_to_ns,5190.03
 foe_port,bench_idle_from_ns,5483.51
 foe_port,bench_idle_to_ns,7302.14
 foe_port,bench_load_latency_cycles,48
-foe_port,cell_area_um2,3889.58
+foe_port,cell_area_um2,4014.12
 foe_port,core_area_um2,6369.01
 foe_port,die_area_um2,6719.63
 foe_port,excepted_endpoints,0
 foe_port,exceptions,4
-foe_port,hold_slack_ns,0.000276
+foe_port,hold_slack_ns,7e-05
 foe_port,period_ns,0.888
-foe_port,power_mw,10.7372
-foe_port,setup_slack_ns,0.002604
+foe_port,power_mw,12.2661
+foe_port,setup_slack_ns,0.001463
 foe_port,synth_cells,24549
 foe_port,timed_endpoints,11394
-foe_port,wire_length_um,106307
+foe_port,wire_length_um,121436

@@ -22,24 +22,22 @@ bank groups, the search, the sequencer and the MAC interface.
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that produced it. The design is
-**not signed off**. The top was rebuilt on the outline that the
-specification's die-area goal now fixes (run t5, flow of d7007bc) and
-routed once with no overflow and no violation left; its whole sign-off
-has not been run on that outline yet, so its sign-off figures are still
-those of t4-eco-5 on the earlier outline of 415.53 by 138.51 um. The
-partition's constraints now carry the top's share of the clock path
-(815ed30). Built under them (run p8), the partition misses tap setup and
-hold at sign-off's timing check, while its last SIGNOFF PASS (p2-route-2,
-27 checks, at 8ed7332) was under the constraints without that share. Run
-t5 used the partition views of p2-route-2.
+**not signed off**. The partition, built under the constraints that carry
+the top's share of the clock path and finished by its ECO stage, passes
+sign-off (run p9, SIGNOFF PASS, 27 checks, flow of 2c61890). The top has
+not had its whole sign-off on its new outline: its figures come from run
+t5 (flow of d7007bc, on the partition views of p2-route-2) before its ECO
+stage, or from t4-eco-5 on the earlier outline of 415.53 by 138.51 um. Run
+t6, the first top whose tree stage balances every leaf group itself, was
+still in the flow when these figures were written (`runs/top_clock_r8.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, CI at 815ed30 |
 | Load word latency, no contention | 80 cycles | 48 | bench `workload`, CI at 815ed30 |
-| Setup at SS, partition | WNS >= 0 | -6.2 ps on 17 tap bits (func), with the top's share in the SDC; +2.6 ps without it (p2-route-2) | p8 (815ed30), sign-off timing checks |
-| Hold, partition | >= 0 | -12.6 ps at FF (40 tap bits), -8.3 ps at TT, -7.3 ps at SS, both modes; +0.3 ps at FF without the share (p2-route-2) | p8 (815ed30), sign-off timing checks |
-| Slew, partition | Liberty's limits | 15 pins over 320 ps at SS, worst 333.5 ps (p8); pass on p2-route-2 | p8 (815ed30), sign-off electrical check |
+| Setup at SS, partition | WNS >= 0 | +1.5 ps (func, tap bit 31), shift +5.10 ns; with the top's share of the clock path in the SDC | p9 (flow of 2c61890), sign-off |
+| Hold, partition | >= 0 | +0.07 ps at FF, +8.4 ps at TT, +13.4 ps at SS, both modes (tap bits) | p9 (flow of 2c61890), sign-off |
+| Slew, partition | Liberty's limits | pass at every corner and mode, worst 288.6 ps at FF against 320 ps | p9 (flow of 2c61890), sign-off |
 | Setup, top | WNS >= 0 | routed t5 before its ECO: -41.0 ps (TNS -11,700 ps); t4-eco-5 at sign-off: +0.06 ps func SS, +5.26 ns shift SS | t5 (d7007bc), ECO session's first report; t4-eco-5, sign-off at f785da8 |
 | Hold, top | >= 0 | routed t5 before its ECO: -21.8 ps; t4-eco-5 at sign-off: func -0.5 ps at FF, shift -29.1 ps at FF (48), -12.4 ps at TT (4) | t5 (d7007bc); t4-eco-5, sign-off at f785da8 |
 | Hold in shift, top, at the tree | >= 0 | -67.2 ps before, +10.0 ps after the flow's shift hold session (74 hold buffers) | t5 (d7007bc), the session's own report on estimated wires |
@@ -49,12 +47,12 @@ t5 used the partition views of p2-route-2.
 | Regional gate outputs | within 40 ps | 1.9 ps SS and FF | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
 | Bank clocks ahead of their registers | about 40 ps | 11.7 ps SS, 8.0 ps FF before the ECO's trim (t4-eco-5: 24.1 ps, listed) | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
 | SLVT share | 35% of cells | 16.19% of 167,928 (partition 20.55%, top 8.61%) | t5 (d7007bc) with p2-route-2, `scripts/slvt_share.tcl` at 815ed30 |
-| Utilization at placement, partition | 58% | 57.9% placed, 61.5% routed | p2-route-2, `scripts/check_floorplan.tcl` at 3c90b3a |
+| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed, `scripts/check_floorplan.tcl` at 2c61890 |
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t5 (d7007bc), `scripts/check_floorplan.tcl` at 3c90b3a (placed) and 815ed30 (routed) |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
 | Routing, top | no overflow, no violation | global route 0 overflow (13.2% of resources); detailed route 0 violations | t5 (d7007bc) |
-| IR drop | 1.5% per level | partition 0.29%; top VDD 1.00%, VSS 0.99% | p2-route-2 at 9f3443e; t4-eco-5, sign-off at f785da8 |
-| DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p2-route-2, sign-off at 8ed7332; t4-eco-5, sign-off at f785da8 |
+| IR drop | 1.5% per level | partition VDD 0.33%, VSS 0.23%; top VDD 1.00%, VSS 0.99% | p9, sign-off at 2c61890; t4-eco-5, sign-off at f785da8 |
+| DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p9, sign-off at 2c61890; t4-eco-5, sign-off at f785da8 |
 | Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-5, `make idle-power` at f785da8 |
 | Scan | full scan, all chains | partition 8 of 8, top 40 of 40 chains pass the shift simulation | t4-eco-5 with p2-route-2, `make scan-shift` at f785da8 |
 | Reset: no unknown control output | none | 0 unknown samples (PASS) | CI at 815ed30 |
@@ -77,8 +75,10 @@ global placement 18:51, resizing and legalization 2:45, clock tree 46:34,
 shift hold session about 5 min, global route 39:01, detailed route
 1:21:03, fill and final 8:10. The partition's run p8 on 7 CPUs: synthesis
 2:31, floorplan 0:37, placement 4:47, tree 2:33, global route 8:49,
-detailed route 34:38, final 1:42. CI (`.ci/run` from a clean clone of
-815ed30, empty HOME, 7 CPUs) passed in about 25 minutes.
+detailed route 34:38, final 1:42; its ECO stage (run p9): first round
+18:32, extraction 0:45, second round 13:33, final report and GDS 1:41,
+views about 2 minutes. CI (`.ci/run` from a clean clone of 815ed30, empty
+HOME, 7 CPUs) passed in about 25 minutes.
 
 Closed in this state:
 
@@ -99,20 +99,18 @@ Closed in this state:
   and no violation, and its clock passed the clock report before any ECO
   (latest leaf 579.8 ps, DR-19), as did every item of the floorplan check
   on the routed database;
-- the partition's constraints with the top's share of the clock path and
-  the top's port buffer in the tap and load budgets, accepted by
-  sign-off's SDC, clocks, constrained and exceptions checks on p8;
+- the partition under the constraints that carry the top's share of the
+  clock path and the top's port buffer in the tap and load budgets:
+  SIGNOFF PASS on run p9, whose ECO stage (`make port-eco`) mends the tap
+  window bit by bit on the routed database (`runs/port_eco_r4.rst`);
 - hand-off views (`make views`) and the integration notes
   (`doc/integration.rst`).
 
 Open:
 
-- the partition under its new constraints: tap setup -6.2 ps at SS and
-  hold -12.6 ps at FF, and 15 pins over the slew limit (p8). The tap's
-  window is narrower than one hold buffer's reach (about 13 ps at FF and
-  30 ps at SS), and the repair leaves more than a buffer of hold to spare;
-  the trim of `flow/foe_port/hold_trim.tcl` took setup after the tree from
-  -57.1 ps to -2.9 ps, and routing then moved both (`runs/port_clock_r3.rst`);
+- the partition's hold at FF on the tap is +0.07 ps, so flat timing with
+  the top decides whether the shares that its SDC takes from t4-eco-5
+  hold on the new top;
 - the top on its new outline has not had its whole sign-off; before its
   ECO it read -41.0 ps of setup and -21.8 ps of hold, and the flow's tree
   left the top's registers 80 ps apart and their mean at 534.0 ps against
@@ -158,6 +156,7 @@ OpenROAD and Yosys), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make ci` | the test command: cases check, lock, design, bench and mutants at both levels, the four-state reset check, the partition through global placement, the top's synthesis, the early sign-off runs and the floorplan check |
 | `make signoff` | rebuilds both levels to GDS, the top's ECO included, then runs `signoff` on both and the project's own checks; logs in `build/checks/` |
 | `make port-final`, `make port-views`, `make top-final` | flow stages, each kept in `build/` and redone when its inputs' content changes |
+| `make port-eco` | slew, tap window and hold repair on the routed partition in two rounds, each routing only the nets it changed, written as the flow variant `eco`, the partition of record |
 | `make top-eco` | clock trim, repair in function mode and hold repair in shift on the routed top, a route of the changed nets only, then threshold swaps on the routed database, written as the flow variant `eco` with its own final report and GDS |
 | `make views` | the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, clock report) |
 | `make utilization` | the floorplan and utilization check of both levels, on the placed and the routed databases |
