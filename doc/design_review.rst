@@ -276,6 +276,7 @@ listed in the pending list. The findings are listed below.
        derated (Specification, Section 9).
      - Flat timing of both netlists with their parasitics at SS and FF.
      - open: the partition's SDC carries the share from 815ed30, and built
-       under it (run p8) the partition alone misses tap setup by 6.2 ps at
-       SS and hold by 12.6 ps at FF (listed); flat timing not yet run on a
-       top built with that partition
+       under it with its ECO stage (run p9, 2c61890) the partition alone
+       passes sign-off with +1.5 ps of tap setup at SS and +0.07 ps of
+       hold at FF; flat timing not yet run on a top built with that
+       partition

@@ -482,3 +482,15 @@ means that the figure does not exist at that stage.
      - 0 (router and deck)
      - 4,014
      - ``port_eco_r4.rst``
+   * - t6
+     - 2c61890, partition views of p8
+     - ``foe_top``
+     - 2
+     - tree with its own leaf balance, shift sessions, global route; detailed route stopped unfinished
+     - +5.1 (global routes, after repair)
+     - 0
+     - -2.1 (tap pins only, kept from the top's repairs); shift +10.0 after its session
+     - 0 (13.34% used)
+     - -
+     - 36,932 placed, with partitions and banks
+     - ``top_clock_r8.rst``

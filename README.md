@@ -40,7 +40,7 @@ still in the flow when these figures were written (`runs/top_clock_r8.rst`).
 | Slew, partition | Liberty's limits | pass at every corner and mode, worst 288.6 ps at FF against 320 ps | p9 (flow of 2c61890), sign-off |
 | Setup, top | WNS >= 0 | routed t5 before its ECO: -41.0 ps (TNS -11,700 ps); t4-eco-5 at sign-off: +0.06 ps func SS, +5.26 ns shift SS | t5 (d7007bc), ECO session's first report; t4-eco-5, sign-off at f785da8 |
 | Hold, top | >= 0 | routed t5 before its ECO: -21.8 ps; t4-eco-5 at sign-off: func -0.5 ps at FF, shift -29.1 ps at FF (48), -12.4 ps at TT (4) | t5 (d7007bc); t4-eco-5, sign-off at f785da8 |
-| Hold in shift, top, at the tree | >= 0 | -67.2 ps before, +10.0 ps after the flow's shift hold session (74 hold buffers) | t5 (d7007bc), the session's own report on estimated wires |
+| Hold in shift, top, at the tree | >= 0 | t6: -64.8 ps before, +10.0 ps after the flow's shift hold session (132 hold buffers); t5: -67.2 ps and +10.0 ps (74) | t6 (2c61890), t5 (d7007bc), the session's own report on estimated wires |
 | Flat timing across the hierarchy | >= 0 | routed t5 before its ECO: SS setup -40.9 ps (2,239 endpoints), FF hold -21.3 ps (2,327), the worst at tap registers; t4-eco-5: -14.1 ps and -15.5 ps | t5 (d7007bc) with p2-route-2, `scripts/flat_timing.tcl` at 815ed30; t4-eco-5 at f785da8 |
 | clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | routed t5 before its ECO: latest 579.8 ps, mean 534.0 ps at SS; natural insertion on global routes 467 to 484 ps (DR-19) | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
 | Skew across the block, within a partition | 100 ps, 80 ps | routed t5 before its ECO: 80.1 ps SS, 65.0 ps FF; 17.5 ps in each partition | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
@@ -50,7 +50,7 @@ still in the flow when these figures were written (`runs/top_clock_r8.rst`).
 | Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed, `scripts/check_floorplan.tcl` at 2c61890 |
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t5 (d7007bc), `scripts/check_floorplan.tcl` at 3c90b3a (placed) and 815ed30 (routed) |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
-| Routing, top | no overflow, no violation | global route 0 overflow (13.2% of resources); detailed route 0 violations | t5 (d7007bc) |
+| Routing, top | no overflow, no violation | t6: global route 0 overflow (13.34% used), detailed route not finished; t5: 0 overflow (13.2%), detailed route 0 violations | t6 (2c61890), t5 (d7007bc) |
 | IR drop | 1.5% per level | partition VDD 0.33%, VSS 0.23%; top VDD 1.00%, VSS 0.99% | p9, sign-off at 2c61890; t4-eco-5, sign-off at f785da8 |
 | DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p9, sign-off at 2c61890; t4-eco-5, sign-off at f785da8 |
 | Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-5, `make idle-power` at f785da8 |
@@ -77,8 +77,12 @@ shift hold session about 5 min, global route 39:01, detailed route
 2:31, floorplan 0:37, placement 4:47, tree 2:33, global route 8:49,
 detailed route 34:38, final 1:42; its ECO stage (run p9): first round
 18:32, extraction 0:45, second round 13:33, final report and GDS 1:41,
-views about 2 minutes. CI (`.ci/run` from a clean clone of 815ed30, empty
-HOME, 7 CPUs) passed in about 25 minutes.
+views about 2 minutes. Run t6 on 8 threads, whose tree balances every leaf
+group itself: synthesis 3:39, floorplan 2:00, global placement 16:26,
+resizing and legalization 2:20, tree 45:45, the two shift sessions about
+8 minutes, global route with its repair 28:02; its detailed route was
+stopped unfinished. CI (`.ci/run` from a clean clone of e95bf95, empty
+HOME, 7 CPUs) passed in about 18 minutes.
 
 Closed in this state:
 
@@ -98,7 +102,14 @@ Closed in this state:
   hold after the tree in a session of its own; t5 routed with no overflow
   and no violation, and its clock passed the clock report before any ECO
   (latest leaf 579.8 ps, DR-19), as did every item of the floorplan check
-  on the routed database;
+  on the routed database; since t6 the tree stage also brings every leaf
+  group, partition and bank group to its aim on global routes (877 delay
+  buffers, top flops at a mean of 589.6 ps there), and the top's repairs
+  keep off the tap nets, so that after the repair on global routes setup
+  stood at +5.1 ps and hold missed only at the tap pins (-2.1 ps), which
+  the partition mends inside (`runs/top_clock_r8.rst`);
+- the floorplan check on the placed top of t6, the supplies of the
+  buffers kept by timing-driven placement included;
 - the partition under the constraints that carry the top's share of the
   clock path and the top's port buffer in the tap and load budgets:
   SIGNOFF PASS on run p9, whose ECO stage (`make port-eco`) mends the tap
@@ -111,30 +122,21 @@ Open:
 - the partition's hold at FF on the tap is +0.07 ps, so flat timing with
   the top decides whether the shares that its SDC takes from t4-eco-5
   hold on the new top;
-- the top on its new outline has not had its whole sign-off; before its
-  ECO it read -41.0 ps of setup and -21.8 ps of hold, and the flow's tree
-  left the top's registers 80 ps apart and their mean at 534.0 ps against
-  the aim of about 560 ps, so the ECO's trim took 1,010
-  delay buffers; the balance by leaf group belongs in the flow's tree
-  (`runs/top_route_r7.rst`);
-- the ECO stage (`make top-eco`), now a clock trim, a repair in function
-  mode, a hold repair in shift and a route of the changed nets that keeps
-  every other wire, stopped on t5 in its router (621,021 violations at 40%
-  of the first pass), most likely because its clock session wrote the
-  database after an extraction that drops the router's patches; with the
-  extraction in a session of its own (8b7feec) the router's first pass
-  over the kept wires ended at 14,512 violations in 15:41 and its second
-  pass stood at 7,374 at 60% when the run was stopped, so the ECO's
-  result has not been reached (`runs/top_route_r7.rst`);
-- the top's hold repair at the tree puts hold buffers on the tap paths at
-  the partition pins (2,544 after the tree, -21.4 ps left), because the
-  partitions' leaves come after the top's register mean there;
-- flat timing at the tap registers, on t5 before its ECO and with the
-  partition of p2-route-2;
-- the banks' clock lead over the top's registers (11.7 ps before the ECO's
-  trim on t5, 24.1 ps on t4-eco-5) against the plan's about 40 ps;
-- four buffers that timing-driven placement keeps are left without supply
-  connections in the placed database, which the utilization check reports;
+- the top on its new outline has not been routed by the current flow nor
+  signed off: t6 was stopped in its detailed route, so its routed clock
+  report, flat timing on the views of p9, its ECO (now a small trim, the
+  repair in function mode, hold in shift and threshold swaps, with the
+  SPEF read for each corner) and its sign-off are still to come; on global
+  routes its partitions' leaves lie 22 ps apart (573.9 to 595.6 ps), which
+  the ECO's clock session must bring to about 565 ps for the tap's flat
+  setup (`runs/top_clock_r8.rst`);
+- flat timing at the tap registers, last measured on t5 before its ECO
+  with the partition of p2-route-2 (-40.9 ps setup, -21.3 ps hold);
+- the banks' clock lead over the top's registers, 35 to 48 ps on t6's
+  global routes against the plan's about 40 ps, not yet measured routed
+  (11.7 ps on t5 before its ECO's trim, 24.1 ps on t4-eco-5);
+- the mean register arrival on a routed top (534.0 ps on t5 against about
+  560 ps);
 - the record of the top's figures, kept back until its timing closes;
 - three surviving mutants, each shown invisible at the ports by a
   side-by-side simulation (`signoff/pending`);
