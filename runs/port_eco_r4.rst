@@ -129,11 +129,23 @@ p2-route-2. The figures were recorded in
 ``runs/signoff.csv``. Only comments of ``flow/foe_port/eco.tcl`` changed
 after this run.
 
+A trial with a hold margin of 5 ps in place of 2 ps (run p10, its own
+``PORT_WORK``) put 210 delay buffers in the first round against 81 and
+moved 319 buffers to SLVT in the second, and failed hold at FF by 0.11 ps
+on tap_sample[16] (setup and everything else passed). That bit had
+2.5 ps of hold and 12.2 ps of setup after the first round's analysis, too
+little setup for a delay buffer, and the second round's routing took its
+hold to 0.0 ps while its setup rose to 19.5 ps, which the second round's
+wider setup margin then kept from paying for a buffer. The margin stays at
+2 ps and p9 stays the partition of record.
+
 4. What stays open
 ==================
 
-The partition closes with almost no hold to spare at FF on the tap
-(+0.07 ps), so flat timing with the top decides whether the shares that
+The second round should judge whether a bit can pay for a delay buffer
+against the first round's setup margin, not its own, and should take no
+edit that turns another of the bit's slacks negative. The partition
+closes with almost no hold to spare at FF on the tap (+0.07 ps), so flat timing with the top decides whether the shares that
 its SDC takes (those of run t4-eco-5) hold on the new top. The top was not
 yet built on these views (run t6 uses p8's, whose tap arcs differ only on
 the bits that the ECO edited). The ECO stage takes about 37 minutes of

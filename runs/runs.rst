@@ -494,3 +494,15 @@ means that the figure does not exist at that stage.
      - -
      - 36,932 placed, with partitions and banks
      - ``top_clock_r8.rst``
+   * - p10
+     - 2c61890 with a hold margin of 5 ps, on the routed p8
+     - ``foe_port``
+     - 2
+     - ECO in two rounds, GDS, views, sign-off stopped after its timing checks
+     - +1.2 (first round's own report)
+     - -
+     - -0.11 at FF (tap_sample[16])
+     - -
+     - -
+     - -
+     - ``port_eco_r4.rst``
