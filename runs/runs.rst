@@ -499,7 +499,7 @@ means that the figure does not exist at that stage.
      - ``foe_port``
      - 2
      - ECO in two rounds, GDS, views, sign-off stopped after its timing checks
-     - +1.2 (first round's own report)
+     - passed (sign-off's timing check)
      - -
      - -0.11 at FF (tap_sample[16])
      - -
