@@ -486,12 +486,12 @@ means that the figure does not exist at that stage.
      - 2c61890, partition views of p8
      - ``foe_top``
      - 2
-     - tree with its own leaf balance, shift sessions, global route; detailed route stopped unfinished
+     - tree with its own leaf balance, shift sessions, global and detailed route (final report unfinished)
      - +5.1 (global routes, after repair)
      - 0
      - -2.1 (tap pins only, kept from the top's repairs); shift +10.0 after its session
      - 0 (13.34% used)
-     - -
+     - 0 (router)
      - 36,932 placed, with partitions and banks
      - ``top_clock_r8.rst``
    * - p10

@@ -123,9 +123,11 @@ about 8 minutes, global route with its repair 28:02.
 4. What stays open
 ==================
 
-Detailed routing of t6 was started and stopped unfinished at the end of
-the working session, so its routed figures, its ECO and its sign-off are
-still to come, as are flat timing and the clock report on the partition
+Detailed routing of t6 ended with no violation in 1:13:28 (17,812
+violations after the first pass, 1,871, 1,055, then none), and its fill
+took 0:37. Its final report was still running at the end of the working
+session, so its routed figures, its ECO and its sign-off are still to
+come, as are flat timing and the clock report on the partition
 of p9. The partitions' leaves lie 22 ps apart on global routes, against
 the 565 ps that the partition's budget takes for the mean, which the
 ECO's clock session must bring together before the tap's flat timing can

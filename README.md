@@ -28,8 +28,9 @@ sign-off (run p9, SIGNOFF PASS, 27 checks, flow of 2c61890). The top has
 not had its whole sign-off on its new outline: its figures come from run
 t5 (flow of d7007bc, on the partition views of p2-route-2) before its ECO
 stage, or from t4-eco-5 on the earlier outline of 415.53 by 138.51 um. Run
-t6, the first top whose tree stage balances every leaf group itself, was
-still in the flow when these figures were written (`runs/top_clock_r8.rst`).
+t6, the first top whose tree stage balances every leaf group itself,
+routed with no violation and was in its final report when these figures
+were written (`runs/top_clock_r8.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,7 +51,7 @@ still in the flow when these figures were written (`runs/top_clock_r8.rst`).
 | Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed, `scripts/check_floorplan.tcl` at 2c61890 |
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t5 (d7007bc), `scripts/check_floorplan.tcl` at 3c90b3a (placed) and 815ed30 (routed) |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
-| Routing, top | no overflow, no violation | t6: global route 0 overflow (13.34% used), detailed route not finished; t5: 0 overflow (13.2%), detailed route 0 violations | t6 (2c61890), t5 (d7007bc) |
+| Routing, top | no overflow, no violation | t6: global route 0 overflow (13.34% used), detailed route 0 violations; t5: 0 overflow (13.2%), detailed route 0 violations | t6 (2c61890), t5 (d7007bc) |
 | IR drop | 1.5% per level | partition VDD 0.33%, VSS 0.23%; top VDD 1.00%, VSS 0.99% | p9, sign-off at 2c61890; t4-eco-5, sign-off at f785da8 |
 | DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p9, sign-off at 2c61890; t4-eco-5, sign-off at f785da8 |
 | Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-5, `make idle-power` at f785da8 |
@@ -80,8 +81,9 @@ detailed route 34:38, final 1:42; its ECO stage (run p9): first round
 views about 2 minutes. Run t6 on 8 threads, whose tree balances every leaf
 group itself: synthesis 3:39, floorplan 2:00, global placement 16:26,
 resizing and legalization 2:20, tree 45:45, the two shift sessions about
-8 minutes, global route with its repair 28:02; its detailed route was
-stopped unfinished. CI (`.ci/run` from a clean clone of e95bf95, empty
+8 minutes, global route with its repair 28:02, detailed route 1:13:28
+(no violation), fill 0:37; its final report had not ended when these
+figures were written. CI (`.ci/run` from a clean clone of e95bf95, empty
 HOME, 7 CPUs) passed in about 18 minutes.
 
 Closed in this state:
@@ -122,9 +124,8 @@ Open:
 - the partition's hold at FF on the tap is +0.07 ps, so flat timing with
   the top decides whether the shares that its SDC takes from t4-eco-5
   hold on the new top;
-- the top on its new outline has not been routed by the current flow nor
-  signed off: t6 was stopped in its detailed route, so its routed clock
-  report, flat timing on the views of p9, its ECO (now a small trim, the
+- the top on its new outline, routed by the current flow with no
+  violation (t6), has not been signed off: its routed clock report, flat timing on the views of p9, its ECO (now a small trim, the
   repair in function mode, hold in shift and threshold swaps, with the
   SPEF read for each corner) and its sign-off are still to come; on global
   routes its partitions' leaves lie 22 ps apart (573.9 to 595.6 ps), which
