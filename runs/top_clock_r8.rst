@@ -124,11 +124,43 @@ about 8 minutes, global route with its repair 28:02.
 ==================
 
 Detailed routing of t6 ended with no violation in 1:13:28 (17,812
-violations after the first pass, 1,871, 1,055, then none), and its fill
-took 0:37. Its final report was still running at the end of the working
-session, so its routed figures, its ECO and its sign-off are still to
-come, as are flat timing and the clock report on the partition
-of p9. The partitions' leaves lie 22 ps apart on global routes, against
+violations after the first pass, 1,871, 1,055, then none), fill took
+0:37 and the final stage wrote its GDS. On the routed wires, before any
+ECO and with the partition of p9 (``scripts/clock_report.tcl`` and
+``scripts/flat_timing.tcl`` at ad5d68e, the top's netlist and SPEF given
+by ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``), the clock read as below.
+
+.. code-block:: text
+
+   CLOCK slow  insertion_ps                  598.9  latest leaf, limit 595 at slow
+   CLOCK slow  mean_ps                       571.6  aim about 560 at slow
+   CLOCK slow  skew_block_ps                  50.4  limit 100
+   CLOCK slow  skew_u_port3_ps                15.7  limit 80, 2774 leaves, mean 556.1
+   CLOCK slow  skew_u_port2_ps                15.7  limit 80, 2774 leaves, mean 585.9
+   CLOCK slow  gate_spread_ps                  0.7  limit 40
+   CLOCK slow  macro_lead_ps                  43.3  register mean less macro mean, aim about 40
+   CLOCK fast  macro_lead_ps                  37.7  register mean less macro mean, aim about 40
+   CLOCK fast PASS
+
+Skew across the block fell from 80.1 ps (t5) to 50.4 ps and the banks'
+lead rose from 11.7 ps to 43.3 ps at SS and 37.7 ps at FF, but the latest
+leaf is 3.9 ps over the limit and the partitions' leaves lie 30 ps apart
+(556.1 to 585.9 ps). Flat timing follows the partitions exactly as the
+partition's budget predicts.
+
+.. code-block:: text
+
+   FLAT slow u_port3 setup_worst_ps -15.0 at u_port3/tap_sample[11]$_DFF_P_/D
+   FLAT slow setup_wns_ps -15.0 tns_ps -1809.1 failing 425 hold_wns_ps -1.1 tns_ps -1.9 failing 3
+   FLAT fast u_port2 hold_worst_ps -10.1 at u_port2/tap_sample[16]$_DFF_P_/D
+   FLAT fast setup_wns_ps 92.9 tns_ps 0.0 failing 0 hold_wns_ps -10.1 tns_ps -2495.2 failing 734
+
+Port 3, whose leaves come 9 ps before the 565 ps that the tap budget
+takes, misses setup by 15 ps, and port 2, 21 ps after it, misses hold at
+FF by 10 ps, while ports 0 and 1 pass setup. The ECO's clock session,
+which aligns the partitions on the routed wires, and the sizing of each
+chain's last buffer are therefore the next step, ahead of the top's ECO
+repair and its sign-off. The partitions' leaves lie 22 ps apart on global routes, against
 the 565 ps that the partition's budget takes for the mean, which the
 ECO's clock session must bring together before the tap's flat timing can
 hold; the top's leaf groups spread over 26 ps.

@@ -29,8 +29,8 @@ not had its whole sign-off on its new outline: its figures come from run
 t5 (flow of d7007bc, on the partition views of p2-route-2) before its ECO
 stage, or from t4-eco-5 on the earlier outline of 415.53 by 138.51 um. Run
 t6, the first top whose tree stage balances every leaf group itself,
-routed with no violation and was in its final report when these figures
-were written (`runs/top_clock_r8.rst`).
+routed with no violation; its clock report and flat timing with the
+partition of p9 were run before any ECO (`runs/top_clock_r8.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,11 +42,11 @@ were written (`runs/top_clock_r8.rst`).
 | Setup, top | WNS >= 0 | routed t5 before its ECO: -41.0 ps (TNS -11,700 ps); t4-eco-5 at sign-off: +0.06 ps func SS, +5.26 ns shift SS | t5 (d7007bc), ECO session's first report; t4-eco-5, sign-off at f785da8 |
 | Hold, top | >= 0 | routed t5 before its ECO: -21.8 ps; t4-eco-5 at sign-off: func -0.5 ps at FF, shift -29.1 ps at FF (48), -12.4 ps at TT (4) | t5 (d7007bc); t4-eco-5, sign-off at f785da8 |
 | Hold in shift, top, at the tree | >= 0 | t6: -64.8 ps before, +10.0 ps after the flow's shift hold session (132 hold buffers); t5: -67.2 ps and +10.0 ps (74) | t6 (2c61890), t5 (d7007bc), the session's own report on estimated wires |
-| Flat timing across the hierarchy | >= 0 | routed t5 before its ECO: SS setup -40.9 ps (2,239 endpoints), FF hold -21.3 ps (2,327), the worst at tap registers; t4-eco-5: -14.1 ps and -15.5 ps | t5 (d7007bc) with p2-route-2, `scripts/flat_timing.tcl` at 815ed30; t4-eco-5 at f785da8 |
-| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | routed t5 before its ECO: latest 579.8 ps, mean 534.0 ps at SS; natural insertion on global routes 467 to 484 ps (DR-19) | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
-| Skew across the block, within a partition | 100 ps, 80 ps | routed t5 before its ECO: 80.1 ps SS, 65.0 ps FF; 17.5 ps in each partition | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
-| Regional gate outputs | within 40 ps | 1.9 ps SS and FF | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
-| Bank clocks ahead of their registers | about 40 ps | 11.7 ps SS, 8.0 ps FF before the ECO's trim (t4-eco-5: 24.1 ps, listed) | t5 (d7007bc), `scripts/clock_report.tcl` at 815ed30 |
+| Flat timing across the hierarchy | >= 0 | routed t6 before its ECO with p9: SS setup -15.0 ps (425 endpoints, tap registers of port 3), SS hold -1.1 ps (3); FF setup +92.9 ps, FF hold -10.1 ps (734, tap registers of port 2) | t6 (2c61890) with p9, `scripts/flat_timing.tcl` at ad5d68e |
+| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | routed t6 before its ECO: latest 598.9 ps, mean 571.6 ps at SS (t5: 579.8 ps and 534.0 ps) | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
+| Skew across the block, within a partition | 100 ps, 80 ps | routed t6 before its ECO: 50.4 ps SS, 50.7 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 556.1 to 585.9 ps at SS | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
+| Regional gate outputs | within 40 ps | 0.7 ps SS, 0.8 ps FF | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
+| Bank clocks ahead of their registers | about 40 ps | 43.3 ps SS, 37.7 ps FF (t5: 11.7 ps) | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
 | SLVT share | 35% of cells | 16.19% of 167,928 (partition 20.55%, top 8.61%) | t5 (d7007bc) with p2-route-2, `scripts/slvt_share.tcl` at 815ed30 |
 | Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed, `scripts/check_floorplan.tcl` at 2c61890 |
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t5 (d7007bc), `scripts/check_floorplan.tcl` at 3c90b3a (placed) and 815ed30 (routed) |
@@ -82,8 +82,7 @@ views about 2 minutes. Run t6 on 8 threads, whose tree balances every leaf
 group itself: synthesis 3:39, floorplan 2:00, global placement 16:26,
 resizing and legalization 2:20, tree 45:45, the two shift sessions about
 8 minutes, global route with its repair 28:02, detailed route 1:13:28
-(no violation), fill 0:37; its final report had not ended when these
-figures were written. CI (`.ci/run` from a clean clone of e95bf95, empty
+(no violation), fill 0:37, then its final stage. CI (`.ci/run` from a clean clone of e95bf95, empty
 HOME, 7 CPUs) passed in about 18 minutes.
 
 Closed in this state:
@@ -125,19 +124,16 @@ Open:
   the top decides whether the shares that its SDC takes from t4-eco-5
   hold on the new top;
 - the top on its new outline, routed by the current flow with no
-  violation (t6), has not been signed off: its routed clock report, flat timing on the views of p9, its ECO (now a small trim, the
+  violation (t6), has not been signed off: its ECO (now a small trim, the
   repair in function mode, hold in shift and threshold swaps, with the
   SPEF read for each corner) and its sign-off are still to come; on global
   routes its partitions' leaves lie 22 ps apart (573.9 to 595.6 ps), which
   the ECO's clock session must bring to about 565 ps for the tap's flat
   setup (`runs/top_clock_r8.rst`);
-- flat timing at the tap registers, last measured on t5 before its ECO
-  with the partition of p2-route-2 (-40.9 ps setup, -21.3 ps hold);
-- the banks' clock lead over the top's registers, 35 to 48 ps on t6's
-  global routes against the plan's about 40 ps, not yet measured routed
-  (11.7 ps on t5 before its ECO's trim, 24.1 ps on t4-eco-5);
-- the mean register arrival on a routed top (534.0 ps on t5 against about
-  560 ps);
+- the latest leaf on the routed t6, 598.9 ps at SS against 595 ps, and
+  the partitions' leaves 30 ps apart (556.1 to 585.9 ps), which flat
+  timing follows: port 3 misses tap setup by 15.0 ps and port 2 tap hold
+  at FF by 10.1 ps (`runs/top_clock_r8.rst`);
 - the record of the top's figures, kept back until its timing closes;
 - three surviving mutants, each shown invisible at the ports by a
   side-by-side simulation (`signoff/pending`);
