@@ -25,12 +25,14 @@ measured figure, with the run and commit that produced it. The design is
 **not signed off**. The partition, built under the constraints that carry
 the top's share of the clock path and finished by its ECO stage, passes
 sign-off (run p9, SIGNOFF PASS, 27 checks, flow of 2c61890). The top has
-not had its whole sign-off on its new outline: its figures come from run
-t5 (flow of d7007bc, on the partition views of p2-route-2) before its ECO
-stage, or from t4-eco-5 on the earlier outline of 415.53 by 138.51 um. Run
-t6, the first top whose tree stage balances every leaf group itself,
-routed with no violation; its clock report and flat timing with the
-partition of p9 were run before any ECO (`runs/top_clock_r8.rst`).
+not had its whole sign-off on its new outline. Run t6 (flow of 2c61890, on
+the partition views of p8), the first top whose tree stage balances every
+leaf group itself, routed with no violation, and its clock report and flat
+timing with the partition of p9 were run before any ECO
+(`runs/top_clock_r8.rst`). The top's other figures come from run t5 (flow
+of d7007bc, on the partition views of p2-route-2) before its ECO stage, or
+from t4-eco-5 on the earlier outline of 415.53 by 138.51 um, as each row
+says.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -39,8 +41,8 @@ partition of p9 were run before any ECO (`runs/top_clock_r8.rst`).
 | Setup at SS, partition | WNS >= 0 | +1.5 ps (func, tap bit 31), shift +5.10 ns; with the top's share of the clock path in the SDC | p9 (flow of 2c61890), sign-off |
 | Hold, partition | >= 0 | +0.07 ps at FF, +8.4 ps at TT, +13.4 ps at SS, both modes (tap bits) | p9 (flow of 2c61890), sign-off |
 | Slew, partition | Liberty's limits | pass at every corner and mode, worst 288.6 ps at FF against 320 ps | p9 (flow of 2c61890), sign-off |
-| Setup, top | WNS >= 0 | routed t5 before its ECO: -41.0 ps (TNS -11,700 ps); t4-eco-5 at sign-off: +0.06 ps func SS, +5.26 ns shift SS | t5 (d7007bc), ECO session's first report; t4-eco-5, sign-off at f785da8 |
-| Hold, top | >= 0 | routed t5 before its ECO: -21.8 ps; t4-eco-5 at sign-off: func -0.5 ps at FF, shift -29.1 ps at FF (48), -12.4 ps at TT (4) | t5 (d7007bc); t4-eco-5, sign-off at f785da8 |
+| Setup, top | WNS >= 0 | t6 after the repair on global routes: +5.1 ps; routed t5 before its ECO: -41.0 ps (TNS -11,700 ps); t4-eco-5 at sign-off: +0.06 ps func SS, +5.26 ns shift SS | t6 (2c61890), the flow's own report; t5 (d7007bc), ECO session's first report; t4-eco-5, sign-off at f785da8 |
+| Hold, top | >= 0 | t6 after the repair on global routes: -2.1 ps, only at the partitions' tap pins, which the top's repairs leave to the partition; routed t5 before its ECO: -21.8 ps; t4-eco-5 at sign-off: func -0.5 ps at FF, shift -29.1 ps at FF (48), -12.4 ps at TT (4) | t6 (2c61890), the flow's own report; t5 (d7007bc); t4-eco-5, sign-off at f785da8 |
 | Hold in shift, top, at the tree | >= 0 | t6: -64.8 ps before, +10.0 ps after the flow's shift hold session (132 hold buffers); t5: -67.2 ps and +10.0 ps (74) | t6 (2c61890), t5 (d7007bc), the session's own report on estimated wires |
 | Flat timing across the hierarchy | >= 0 | routed t6 before its ECO with p9: SS setup -15.0 ps (425 endpoints, tap registers of port 3), SS hold -1.1 ps (3); FF setup +92.9 ps, FF hold -10.1 ps (734, tap registers of port 2) | t6 (2c61890) with p9, `scripts/flat_timing.tcl` at ad5d68e |
 | clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | routed t6 before its ECO: latest 598.9 ps, mean 571.6 ps at SS (t5: 579.8 ps and 534.0 ps) | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
@@ -49,7 +51,7 @@ partition of p9 were run before any ECO (`runs/top_clock_r8.rst`).
 | Bank clocks ahead of their registers | about 40 ps | 43.3 ps SS, 37.7 ps FF (t5: 11.7 ps) | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
 | SLVT share | 35% of cells | 16.19% of 167,928 (partition 20.55%, top 8.61%) | t5 (d7007bc) with p2-route-2, `scripts/slvt_share.tcl` at 815ed30 |
 | Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed, `scripts/check_floorplan.tcl` at 2c61890 |
-| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t5 (d7007bc), `scripts/check_floorplan.tcl` at 3c90b3a (placed) and 815ed30 (routed) |
+| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | t6: 51.8% placed (36,932 of 71,238 um2), every floorplan item passing; t5: 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t6 (2c61890), `scripts/check_floorplan.tcl` at 2c61890 (placed); t5 (d7007bc), the same script at 815ed30 (routed) |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
 | Routing, top | no overflow, no violation | t6: global route 0 overflow (13.34% used), detailed route 0 violations; t5: 0 overflow (13.2%), detailed route 0 violations | t6 (2c61890), t5 (d7007bc) |
 | IR drop | 1.5% per level | partition VDD 0.33%, VSS 0.23%; top VDD 1.00%, VSS 0.99% | p9, sign-off at 2c61890; t4-eco-5, sign-off at f785da8 |
