@@ -98,15 +98,22 @@ port-final: port-route
 # in sessions of their own on the routed database, with extracted
 # parasitics, and only the nets that they change are routed again. The
 # second round works on the routed result of the first with its own
-# extraction, since the first times its new nets without wires. The result
-# is the variant eco, whose final report, SPEF and GDS follow from the
-# flow's own steps and are the partition of record.
+# extraction, since the first times its new nets without wires. A third
+# round changes threshold flavours only, on the second's routed result and
+# its extraction, so its timing is exact and nothing is routed again. It
+# works to a wider hold margin, for flat timing with the top. The
+# result is the variant eco, whose final report, SPEF and GDS follow from
+# the flow's own steps and are the partition of record.
 PORT_FINAL       := $(PORT_WORK)/results/asap7/foe_port/eco
 PORT_ECO_INPUTS  := $(PORT_ROOT)/flow/foe_port/eco.tcl \
+                    $(PORT_ROOT)/flow/foe_port/eco_paths.tcl \
+                    $(PORT_ROOT)/flow/foe_port/eco_flavour.tcl \
                     $(PORT_ROOT)/flow/common/eco_extract.tcl \
                     $(PORT_ROOT)/flow/common/eco_spef.tcl
 PORT_ECO_SETUP_MARGIN ?= 2
 PORT_ECO_LAST_MARGIN  ?= 10
+PORT_ECO_FLAVOUR_SETUP_MARGIN ?= 1
+PORT_ECO_FLAVOUR_HOLD_MARGIN  ?= 5
 PORT_ECO_HOLD_MARGIN  ?= 2
 PORT_ECO_SLEW_MARGIN  ?= 5
 PORT_ECO_MARGINS = ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(PORT_ECO_SLEW_MARGIN) \
@@ -128,7 +135,15 @@ port-eco: port-final
 	  $(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PORT_ROOT)/flow/foe_port/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_2 $(PORT_ECO_MARGINS) ECO_SETUP_MARGIN=$(PORT_ECO_LAST_MARGIN) \
 	    ECO_INPUT_DB=6_0_eco_1.odb ECO_INPUT_SDC=6_1_fill.sdc \
-	    ECO_INPUT_SPEF=$(PORT_FINAL)/6_0_eco_1.spef ECO_OUTPUT_DB=6_1_fill.odb && \
+	    ECO_INPUT_SPEF=$(PORT_FINAL)/6_0_eco_1.spef ECO_OUTPUT_DB=6_0_eco_2.odb && \
+	  $(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PORT_ROOT)/flow/common/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_extract_2 \
+	    ECO_INPUT_DB=6_0_eco_2.odb ECO_INPUT_SDC=6_1_fill.sdc ECO_OUTPUT_SPEF=6_0_eco_2.spef && \
+	  $(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PORT_ROOT)/flow/foe_port/eco_flavour.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_3 ECO_SDC=$(PORT_ROOT)/constraints/foe_port.func.sdc \
+	    ECO_SETUP_MARGIN=$(PORT_ECO_FLAVOUR_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PORT_ECO_FLAVOUR_HOLD_MARGIN) \
+	    ECO_INPUT_DB=6_0_eco_2.odb ECO_INPUT_SDC=6_1_fill.sdc \
+	    ECO_INPUT_SPEF=$(PORT_FINAL)/6_0_eco_2.spef ECO_OUTPUT_DB=6_1_fill.odb && \
 	  $(PORT_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(PORT_STAMP) write $(PORT_WORK)/stamps/eco $(PORT_ALL_INPUTS) $(PORT_ECO_INPUTS); }
 

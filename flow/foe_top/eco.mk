@@ -27,9 +27,8 @@ ECO_SETUP_MARGIN      ?= 10
 ECO_HOLD_MARGIN       ?= 10
 ECO_SWAP_SETUP_MARGIN ?= 5
 ECO_SWAP_HOLD_MARGIN  ?= 3
-ECO_CLOCK_AIM         ?= 565
-ECO_CLOCK_AIM_MAX     ?= 575
-ECO_CLOCK_TOP_LEAD    ?= 10
+ECO_CLOCK_AIM         ?= 577
+ECO_CLOCK_TOP_LEAD    ?= 6
 
 .PHONY: top-eco
 
@@ -44,7 +43,7 @@ top-eco: top-final
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_clock \
 	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \
-	    ECO_CLOCK_AIM=$(ECO_CLOCK_AIM) ECO_CLOCK_AIM_MAX=$(ECO_CLOCK_AIM_MAX) \
+	    ECO_CLOCK_AIM=$(ECO_CLOCK_AIM) \
 	    ECO_CLOCK_TOP_LEAD=$(ECO_CLOCK_TOP_LEAD) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco \
