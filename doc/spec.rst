@@ -651,30 +651,39 @@ the repair put 74 hold buffers on 72 endpoints and took shift hold from
 
 Routing still moves the groups by different amounts, so the ECO stage
 (``flow/foe_top/eco_clock.tcl``) measures the same targets on the routed
-database and makes up what routing took. With the extracted parasitics,
-the partitions are brought to 565 ps, or to the latest partition if that is
-later, the top's flops to 10 ps after the partitions, and the banks to
-40 ps before the flops. The tap is launched at a fixed time at SS, so its
-setup follows the partitions' arrival against the 565 ps that the
-partition's budget takes for m (Section 9), while its hold at FF gains from
-the top's registers, which share the mean, coming after the partitions.
-In run t5, whose tree delayed only the root, this step put 1,010 delay
-buffers on the routed wires (t5-eco).
+database, with the extracted parasitics, and brings each to its aim: the
+partitions' mean leaf to 577 ps, the top's flops, grouped by their leaf
+buffer, 6 ps later, and the bank groups 40 ps before the flops. The tap's
+input delay counts from our mean plus the gap between the mean and 595 ps,
+so its setup at SS follows the partitions' own arrival, and flat timing on
+t6 read a setup slack of about the partition's arrival less 571.5 ps. Its
+hold at FF follows the gap between the mean and the partition, which the
+top's lead widens. The latest leaf must stay under 595 ps, which bounds
+the lead. On t6, routed before this step, the partitions read 553.8 to
+580.3 ps and the leaf groups 550.8 to 597.3 ps.
 
-Each group, partition pin and bank group gets a chain of delay buffers in
-front of its buffer or pin, and is judged by its arrival before the ECO
-plus the delay of its own chain. Arrivals timed behind new buffers on a
-net that keeps its extracted parasitics came up to 20 ps early once routed
-(run t4-eco-2), so they are not used. The first buffer of a chain (BUFx12f)
-loads the upstream net as the leaf buffer did, and the last one is sized
-to bring its target nearest the aim. The repair that follows
+A target that is early gets a chain of delay buffers in front of its buffer
+or pin, a BUFx12f that loads the upstream net as the leaf buffer did, then
+BUFx4. A target that is late by more than half a step gives up the nearest
+delay buffers of the tree step's chain in front of it, and a late group
+with no chain moves its leaf buffer to the flavour of its size that brings
+it nearest the aim. The two nearest buffers of each chain then take, in
+turn, the size and threshold flavour (BUFx2, BUFx4 or BUFx12f in LVT, SLVT
+or RVT) that bring the target nearest its aim, because the size of a
+chain's last buffer on its short net moved the target by less than a
+picosecond, while the RVT flavour adds about 5 ps a buffer. Each target is
+judged by the arrival before the ECO at the start of its chain plus the
+chain's delay as it now stands. Arrivals timed behind new buffers on a net
+that keeps its extracted parasitics came up to 20 ps early once routed
+(run t4-eco-2), so they are not used. On t6 the step added 214 delay
+buffers and sized 797, and expected the partitions at 575.9 to 578.0 ps,
+the groups at 572.6 to 588.7 ps with their flops' mean at 582.4 ps, and the
+bank groups at 541.7 to 544.2 ps. The repair that follows
 (``flow/foe_top/eco.tcl``) reads the SDC again on the balanced tree and
 keeps 10 ps of margin for setup and hold, and a session in shift
 (``flow/foe_top/eco_shift.tcl``) repairs hold on the routed wires. The
 detailed router then routes the nets that these sessions changed and keeps
-every other wire, which on a trial of 40 new buffers and 200 resized cells
-on t4-eco-5 took one pass of about 28 minutes on 4 threads, against about
-an hour on 8 threads for a whole route.
+every other wire.
 
 The repair times the new clock nets with their pin loads alone, and once
 routed its result missed setup by 42 ps on 45 paths inside the scan lanes
@@ -816,6 +825,22 @@ the changed nets are routed again. New nets are timed without wires, so a
 second round runs on the routed result of the first with its own
 extraction and a setup margin of 10 ps, since its router moves bits
 that it did not touch.
+
+The two rounds work to a hold margin of 2 ps and left the partition with
++0.07 ps of hold at FF (run p9), while flat timing with the top read the
+tap's hold up to 3.5 ps lower than the partition alone, because the top's
+reference register and the partitions scale differently from SS to FF
+(t6). A third round (``flow/foe_port/eco_flavour.tcl``) therefore works on
+the second's routed result with its own extraction and changes threshold
+flavours only, which keep each cell's outline, pins and wires, so its
+timing is exact and nothing is routed again. A bit short of a 5 ps hold
+margin has the buffers that drive it alone moved to slower flavours,
+nearest first, while its setup keeps 1 ps, and a bit short of setup has
+them moved to faster ones. Wider hold margins in the first two rounds were
+tried and failed: with 5 ps, their estimates on new nets spent up to 38 ps
+of setup for 10 ps of hold, and three tap bits ended 0.4 to 2.2 ps short
+of hold at FF, with every buffer in front of them already RVT (runs p11
+and p12).
 
 The top's repairs leave the tap nets between the port and the partition
 pin alone (``flow/foe_top/legalize.tcl``), since the partition's budget

@@ -506,3 +506,51 @@ means that the figure does not exist at that stage.
      - -
      - -
      - ``port_eco_r4.rst``
+   * - p11
+     - ECO with a 5 ps hold margin and slower flavours first, on the routed p8
+     - ``foe_port``
+     - 2
+     - ECO in two rounds, GDS, views, sign-off's timing and electrical items
+     - -0.65 (tap_sample[452])
+     - -
+     - -2.3 at FF (tap_sample[490])
+     - -
+     - -
+     - -
+     - ``port_eco_r5.rst``
+   * - p12
+     - p11 with a flavour-only round on its routed result
+     - ``foe_port``
+     - 2
+     - third round, final report
+     - -0.2 (session)
+     - -
+     - -2.2 at FF (session, tap_sample[490])
+     - -
+     - -
+     - -
+     - ``port_eco_r5.rst``
+   * - p13
+     - p9's two rounds and the flavour-only third round (``eco_flavour.tcl``)
+     - ``foe_port``
+     - 2
+     - ECO in three rounds, GDS, views, sign-off
+     - +0.2
+     - 0
+     - +2.2 at FF
+     - -
+     - 0 (router and deck)
+     - 4,014
+     - ``port_eco_r5.rst``
+   * - t6-eco
+     - ECO of this record's ``eco_clock.tcl`` on t6, partition views of p8
+     - ``foe_top``
+     - 2
+     - ECO (clock, repair, shift, swap), final report and GDS; sign-off's timing and electrical items with p13
+     - -17.8 (time_sync)
+     - -17.8
+     - +3.8 (top); flat -4.6 at FF
+     - -
+     - 0 (router)
+     - not read
+     - ``top_eco_r9.rst``

@@ -11,10 +11,10 @@ results leave on a second one. The block is implemented in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 top level (`foe_top`) with four hardened port partitions (`foe_port`).
 
-![Routed top level](runs/foe_top_route_r7.png)
+![Routed top level](runs/foe_top_route_r9.png)
 
 The picture shows the routed top at R = 2 on its outline of 463.32 by
-154.44 um (run t5, before its ECO stage): the four port partitions along
+154.44 um after its ECO stage (run t6-eco): the four port partitions along
 the south edge above the port buffer strip, and the north band with the
 bank groups, the search, the sequencer and the MAC interface.
 
@@ -23,39 +23,40 @@ bank groups, the search, the sequencer and the MAC interface.
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that produced it. The design is
 **not signed off**. The partition, built under the constraints that carry
-the top's share of the clock path and finished by its ECO stage, passes
-sign-off (run p9, SIGNOFF PASS, 27 checks, flow of 2c61890). The top has
-not had its whole sign-off on its new outline. Run t6 (flow of 2c61890, on
-the partition views of p8), the first top whose tree stage balances every
-leaf group itself, routed with no violation, and its clock report and flat
-timing with the partition of p9 were run before any ECO
-(`runs/top_clock_r8.rst`). The top's other figures come from run t5 (flow
-of d7007bc, on the partition views of p2-route-2) before its ECO stage, or
-from t4-eco-5 on the earlier outline of 415.53 by 138.51 um, as each row
-says.
+the top's share of the clock path and finished by its three ECO rounds,
+passes sign-off (run p13, SIGNOFF PASS, 28 checks, flow of eae50ac). The
+top has not had its whole sign-off on its new outline. Run t6 (flow of
+2c61890, on the partition views of p8) routed with no violation, and its
+ECO stage (run t6-eco, flow of eae50ac) balanced the clock on the routed
+wires and routed again with no violation; its timing and electrical
+sign-off items, its clock report and flat timing with p13 were run
+(`runs/top_eco_r9.rst`). The top's other figures come from run t5 (flow
+of d7007bc) or from t4-eco-5 on the earlier outline of 415.53 by
+138.51 um, as each row says.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, CI at 815ed30 |
 | Load word latency, no contention | 80 cycles | 48 | bench `workload`, CI at 815ed30 |
-| Setup at SS, partition | WNS >= 0 | +1.5 ps (func, tap bit 31), shift +5.10 ns; with the top's share of the clock path in the SDC | p9 (flow of 2c61890), sign-off |
-| Hold, partition | >= 0 | +0.07 ps at FF, +8.4 ps at TT, +13.4 ps at SS, both modes (tap bits) | p9 (flow of 2c61890), sign-off |
-| Slew, partition | Liberty's limits | pass at every corner and mode, worst 288.6 ps at FF against 320 ps | p9 (flow of 2c61890), sign-off |
-| Setup, top | WNS >= 0 | t6 after the repair on global routes: +5.1 ps; routed t5 before its ECO: -41.0 ps (TNS -11,700 ps); t4-eco-5 at sign-off: +0.06 ps func SS, +5.26 ns shift SS | t6 (2c61890), the flow's own report; t5 (d7007bc), ECO session's first report; t4-eco-5, sign-off at f785da8 |
-| Hold, top | >= 0 | t6 after the repair on global routes: -2.1 ps, only at the partitions' tap pins, which the top's repairs leave to the partition; routed t5 before its ECO: -21.8 ps; t4-eco-5 at sign-off: func -0.5 ps at FF, shift -29.1 ps at FF (48), -12.4 ps at TT (4) | t6 (2c61890), the flow's own report; t5 (d7007bc); t4-eco-5, sign-off at f785da8 |
+| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits); with the top's share of the clock path in the SDC | p13 (flow of eae50ac), sign-off |
+| Hold, partition | >= 0 | +2.2 ps at FF, both modes (p9 before the third round: +0.07 ps) | p13 (flow of eae50ac), sign-off |
+| Slew, partition | Liberty's limits | pass at every corner and mode | p13 (flow of eae50ac), sign-off |
+| Setup, top | WNS >= 0 | -17.8 ps func SS at `time_sync` only (1 endpoint, a shift hold buffer in its path); every other path passes | t6-eco (eae50ac) with p13, sign-off's slack item |
+| Hold, top | >= 0 | +3.8 ps, both modes, SS, TT and FF | t6-eco (eae50ac) with p13, sign-off's slack item |
+| Slew, top | Liberty's limits | 4 pins over, 448 ps, loads of one net from placement | t6-eco (eae50ac), sign-off's electrical item |
 | Hold in shift, top, at the tree | >= 0 | t6: -64.8 ps before, +10.0 ps after the flow's shift hold session (132 hold buffers); t5: -67.2 ps and +10.0 ps (74) | t6 (2c61890), t5 (d7007bc), the session's own report on estimated wires |
-| Flat timing across the hierarchy | >= 0 | routed t6 before its ECO with p9: SS setup -15.0 ps (425 endpoints, tap registers of port 3), SS hold -1.1 ps (3); FF setup +92.9 ps, FF hold -10.1 ps (734, tap registers of port 2) | t6 (2c61890) with p9, `scripts/flat_timing.tcl` at ad5d68e |
-| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | routed t6 before its ECO: latest 598.9 ps, mean 571.6 ps at SS (t5: 579.8 ps and 534.0 ps) | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
-| Skew across the block, within a partition | 100 ps, 80 ps | routed t6 before its ECO: 50.4 ps SS, 50.7 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 556.1 to 585.9 ps at SS | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
-| Regional gate outputs | within 40 ps | 0.7 ps SS, 0.8 ps FF | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
-| Bank clocks ahead of their registers | about 40 ps | 43.3 ps SS, 37.7 ps FF (t5: 11.7 ps) | t6 (2c61890), `scripts/clock_report.tcl` at ad5d68e |
+| Flat timing across the hierarchy | >= 0 | SS setup -14.6 ps (1, `time_sync`), every tap bit +3.5 ps or more; SS hold +17.8 ps; FF setup +75.3 ps; FF hold -4.6 ps (54: accumulate bus registers of ports 0 and 1, tap bits of ports 2 and 3 at -1.2 and -0.1 ps) | t6-eco (eae50ac) with p13, `scripts/flat_timing.tcl` |
+| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | latest 595.6 ps (port 2's leaves), mean 583.1 ps at SS | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` |
+| Skew across the block, within a partition | 100 ps, 80 ps | 23.6 ps SS, 35.6 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 581.2 to 586.1 ps at SS | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` |
+| Regional gate outputs | within 40 ps | 0.7 ps SS, 0.8 ps FF | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` |
+| Bank clocks ahead of their registers | about 40 ps | 32.9 ps SS, 28.2 ps FF (routed t6 before its ECO: 43.3 ps and 37.7 ps) | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` |
 | SLVT share | 35% of cells | 16.19% of 167,928 (partition 20.55%, top 8.61%) | t5 (d7007bc) with p2-route-2, `scripts/slvt_share.tcl` at 815ed30 |
-| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed, `scripts/check_floorplan.tcl` at 2c61890 |
+| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed (p13 keeps its cells and places), `scripts/check_floorplan.tcl` at 2c61890 |
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | t6: 51.8% placed (36,932 of 71,238 um2), every floorplan item passing; t5: 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t6 (2c61890), `scripts/check_floorplan.tcl` at 2c61890 (placed); t5 (d7007bc), the same script at 815ed30 (routed) |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
-| Routing, top | no overflow, no violation | t6: global route 0 overflow (13.34% used), detailed route 0 violations; t5: 0 overflow (13.2%), detailed route 0 violations | t6 (2c61890), t5 (d7007bc) |
-| IR drop | 1.5% per level | partition VDD 0.33%, VSS 0.23%; top VDD 1.00%, VSS 0.99% | p9, sign-off at 2c61890; t4-eco-5, sign-off at f785da8 |
-| DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p9, sign-off at 2c61890; t4-eco-5, sign-off at f785da8 |
+| Routing, top | no overflow, no violation | t6: global route 0 overflow (13.34% used), detailed route 0 violations; its ECO's route of 4,146 nets: 0 violations | t6 (2c61890), t6-eco (eae50ac) |
+| IR drop | 1.5% per level | partition 0.33% (worst rail); top VDD 1.00%, VSS 0.99% | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
+| DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
 | Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-5, `make idle-power` at f785da8 |
 | Scan | full scan, all chains | partition 8 of 8, top 40 of 40 chains pass the shift simulation | t4-eco-5 with p2-route-2, `make scan-shift` at f785da8 |
 | Reset: no unknown control output | none | 0 unknown samples (PASS) | CI at 815ed30 |
@@ -84,8 +85,12 @@ views about 2 minutes. Run t6 on 8 threads, whose tree balances every leaf
 group itself: synthesis 3:39, floorplan 2:00, global placement 16:26,
 resizing and legalization 2:20, tree 45:45, the two shift sessions about
 8 minutes, global route with its repair 28:02, detailed route 1:13:28
-(no violation), fill 0:37, then its final stage. CI (`.ci/run` from a clean clone of e95bf95, empty
-HOME, 7 CPUs) passed in about 18 minutes.
+(no violation), fill 0:37, then its final stage. Its ECO stage (run
+t6-eco): extraction 1:02, clock balance 12:07, repair 4:02, shift repair
+and the route of the changed nets 46:00, threshold swaps 3:06, final
+report and GDS 9:17. The partition's third ECO round (run p13) adds about
+4 minutes. CI (`.ci/run` from a clean clone of e95bf95, empty HOME,
+7 CPUs) passed in about 18 minutes.
 
 Closed in this state:
 
@@ -115,27 +120,31 @@ Closed in this state:
   buffers kept by timing-driven placement included;
 - the partition under the constraints that carry the top's share of the
   clock path and the top's port buffer in the tap and load budgets:
-  SIGNOFF PASS on run p9, whose ECO stage (`make port-eco`) mends the tap
-  window bit by bit on the routed database (`runs/port_eco_r4.rst`);
+  SIGNOFF PASS on run p13, whose ECO stage (`make port-eco`) mends the tap
+  window bit by bit on the routed database and then trims threshold
+  flavours to 2.2 ps of hold at FF (`runs/port_eco_r4.rst`,
+  `runs/port_eco_r5.rst`);
+- the top's clock balance on the routed wires (`make top-eco`, run
+  t6-eco): skew 23.6 ps across the block and the partitions' means within
+  4.9 ps of each other, so the tap's setup in flat timing passes on every
+  bit (`runs/top_eco_r9.rst`);
 - hand-off views (`make views`) and the integration notes
   (`doc/integration.rst`).
 
 Open:
 
-- the partition's hold at FF on the tap is +0.07 ps, so flat timing with
-  the top decides whether the shares that its SDC takes from t4-eco-5
-  hold on the new top;
-- the top on its new outline, routed by the current flow with no
-  violation (t6), has not been signed off: its ECO (now a small trim, the
-  repair in function mode, hold in shift and threshold swaps, with the
-  SPEF read for each corner) and its sign-off are still to come; on global
-  routes its partitions' leaves lie 22 ps apart (573.9 to 595.6 ps), which
-  the ECO's clock session must bring to about 565 ps for the tap's flat
-  setup (`runs/top_clock_r8.rst`);
-- the latest leaf on the routed t6, 598.9 ps at SS against 595 ps, and
-  the partitions' leaves 30 ps apart (556.1 to 585.9 ps), which flat
-  timing follows: port 3 misses tap setup by 15.0 ps and port 2 tap hold
-  at FF by 10.1 ps (`runs/top_clock_r8.rst`);
+- the top after its ECO (t6-eco) is not signed off: setup misses by
+  17.8 ps at `time_sync` through a hold buffer that the shift session put
+  in, four pins of one net from placement are over the slew limit, and
+  the ECO sessions repair without the flow's dont-use list
+  (`runs/top_eco_r9.rst`);
+- the latest leaf, 595.6 ps at SS against 595 ps, since the partitions
+  came about 6 ps later once routed than the clock session expected;
+- flat hold at FF, -4.6 ps on 54 endpoints: the accumulate bus registers,
+  whose leaf groups trail the partitions by 13.4 ps at FF against 6.6 ps
+  at SS and which the top's own timing reads 13.3 ps better than flat
+  timing (the partition's fast view holds one clock-to-output table per
+  arc), and tap bits of ports 2 and 3 at -1.2 and -0.1 ps;
 - the record of the top's figures, kept back until its timing closes;
 - three surviving mutants, each shown invisible at the ports by a
   side-by-side simulation (`signoff/pending`);
@@ -157,8 +166,8 @@ OpenROAD and Yosys), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make ci` | the test command: cases check, lock, design, bench and mutants at both levels, the four-state reset check, the partition through global placement, the top's synthesis, the early sign-off runs and the floorplan check |
 | `make signoff` | rebuilds both levels to GDS, the top's ECO included, then runs `signoff` on both and the project's own checks; logs in `build/checks/` |
 | `make port-final`, `make port-views`, `make top-final` | flow stages, each kept in `build/` and redone when its inputs' content changes |
-| `make port-eco` | slew, tap window and hold repair on the routed partition in two rounds, each routing only the nets it changed, written as the flow variant `eco`, the partition of record |
-| `make top-eco` | clock trim, repair in function mode and hold repair in shift on the routed top, a route of the changed nets only, then threshold swaps on the routed database, written as the flow variant `eco` with its own final report and GDS |
+| `make port-eco` | slew, tap window and hold repair on the routed partition in two rounds, each routing only the nets it changed, then a round that changes threshold flavours only, written as the flow variant `eco`, the partition of record |
+| `make top-eco` | clock balance, repair in function mode and hold repair in shift on the routed top, a route of the changed nets only, then threshold swaps on the routed database, written as the flow variant `eco` with its own final report and GDS |
 | `make views` | the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, clock report) |
 | `make utilization` | the floorplan and utilization check of both levels, on the placed and the routed databases |
 | `make model`, `make cases` | the reference model's checks; regenerates `tests/cases/` |
