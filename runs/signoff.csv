@@ -10,10 +10,10 @@ foe_port,core_area_um2,6369.01
 foe_port,die_area_um2,6719.63
 foe_port,excepted_endpoints,0
 foe_port,exceptions,4
-foe_port,hold_slack_ns,7e-05
+foe_port,hold_slack_ns,0.002175
 foe_port,period_ns,0.888
-foe_port,power_mw,12.2661
-foe_port,setup_slack_ns,0.001463
+foe_port,power_mw,12.2599
+foe_port,setup_slack_ns,0.0002
 foe_port,synth_cells,24549
 foe_port,timed_endpoints,11394
 foe_port,wire_length_um,121436
