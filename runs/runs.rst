@@ -554,3 +554,27 @@ means that the figure does not exist at that stage.
      - 0 (router)
      - not read
      - ``top_eco_r9.rst``
+   * - t6-eco-2
+     - t6-eco's flow with the partitions expected 6 ps later, groups 8 ps after them, the dont-use list, repeaters on long nets and a lowered partition derate in the repair
+     - ``foe_top``
+     - 2
+     - ECO stopped in the shift session's router (DRT-1231 at an ``in_data`` register's SE pin)
+     - +10.1 (repair session)
+     - 0
+     - -7.7 (repair session, tap pins)
+     - -
+     - -
+     - -
+     - ``top_eco_r9.rst``
+   * - t6-eco-3
+     - t6-eco-2 without the lowered derate
+     - ``foe_top``
+     - 2
+     - ECO stopped at the same pin in the same router pass
+     - +10.1 (repair session)
+     - 0
+     - -7.7 (repair session, tap pins)
+     - -
+     - -
+     - -
+     - ``top_eco_r9.rst``

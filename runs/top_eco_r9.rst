@@ -128,3 +128,42 @@ Slew over Liberty's limit              not run             4 pins, 448 ps
 The sign-off command was not run in full on this database, and the
 remaining project scripts (idle power, SLVT share, utilization, scan
 shift, four-state reset) were not run on it.
+
+5. Second trial (t6-eco-2)
+==========================
+
+A second ECO on t6 took the fixes that the diagnosis above calls for. The
+clock session expected each partition 6 ps later than its own timing gave,
+aimed the groups 8 ps after the partitions, and the repair session barred
+the flow's dont-use cells, put a repeater halfway along each net with a
+load over 300 ps of slew (55 nets, most of them ``seed`` nets to the
+partitions' north pins and ``net14847``), repaired hold only while setup
+kept its 10 ps margin, and lowered the partitions' early cell derate to
+0.87 for the repair alone, which brought the view's arc for
+``acc_data[14]`` from 171.2 ps to 156.8 ps against flat timing's 157.9 ps
+(the top's own timing then read that path's hold at -5.7 ps where flat
+timing reads -4.6 ps). The clock session expected the partitions at 575.8
+to 577.7 ps and the groups at 575.7 to 588.7 ps, and the repair put in
+1,175 hold buffers, none of them HB4xp67. The detailed router of the shift
+session then stopped:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1175 hold buffers.
+   [INFO RSZ-0032] Inserted 66 hold buffers.          (shift session)
+   [INFO FLW-0928] 4933 nets to route after the ECO
+   [ERROR DRT-1231] Pin u_acquire.u_accumulate_p3.in_data\[83\]$_DFF_P_/SE does not have access point
+
+The error came in the router's third pass (its 2nd optimization
+iteration), after pin access had found access points for every pin at its
+start.
+
+A third trial (t6-eco-3) took the same changes without the lowered derate,
+from the second trial's clock session, whose inputs had not changed. Its
+repair put in 803 hold buffers, and the shift session's router stopped
+with the same error on the same pin in the same pass. The derate is
+therefore not the cause. What remains is one of the dont-use list (hold
+buffers of BUFx2 and larger in place of HB4xp67), the 55 repeaters, or the
+clock session's different edits, and each must be tried alone. The flow of
+record stays that of t6-eco, and these changes are not part of it.
+

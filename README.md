@@ -140,6 +140,12 @@ Open:
   (`runs/top_eco_r9.rst`);
 - the latest leaf, 595.6 ps at SS against 595 ps, since the partitions
   came about 6 ps later once routed than the clock session expected;
+- two further trials on t6 with the fixes for these items (the dont-use
+  list in the ECO's repairs, repeaters on long nets, the partitions
+  expected 6 ps later, and a lowered partition derate for the repair)
+  stopped in the router with a pin-access error at one register, with and
+  without the derate (`runs/top_eco_r9.rst`), so the flow of record stays
+  that of t6-eco;
 - flat hold at FF, -4.6 ps on 54 endpoints: the accumulate bus registers,
   whose leaf groups trail the partitions by 13.4 ps at FF against 6.6 ps
   at SS and which the top's own timing reads 13.3 ps better than flat
