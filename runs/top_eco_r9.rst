@@ -164,6 +164,10 @@ repair put in 803 hold buffers, and the shift session's router stopped
 with the same error on the same pin in the same pass. The derate is
 therefore not the cause. What remains is one of the dont-use list (hold
 buffers of BUFx2 and larger in place of HB4xp67), the 55 repeaters, or the
-clock session's different edits, and each must be tried alone. The flow of
-record stays that of t6-eco, and these changes are not part of it.
+clock session's different edits, and each must be tried alone. The
+register sits in the first row above port 3's outline (y = 79.38 um against
+the partition's 79.11 um), and in the third trial's repaired database a new
+hold buffer (BUFx2, ``hold22382``) stands directly above it, where t6-eco
+had none. The flow of record stays that of t6-eco, and these changes are
+not part of it.
 
