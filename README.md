@@ -44,14 +44,14 @@ of d7007bc) or from t4-eco-5 on the earlier outline of 415.53 by
 | Setup, top | WNS >= 0 | -17.8 ps func SS at `time_sync` only (1 endpoint, a shift hold buffer in its path); every other path passes | t6-eco (eae50ac) with p13, sign-off's slack item |
 | Hold, top | >= 0 | +3.8 ps, both modes, SS, TT and FF | t6-eco (eae50ac) with p13, sign-off's slack item |
 | Slew, top | Liberty's limits | 4 pins over, 448 ps, loads of one net from placement | t6-eco (eae50ac), sign-off's electrical item |
-| Hold in shift, top, at the tree | >= 0 | t6: -64.8 ps before, +10.0 ps after the flow's shift hold session (132 hold buffers); t5: -67.2 ps and +10.0 ps (74) | t6 (2c61890), t5 (d7007bc), the session's own report on estimated wires |
-| Flat timing across the hierarchy | >= 0 | SS setup -14.6 ps (1, `time_sync`), every tap bit +3.5 ps or more; SS hold +17.8 ps; FF setup +75.3 ps; FF hold -4.6 ps (54: accumulate bus registers of ports 0 and 1, tap bits of ports 2 and 3 at -1.2 and -0.1 ps) | t6-eco (eae50ac) with p13, `scripts/flat_timing.tcl` |
-| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | latest 595.6 ps (port 2's leaves), mean 583.1 ps at SS | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` |
-| Skew across the block, within a partition | 100 ps, 80 ps | 23.6 ps SS, 35.6 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 581.2 to 586.1 ps at SS | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` |
-| Regional gate outputs | within 40 ps | 0.7 ps SS, 0.8 ps FF | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` |
-| Bank clocks ahead of their registers | about 40 ps | 32.9 ps SS, 28.2 ps FF (routed t6 before its ECO: 43.3 ps and 37.7 ps) | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` |
+| Hold in shift, top, at the tree | >= 0 | t6: -64.8 ps before, +10.0 ps after the flow's shift hold session (132 hold buffers); t5: -67.2 ps and +10.0 ps (74) | t6 (2c61890), t5 (d7007bc), the session's own report on estimated wires; after the ECO, shift hold passes at SS, TT and FF in t6-eco's sign-off slack item (worst hold of every mode +3.8 ps) |
+| Flat timing across the hierarchy | >= 0 | SS setup -14.6 ps (1, `time_sync`), every tap bit +3.5 ps or more; SS hold +17.8 ps; FF setup +75.3 ps; FF hold -4.6 ps (54: accumulate bus registers of ports 0 and 1, tap bits of ports 2 and 3 at -1.2 and -0.1 ps) | t6-eco (eae50ac) with p13, `scripts/flat_timing.tcl` at eae50ac |
+| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | latest 595.6 ps (port 2's leaves), mean 583.1 ps at SS | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` at eae50ac |
+| Skew across the block, within a partition | 100 ps, 80 ps | 23.6 ps SS, 35.6 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 581.2 to 586.1 ps at SS | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` at eae50ac |
+| Regional gate outputs | within 40 ps | 0.7 ps SS, 0.8 ps FF | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` at eae50ac |
+| Bank clocks ahead of their registers | about 40 ps | 32.9 ps SS, 28.2 ps FF (routed t6 before its ECO: 43.3 ps and 37.7 ps) | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` at eae50ac |
 | SLVT share | 35% of cells | 16.19% of 167,928 (partition 20.55%, top 8.61%) | t5 (d7007bc) with p2-route-2, `scripts/slvt_share.tcl` at 815ed30 |
-| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed (p13 keeps its cells and places), `scripts/check_floorplan.tcl` at 2c61890 |
+| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed (p13 keeps p9's placement and changes only threshold flavours), `scripts/check_floorplan.tcl` at 2c61890 |
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | t6: 51.8% placed (36,932 of 71,238 um2), every floorplan item passing; t5: 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t6 (2c61890), `scripts/check_floorplan.tcl` at 2c61890 (placed); t5 (d7007bc), the same script at 815ed30 (routed) |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
 | Routing, top | no overflow, no violation | t6: global route 0 overflow (13.34% used), detailed route 0 violations; its ECO's route of 4,146 nets: 0 violations | t6 (2c61890), t6-eco (eae50ac) |
@@ -89,8 +89,9 @@ resizing and legalization 2:20, tree 45:45, the two shift sessions about
 t6-eco): extraction 1:02, clock balance 12:07, repair 4:02, shift repair
 and the route of the changed nets 46:00, threshold swaps 3:06, final
 report and GDS 9:17. The partition's third ECO round (run p13) adds about
-4 minutes. CI (`.ci/run` from a clean clone of e95bf95, empty HOME,
-7 CPUs) passed in about 18 minutes.
+4 minutes. CI (`.ci/run` from a clean clone of 302c67d, empty HOME,
+7 CPUs) passed in about 23 minutes; the later commits change run records
+only.
 
 Closed in this state:
 
@@ -146,6 +147,10 @@ Open:
   stopped in the router with a pin-access error at one register, with and
   without the derate (`runs/top_eco_r9.rst`), so the flow of record stays
   that of t6-eco;
+- the banks' clock lead, 32.9 ps at SS and 28.2 ps at FF against the
+  specification's 40 ps; the macros' hold passes in the top's sign-off
+  slack item, but the lead that it needs is not yet derived in the
+  specification;
 - flat hold at FF, -4.6 ps on 54 endpoints: the accumulate bus registers,
   whose leaf groups trail the partitions by 13.4 ps at FF against 6.6 ps
   at SS and which the top's own timing reads 13.3 ps better than flat
