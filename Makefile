@@ -48,7 +48,7 @@ mutants: bench
 
 # The top is synthesized on the early views of the placed partition.
 early: port-views-place
-	$(MAKE) top-synth PORT_VIEWS=$(PORT_VIEWS_PLACE)
+	$(MAKE) top-synth PORT_VIEWS=$(PORT_VIEWS_PLACE) PORT_VIEWS_TARGET=
 	$(SIGNOFF) run signoff/foe_port.toml -j $(JOBS) --early $(PORT_RESULTS)/3_3_place_gp.odb --out build/signoff/early_port
 	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) -D port_views=build/port_flow/views_place --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
@@ -70,15 +70,33 @@ OWN_CHECKS := flat-timing clock-report idle-power slvt-share utilization scan-sh
 
 .PHONY: signoff signoff-levels $(OWN_CHECKS)
 
+# The partition is built to its tree first. The top's base flow then runs on
+# those views while the partition routes, closes and is signed off beside
+# it, and the top's ECO stage and sign-off follow on the final views.
+PORT_SIGNOFF_JOBS ?= 7
+PORT_SIGNOFF_LOG   = $(CHECKS)/signoff_foe_port.log
+
+.PHONY: port-signoff
+
 signoff:
-	$(MAKE) port-views top-eco
+	rm -f $(PORT_SIGNOFF_LOG)
+	$(MAKE) port-views-cts
+	$(MAKE) -j2 port-signoff top-route
+	$(MAKE) top-eco
 	$(MAKE) -k signoff-levels $(OWN_CHECKS)
+
+# The partition's verdict is kept in its log, whatever it is, so that the
+# top's flow beside it goes on.
+port-signoff: port-views
+	mkdir -p $(CHECKS)
+	taskset -c $(PORT_CPUS) $(SIGNOFF) run signoff/foe_port.toml -j $(PORT_SIGNOFF_JOBS) \
+	  > $(PORT_SIGNOFF_LOG) 2>&1; echo "exit status $$?" >> $(PORT_SIGNOFF_LOG)
 
 # The top's check of its levels reads the partition's run, so the partition
 # goes first.
 signoff-levels:
 	status=0; \
-	$(SIGNOFF) run signoff/foe_port.toml -j $(JOBS) || status=1; \
+	grep -q "^exit status 0$$" $(PORT_SIGNOFF_LOG) || { echo "signoff: foe_port did not pass, see $(PORT_SIGNOFF_LOG)"; status=1; }; \
 	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) || status=1; \
 	exit $$status
 

@@ -15,8 +15,11 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_CPUS    ?= 0-7
 TOP_THREADS ?= 8
 
-# The partition's final views, unless an early run names others.
-PORT_VIEWS  ?= $(TOP_ROOT)/build/port_flow/views_final
+# The top is built to its routed database on the partition's views with the
+# tree built, and its ECO stage works on the final ones. An early run names
+# the placed views, which it writes itself.
+PORT_VIEWS        ?= $(TOP_ROOT)/build/port_flow/views_cts
+PORT_VIEWS_TARGET ?= port-views-cts
 
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/foe_top/config.mk \
@@ -63,9 +66,9 @@ TOP_TO_FLOORPLAN = $(TOP_SYNTH_INPUTS) $(TOP_FLOORPLAN_INPUTS)
 TOP_TO_PLACE     = $(TOP_TO_FLOORPLAN) $(TOP_PLACE_INPUTS)
 TOP_TO_CTS       = $(TOP_TO_PLACE) $(TOP_CTS_INPUTS)
 
-.PHONY: top-synth top-floorplan top-place-gp top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place-gp top-cts top-route
 
-top-synth:
+top-synth: $(PORT_VIEWS_TARGET)
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/synth $(TOP_SYNTH_INPUTS) || $(TOP_ORFS) clean_synth
 	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
@@ -100,12 +103,6 @@ top-route: top-cts
 	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
 	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/route $(TOP_TO_CTS)
-
-top-final: top-route
-	$(TOP_STAMP) check $(TOP_WORK)/stamps/final $(TOP_TO_CTS) $(PORT_VIEWS)/6_final.gds || $(TOP_ORFS) clean_finish
-	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
-	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds
-	$(TOP_STAMP) write $(TOP_WORK)/stamps/final $(TOP_TO_CTS) $(PORT_VIEWS)/6_final.gds
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(TOP_GOAL)

@@ -1,0 +1,274 @@
+# ============================================================================
+# eco_final.tcl : last fixes on the routed top, function mode
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT_DB) $::env(ECO_INPUT_SDC)
+if {![grt::have_routes]} {
+    utl::error FLW 980 "$::env(ECO_INPUT_DB) holds no global routes"
+}
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The swaps before this session kept every wire, so the parasitics
+# extracted after the shift session still hold.
+source $::env(FOE_COMMON)/eco_spef.tcl
+read_routed_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(FOE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PORT_CLOCK_FILE)
+source $::env(FOE_ROOT)/flow/foe_top/clock_groups.tcl
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+proc flavour {master} {
+    if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
+        return [list $base $vt]
+    }
+    return [list $master ""]
+}
+
+proc faster {master} {
+    lassign [flavour $master] base vt
+    switch -- $vt {
+        R {return ${base}_ASAP7_75t_L}
+        L {return ${base}_ASAP7_75t_SL}
+    }
+    return ""
+}
+
+# The timer gives plain names, where the database and name patterns escape
+# the brackets in a flop's name but not in a pin's bus index.
+proc escape {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc master_of {name} {
+    return [[[[ord::get_db_block] findInst [escape $name]] getMaster] getName]
+}
+
+proc endpoint_slack {pin_name side} {
+    set cut [string last / $pin_name]
+    set pattern [escape [string range $pin_name 0 [expr {$cut - 1}]]]/[string range $pin_name [expr {$cut + 1}] end]
+    return [get_property [get_pins $pattern] slack_$side]
+}
+
+# ============================================================================
+# Partition clocks
+# ============================================================================
+
+# The partitions came 4.4 to 8.1 ps later once routed than the clock session
+# expected, and port 2's latest leaf read 595.6 ps at SS (t6-eco). A
+# partition whose register mean lies above the aim is made faster by
+# threshold swaps on the single-load buffers in front of its clock pin,
+# nearest first. The swaps keep every wire, so the arrival read here holds
+# once routed.
+set partition_aim $::env(ECO_FINAL_PARTITION_MEAN)
+
+proc clock_chain {pin_name} {
+    set found {}
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} {
+            break
+        }
+        lappend found [get_full_name $cell]
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return $found
+}
+
+set clock_swaps 0
+for {set port 0} {$port < 4} {incr port} {
+    set before [partition_leaf $port]
+    foreach name [clock_chain u_port$port/clk] {
+        while {[partition_leaf $port] > $partition_aim} {
+            set next [faster [master_of $name]]
+            if {$next eq ""} {
+                break
+            }
+            replace_cell [escape $name] $next
+            incr clock_swaps
+        }
+    }
+    puts [format "final: u_port%d register mean %.1f ps before, %.1f ps after, aim %.1f ps" \
+        $port $before [partition_leaf $port] $partition_aim]
+}
+utl::info FLW 981 "$clock_swaps threshold swaps on the partitions' clock chains"
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+# The shift session adds delay for hold in shift without weighing function
+# mode, and one such cell (61 ps) cost time_sync 17.8 ps of setup (t6-eco).
+# A hold buffer on a path below the setup margin here takes the slowest
+# buffer that the flow allows. If that still misses, it goes. The hold of
+# shift is then judged by sign-off.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_cell    BUFx2_ASAP7_75t_R
+
+set hold_cells {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne "" && [regexp {^hold\d+$} [get_full_name $cell]]} {
+            lappend hold_cells [list [get_full_name $cell] [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+}
+
+set resized 0
+set removed 0
+foreach entry [lsort -unique $hold_cells] {
+    lassign $entry name endpoint
+    if {[[ord::get_db_block] findInst [escape $name]] eq "NULL" || [master_of $name] eq $hold_cell} {
+        continue
+    }
+    replace_cell [escape $name] $hold_cell
+    incr resized
+    if {[endpoint_slack $endpoint max] < $setup_margin} {
+        remove_buffers [get_cells [escape $name]]
+        incr removed
+    }
+}
+utl::info FLW 982 "$resized hold buffers on setup paths resized, $removed of them removed"
+
+report_worst_slack -max
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# One net from placement ran 183 um from a BUFx6f to two NAND2 cells and
+# reached 448 ps of slew (t6). The routed parasitics show it to the
+# resizer, which buffers it.
+repair_design
+report_check_types -max_slew -max_capacitance -violators
+
+# ============================================================================
+# Hold across the partition boundary
+# ============================================================================
+
+# The partition's fast view holds one table per arc, so the top reads the
+# hold of a partition's inputs and of its accumulate bus better than flat
+# timing of both netlists does (up to 10.8 ps at the tap and 14.7 ps at
+# the accumulate bus at FF, up to 16.6 ps of tap setup at SS, t6-eco with
+# p13). The repair therefore takes those gaps as extra clock uncertainty
+# at the capturing clock pins, the partitions' own and those of the top's
+# registers behind the accumulate bus, and keeps the setup of the
+# partitions' inputs with its gap as well.
+set input_gap  $::env(ECO_FINAL_INPUT_HOLD_GAP)
+set output_gap $::env(ECO_FINAL_OUTPUT_HOLD_GAP)
+set setup_gap  $::env(ECO_FINAL_INPUT_SETUP_GAP)
+
+# The registers behind the accumulate bus are found by walking each bus
+# net through the buffers that the repairs put in front of them.
+proc bus_register_clocks {} {
+    set clocks {}
+    set work {}
+    foreach port {0 1 2 3} {
+        foreach iterm [[[ord::get_db_block] findInst u_port$port] getITerms] {
+            if {[$iterm isOutputSignal] && [string match acc_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend work [list [$iterm getNet] 0]
+            }
+        }
+    }
+    while {[llength $work]} {
+        lassign [lindex $work 0] net depth
+        set work [lrange $work 1 end]
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set inst   [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $master]} {
+                lappend clocks [$inst getName]/CLK
+            } elseif {$depth < 6 && [regexp {^(BUF|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend work [list [$output getNet] [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $clocks]
+}
+
+set partition_clocks [get_pins {u_port0/clk u_port1/clk u_port2/clk u_port3/clk}]
+set bus_clocks {}
+foreach name [bus_register_clocks] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        utl::error FLW 986 "no timer pin for $name"
+    }
+    lappend bus_clocks $pin
+}
+if {![llength $bus_clocks]} {
+    utl::error FLW 987 "no register found behind the accumulate bus"
+}
+utl::info FLW 983 "[llength $bus_clocks] register clock pins behind the partitions' outputs"
+
+set_clock_uncertainty -hold  [expr {10 + $input_gap}]  $partition_clocks
+set_clock_uncertainty -setup [expr {30 + $setup_gap}]  $partition_clocks
+set_clock_uncertainty -hold  [expr {10 + $output_gap}] $bus_clocks
+
+report_worst_slack -min
+report_tns -min
+
+set keep_nets {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$keep_nets
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+detailed_placement
+check_placement -verbose
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_final_congestion.rpt
+
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+
+utl::info FLW 984 "[unrouted_nets] nets to route after the last fixes"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas.log
+
+set unrouted [unrouted_nets]
+if {$unrouted} {
+    utl::error FLW 985 "$unrouted nets without wires after the last fixes"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
