@@ -696,6 +696,33 @@ faster flavour, and cells on hold paths below 3 ps move to slower flavours
 while their own setup keeps 5 ps. A cell that the resizer replaced by one
 of another size is put back to its own size in the flavour chosen.
 
+On t6 this stage left four misses, and a final session
+(``flow/foe_top/eco_final.tcl``) takes each at its cause on the swapped
+database and its extraction, then routes the nets that it changes.
+
+#. A partition whose register mean lies above 583 ps at SS has the
+   buffers in front of its ``clk`` pin moved to faster flavours, nearest
+   first, until it meets that aim. The latest leaf of a partition lies
+   about 9.5 ps after its mean, so the aim keeps it 2.5 ps inside 595 ps.
+   On t6 the partitions came 4.4 to 8.1 ps later once routed than the
+   clock session expected, and port 2's latest leaf read 595.6 ps.
+#. A hold buffer of the shift session on a function-mode path below 2 ps
+   of setup becomes a BUFx2 of the RVT flavour, about 25 ps at SS, and is
+   removed if the path still misses. The shift session cannot see
+   function-mode setup, and one of its buffers (61 ps) cost ``time_sync``
+   17.8 ps on t6.
+#. The resizer repairs slew and capacitance on the routed parasitics. On
+   t6 one net from placement ran 183 um and reached 448 ps.
+#. Hold is repaired with 2 ps of margin, with the clock uncertainty
+   raised at the capturing pins of the partition boundary by the amount by
+   which the top alone read it better than flat timing of both netlists
+   (t6-eco with p13): 11 ps of hold at the partitions' ``clk`` pins for
+   their inputs, 15 ps at the clock pins of the registers behind the
+   accumulate bus, and 17 ps of setup at the partitions' ``clk`` pins so
+   that no delay is added where the tap's setup cannot take it. The
+   partition's fast view holds one clock-to-output table per arc, which
+   is why the top alone reads the boundary better.
+
 8.2 Targets
 -----------
 
@@ -999,5 +1026,20 @@ Control outputs known after reset (Icarus, 4-state)  none unknown
 ===================================================  ==================
 
 A short script in CI also holds the placed design and the flow settings to the
-floorplan and scan targets of Sections 7 and 12. None of these checks has run
-yet.
+floorplan and scan targets of Sections 7 and 12. The README gives the latest
+figure of each check with the run that made it.
+
+13.3 Build order
+----------------
+
+The top's tree balances its leaves against the partition's own mean
+latency, which its views carry, so the top cannot start before the
+partition's tree is built. ``make signoff`` therefore builds the partition
+to its tree first and writes views of that database with the tree's own
+latency and wires estimated from placement. The top's base flow runs to its
+routed database on those views, while the partition routes, takes its three
+ECO rounds, writes its final views and is signed off beside it on CPUs of
+its own. The top's ECO stage then reads the final views, balances the clock
+on them, and is followed by the top's sign-off and the project's own
+checks. The pin placement and outline of the partition are fixed at its
+floorplan, so its abstract does not change between the two sets of views.

@@ -9,7 +9,6 @@ if {![grt::have_routes]} {
 }
 remove_fillers
 global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
 
 # The swaps before this session kept every wire, so the parasitics
 # extracted after the shift session still hold.
@@ -25,6 +24,16 @@ source $::env(FOE_ROOT)/flow/foe_top/clock_groups.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Like the ECO's other sessions, this one repairs without the flow's
+# dont-use list. A trial that barred HB4xp67 put BUFx2 hold buffers beside
+# the accumulate bus registers, and its router stopped with DRT-1231 at one
+# of them (t6-eco-2 and t6-eco-3).
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 proc flavour {master} {
     if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
@@ -240,7 +249,21 @@ report_tns
 # Routing
 # ============================================================================
 
+# Only new and changed cells may move, so that the wires of every other
+# cell stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -allow_congestion \
@@ -258,8 +281,28 @@ proc unrouted_nets {} {
 
 utl::info FLW 984 "[unrouted_nets] nets to route after the last fixes"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router can stop with DRT-1231 at a pin beside a new cell on a net
+# that the ECO left alone (t6-eco-2). The wires of that pin's cell are
+# then removed as well and the route is run again.
+set attempt 1
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_drc.rpt \
+                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        utl::error FLW 988 "detailed route of the last fixes failed: $message"
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 989 "no instance for $pin_name"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 990 "attempt $attempt stopped at $pin_name, its cell's wires removed"
+    incr attempt
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas.log
 
 set unrouted [unrouted_nets]
