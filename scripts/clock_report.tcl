@@ -350,7 +350,39 @@ if {[dict size $macro_pins]} {
         figure macro_ps [lindex $arrival 0] $pin
     }
     figure macro_mean_ps [mean $macro_values] "[llength $macro_values] pins"
-    figure macro_lead_ps [expr {$core_mean - [mean $macro_values]}] "register mean less macro mean, aim about 40"
+    set macro_lead [expr {$core_mean - [mean $macro_values]}]
+    figure macro_lead_ps $macro_lead "register mean less macro mean, aim about 40"
+
+    # The lead serves the banks' hold. Their view's hold of 50 ps carries
+    # the macro's 10% here (5 ps more), since the SDC derates only its
+    # delays. The lead that the banks need is the measured one less the
+    # worst of those slacks.
+    set macro_hold_extra 5.0
+    set macro_slacks {}
+    foreach cell $macro_cells {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_clock] || [regexp {/(rclk|wclk)$} [get_full_name $pin]]} {
+                continue
+            }
+            set slack [get_property $pin slack_min]
+            if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+                continue
+            }
+            lappend macro_slacks $slack
+        }
+    }
+    if {![llength $macro_slacks]} {
+        clock_fail "macro_hold_$corner no timed bank input"
+    } else {
+        set macro_hold [expr {[tcl::mathfunc::min {*}$macro_slacks] - $macro_hold_extra}]
+        set lead_needed [expr {$macro_lead - $macro_hold}]
+        figure macro_hold_ps $macro_hold "worst hold slack at [llength $macro_slacks] bank inputs, 5 ps of the macro's derate taken"
+        figure macro_lead_needed_ps $lead_needed "lead at which that slack is 0"
+        if {$lead_needed > $macro_lead} {
+            puts [format "CLOCK FAIL macro_lead_%s %.1f needed %.1f" $corner $macro_lead $lead_needed]
+            incr failures
+        }
+    }
 } elseif {$clock_scope eq "flat"} {
     clock_fail "macro_pins_$corner 0 16"
 } else {
