@@ -70,9 +70,9 @@ OWN_CHECKS := flat-timing clock-report idle-power slvt-share utilization scan-sh
 
 .PHONY: signoff signoff-levels $(OWN_CHECKS)
 
-# The partition is built to its tree first. The top's base flow then runs on
-# those views while the partition routes, closes and is signed off beside
-# it, and the top's ECO stage and sign-off follow on the final views.
+# The top's base flow runs on the partition's final views, and the
+# partition's sign-off runs beside it on CPUs of its own. The top's ECO
+# stage and sign-off follow.
 PORT_SIGNOFF_JOBS ?= 7
 PORT_SIGNOFF_LOG   = $(CHECKS)/signoff_foe_port.log
 
@@ -80,7 +80,6 @@ PORT_SIGNOFF_LOG   = $(CHECKS)/signoff_foe_port.log
 
 signoff:
 	rm -f $(PORT_SIGNOFF_LOG)
-	$(MAKE) port-views-cts
 	$(MAKE) -j2 port-signoff top-route
 	$(MAKE) top-eco
 	$(MAKE) -k signoff-levels $(OWN_CHECKS)

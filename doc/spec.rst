@@ -1032,14 +1032,17 @@ figure of each check with the run that made it.
 13.3 Build order
 ----------------
 
-The top's tree balances its leaves against the partition's own mean
-latency, which its views carry, so the top cannot start before the
-partition's tree is built. ``make signoff`` therefore builds the partition
-to its tree first and writes views of that database with the tree's own
-latency and wires estimated from placement. The top's base flow runs to its
-routed database on those views, while the partition routes, takes its three
-ECO rounds, writes its final views and is signed off beside it on CPUs of
-its own. The top's ECO stage then reads the final views, balances the clock
-on them, and is followed by the top's sign-off and the project's own
-checks. The pin placement and outline of the partition are fixed at its
-floorplan, so its abstract does not change between the two sets of views.
+The top is built on the partition's final views. Its tree balances the
+leaves against the partition's own mean latency, which the views carry, and
+its floorplan places the power straps and routes around the partition's
+abstract. Views of the partition with its tree built but not yet routed
+were tried as a way to start the top an hour earlier (run t7-a), and both
+differ from the final ones. Their mean latency read 193.6 ps at SS against
+176.8 ps once routed, and their abstract blocked M1 to M6 from 1.08 um to
+87.84 um of the partition's width, where the routed one blocks 0.277 um to
+88.085 um. The top's grid then ran an M5 strap of each supply through the
+west edge of port 2, over the partition's own M5 wires, and six signal
+nets ran in the two strips, one of them over a partition wire on M3. ``make signoff`` therefore builds the partition
+to its final views first, then runs the top's base flow and, beside it on
+CPUs of its own, the partition's sign-off. The top's ECO stage, the top's
+sign-off and the project's own checks follow.

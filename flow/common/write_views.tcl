@@ -25,23 +25,17 @@ foreach flavour {L R SL} {
 read_db $::env(VIEW_DB)
 
 # Routed views take the extracted parasitics and the built tree. Early
-# views estimate wires from placement, and those of a database whose tree
-# is built but not yet routed keep the tree's own latency, for the top to
-# be built on while the partition routes.
+# views of a placed database estimate wires with ideal clocks.
 set ::foe_write_views 1
-if {[info exists ::env(VIEW_SPEF)] || [info exists ::env(VIEW_PROPAGATED)]} {
-    set ::clock_tree_built 1
-}
-read_sdc $::env(VIEW_SDC)
 if {[info exists ::env(VIEW_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
     read_spef $::env(VIEW_SPEF)
 } else {
+    read_sdc $::env(VIEW_SDC)
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -placement
-}
-if {[info exists ::env(VIEW_PROPAGATED)]} {
-    set_propagated_clock [all_clocks]
 }
 
 # Mean register latency below the clock port, which the top's tree adds to

@@ -13,7 +13,7 @@ PORT_RESULTS := $(PORT_WORK)/results/asap7/foe_port/base
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # Runs repeat exactly only at a fixed thread count. The partition's CPUs
-# are kept apart from the top's, since the two flows run side by side.
+# are kept apart from the top's, since its sign-off runs beside the top.
 PORT_CPUS ?= 8-14
 
 PORT_ORFS = taskset -c $(PORT_CPUS) $(MAKE) -C $(FLOW_HOME) \
@@ -53,7 +53,7 @@ PORT_CTS_INPUTS       := $(PORT_ROOT)/flow/common/pre_cts.tcl \
 
 PORT_STAMP = $(PORT_ROOT)/scripts/stage_stamp.sh
 
-.PHONY: port-synth port-floorplan port-place-gp port-cts port-route port-final port-views port-views-cts port-views-place port-check port-report
+.PHONY: port-synth port-floorplan port-place-gp port-cts port-route port-final port-views port-views-place port-check port-report
 
 port-synth:
 	$(PORT_STAMP) check $(PORT_WORK)/stamps/synth $(PORT_SYNTH_INPUTS) || $(PORT_ORFS) clean_synth
@@ -172,29 +172,8 @@ port-views: port-eco
 	cp $(PORT_FINAL)/6_final.gds $(PORT_VIEWS_FINAL)/6_final.gds
 	$(PORT_STAMP) write $(PORT_WORK)/stamps/views $(PORT_ALL_INPUTS) $(PORT_ECO_INPUTS) $(PORT_VIEW_INPUTS)
 
-# Views of the partition with its tree built, on which the top is built
-# while the partition routes and closes. The tree gives the mean latency
-# below clk that the top's tree balances against, and the top's ECO stage
-# balances again on the final views.
-PORT_VIEWS_CTS := $(PORT_WORK)/views_cts
-
-port-views-cts: port-cts
-	$(PORT_STAMP) check $(PORT_WORK)/stamps/views_cts $(PORT_ALL_INPUTS) $(PORT_VIEW_INPUTS) || { \
-	for corner in slow fast typical; do \
-	  cd $(PORT_ROOT) && \
-	  VIEW_CORNER=$$corner \
-	  VIEW_DB=$(PORT_RESULTS)/4_cts.odb \
-	  VIEW_PROPAGATED=1 \
-	  VIEW_SDC=constraints/foe_port.func.sdc \
-	  VIEW_DIR=$(PORT_VIEWS_CTS) \
-	  FOE_ROOT=$(PORT_ROOT) \
-	  openroad -no_init -no_splash -threads 4 -exit flow/common/write_views.tcl \
-	    > $(PORT_WORK)/views_cts_$$corner.log || exit 1; \
-	done; }
-	$(PORT_STAMP) write $(PORT_WORK)/stamps/views_cts $(PORT_ALL_INPUTS) $(PORT_VIEW_INPUTS)
-
-# Early views of the placed partition, so that the top can be synthesized
-# before the partition's tree is built. The final views come from the routed
+# Early views of the placed partition, so that the top can be synthesized and
+# placed before the partition is routed. The final views come from the routed
 # database.
 PORT_VIEWS_PLACE := $(PORT_WORK)/views_place
 

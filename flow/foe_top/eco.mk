@@ -15,9 +15,6 @@
 # mends what the swaps leave in function mode (a partition's clock, hold
 # buffers on setup paths, slew, hold across the partition boundary) and
 # routes the nets that it changes.
-#
-# The base variant is built on the partition's views with its tree built,
-# and every session here reads the final ones.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/foe_top/eco
 TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/common/eco_extract.tcl \
                   $(TOP_ROOT)/flow/common/eco_spef.tcl \
@@ -29,18 +26,11 @@ TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/common/eco_extract.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco_final.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco.mk \
                   $(TOP_RESULTS)/5_route.odb \
-                  $(PORT_VIEWS_FINAL)/foe_port.lef \
-                  $(PORT_VIEWS_FINAL)/foe_port_slow.lib \
-                  $(PORT_VIEWS_FINAL)/foe_port_fast.lib \
-                  $(PORT_VIEWS_FINAL)/foe_port_clock_slow.tcl \
-                  $(PORT_VIEWS_FINAL)/6_final.gds
-
-TOP_ECO_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
-               DESIGN_CONFIG=$(TOP_ROOT)/flow/foe_top/config.mk \
-               WORK_HOME=$(TOP_WORK) \
-               NUM_CORES=$(TOP_THREADS) \
-               PORT_VIEWS=$(PORT_VIEWS_FINAL) \
-               DONT_USE_CELLS='$(TOP_DONT_USE)'
+                  $(PORT_VIEWS)/foe_port.lef \
+                  $(PORT_VIEWS)/foe_port_slow.lib \
+                  $(PORT_VIEWS)/foe_port_fast.lib \
+                  $(PORT_VIEWS)/foe_port_clock_slow.tcl \
+                  $(PORT_VIEWS)/6_final.gds
 
 ECO_SETUP_MARGIN      ?= 10
 ECO_HOLD_MARGIN       ?= 10
@@ -67,28 +57,28 @@ top-eco: top-route port-views
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/eco $(TOP_ECO_INPUTS) || { \
 	  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
-	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_extract.tcl \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_extract.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_extract \
 	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \
 	    ECO_OUTPUT_SPEF=6_0_eco_routed.spef && \
-	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_clock \
 	    ECO_INPUT_DB=../base/5_route.odb ECO_INPUT_SDC=../base/5_route.sdc \
 	    ECO_CLOCK_AIM=$(ECO_CLOCK_AIM) \
 	    ECO_CLOCK_TOP_LEAD=$(ECO_CLOCK_TOP_LEAD) && \
-	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco.tcl \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_INPUT_DB=6_0_eco_clock.odb ECO_INPUT_SDC=../base/5_route.sdc \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
-	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_shift.tcl \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_shift.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_shift \
 	    ECO_INPUT_DB=6_0_eco_repair.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
-	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_swap.tcl \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_swap.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_swap \
 	    ECO_INPUT_DB=6_1_fill.odb ECO_INPUT_SDC=../base/5_route.sdc \
 	    ECO_SETUP_MARGIN=$(ECO_SWAP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) && \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_swap.odb && \
-	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_final.tcl \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/foe_top/eco_final.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_final \
 	    ECO_INPUT_DB=6_1_swap.odb ECO_INPUT_SDC=../base/5_route.sdc \
 	    ECO_FINAL_PARTITION_MEAN=$(ECO_FINAL_PARTITION_MEAN) \
@@ -96,5 +86,5 @@ top-eco: top-route port-views
 	    ECO_FINAL_OUTPUT_HOLD_GAP=$(ECO_FINAL_OUTPUT_HOLD_GAP) \
 	    ECO_FINAL_INPUT_SETUP_GAP=$(ECO_FINAL_INPUT_SETUP_GAP) \
 	    ECO_SETUP_MARGIN=$(ECO_FINAL_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) && \
-	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	  $(TOP_STAMP) write $(TOP_WORK)/stamps/eco $(TOP_ECO_INPUTS); }

@@ -15,11 +15,10 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_CPUS    ?= 0-7
 TOP_THREADS ?= 8
 
-# The top is built to its routed database on the partition's views with the
-# tree built, and its ECO stage works on the final ones. An early run names
-# the placed views, which it writes itself.
-PORT_VIEWS        ?= $(TOP_ROOT)/build/port_flow/views_cts
-PORT_VIEWS_TARGET ?= port-views-cts
+# The partition's final views, unless an early run names others. An early
+# run names the placed views, which it writes itself.
+PORT_VIEWS        ?= $(TOP_ROOT)/build/port_flow/views_final
+PORT_VIEWS_TARGET ?= port-views
 
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/foe_top/config.mk \

@@ -175,10 +175,10 @@ OpenROAD and Yosys), Verilator, Icarus Verilog and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: cases check, lock, design, bench and mutants at both levels, the four-state reset check, the partition through global placement, the top's synthesis, the early sign-off runs and the floorplan check |
-| `make signoff` | rebuilds both levels to GDS, the top's ECO included, then runs `signoff` on both and the project's own checks; the partition is built to its tree first, and the top's base flow runs on those views while the partition routes, closes and is signed off beside it (Specification, Section 13.3); logs in `build/checks/` |
-| `make port-final`, `make port-views-cts`, `make port-views`, `make top-route` | flow stages, each kept in `build/` and redone when its inputs' content changes |
+| `make signoff` | rebuilds both levels to GDS, the top's ECO included, then runs `signoff` on both and the project's own checks; the partition's sign-off runs beside the top's base flow (Specification, Section 13.3); logs in `build/checks/` |
+| `make port-final`, `make port-views`, `make top-route` | flow stages, each kept in `build/` and redone when its inputs' content changes |
 | `make port-eco` | slew, tap window and hold repair on the routed partition in two rounds, each routing only the nets it changed, then a round that changes threshold flavours only, written as the flow variant `eco`, the partition of record |
-| `make top-eco` | on the partition's final views: clock balance, repair in function mode and hold repair in shift on the routed top, a route of the changed nets only, threshold swaps on the routed database, and a final session (partition clock chains, hold buffers on setup paths, slew, hold across the partition boundary) that routes the nets it changed, written as the flow variant `eco` with its own final report and GDS |
+| `make top-eco` | clock balance, repair in function mode and hold repair in shift on the routed top, a route of the changed nets only, threshold swaps on the routed database, and a final session (partition clock chains, hold buffers on setup paths, slew, hold across the partition boundary) that routes the nets it changed, written as the flow variant `eco` with its own final report and GDS |
 | `make views` | the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, clock report) |
 | `make utilization` | the floorplan and utilization check of both levels, on the placed and the routed databases |
 | `make model`, `make cases` | the reference model's checks; regenerates `tests/cases/` |
