@@ -162,8 +162,44 @@ report_worst_slack -max
 
 # One net from placement ran 183 um from a BUFx6f to two NAND2 cells and
 # reached 448 ps of slew (t6). The routed parasitics show it to the
-# resizer, which buffers it.
+# resizer. A buffer that still drives a load over Liberty's limit, which
+# the resizer left on the routed base of t7 (324 ps), is then sized up
+# within its flavour until every load meets the limit.
 repair_design
+
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set sized_up 0
+foreach pass {1 2 3 4} {
+    foreach pin_name [slew_violators] {
+        set pin [get_pins -quiet [escape [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]/[string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        lassign [flavour [get_property $cell ref_name]] base vt
+        set index [lsearch -exact $buffer_sizes $base]
+        if {$index < 0 || $index == [llength $buffer_sizes] - 1} {
+            utl::warn FLW 991 "$pin_name: [get_property $cell ref_name] is over the slew limit and is not sized here"
+            continue
+        }
+        replace_cell [escape [get_full_name $cell]] [lindex $buffer_sizes [expr {$index + 1}]]_ASAP7_75t_$vt
+        incr sized_up
+    }
+}
+utl::info FLW 992 "$sized_up buffer size steps for slew"
 report_check_types -max_slew -max_capacitance -violators
 
 # ============================================================================

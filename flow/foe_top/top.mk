@@ -100,7 +100,7 @@ top-cts: top-place-gp
 top-route: top-cts
 	$(TOP_STAMP) check $(TOP_WORK)/stamps/route $(TOP_TO_CTS) || $(TOP_ORFS) clean_route
 	$(TOP_STAMP) settle $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/objects
-	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 	$(TOP_STAMP) write $(TOP_WORK)/stamps/route $(TOP_TO_CTS)
 
 # The including Makefile keeps its own default goal.
