@@ -317,28 +317,8 @@ proc unrouted_nets {} {
 
 utl::info FLW 984 "[unrouted_nets] nets to route after the last fixes"
 
-# The router can stop with DRT-1231 at a pin beside a new cell on a net
-# that the ECO left alone (t6-eco-2). The wires of that pin's cell are
-# then removed as well and the route is run again.
-set attempt 1
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_drc.rpt \
-                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        utl::error FLW 988 "detailed route of the last fixes failed: $message"
-    }
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst eq "NULL"} {
-        utl::error FLW 989 "no instance for $pin_name"
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    utl::warn FLW 990 "attempt $attempt stopped at $pin_name, its cell's wires removed"
-    incr attempt
-}
+source $::env(FOE_COMMON)/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/eco_final_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas.log
 
 set unrouted [unrouted_nets]

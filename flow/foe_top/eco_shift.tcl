@@ -67,8 +67,8 @@ proc unrouted_nets {} {
 
 utl::info FLW 928 "[unrouted_nets] nets to route after the ECO"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+source $::env(FOE_COMMON)/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/eco_route_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 set unrouted [unrouted_nets]
