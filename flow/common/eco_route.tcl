@@ -8,8 +8,23 @@
 # shift session of t7-eco). The pin is read from the router's own message,
 # the wires of every net of that cell are removed, and the route is run
 # again, up to three times.
+proc clear_cell_nets {inst} {
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+# A pin that stops the router again takes the nets of every cell within
+# 3 um of its own with it.
 proc eco_detailed_route {drc_report} {
     set block [ord::get_db_block]
+    set stopped {}
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc_report \
@@ -25,14 +40,19 @@ proc eco_detailed_route {drc_report} {
         if {$inst eq "NULL"} {
             utl::error FLW 976 "no instance for $pin_name"
         }
-        set cleared 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
+        set cleared [clear_cell_nets $inst]
+        if {$pin_name in $stopped} {
+            set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+            set box [$inst getBBox]
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach
+                    && [$other_box yMax] > [$box yMin] - $reach && [$other_box yMin] < [$box yMax] + $reach} {
+                    incr cleared [clear_cell_nets $other]
+                }
             }
         }
-        utl::warn FLW 977 "route attempt $attempt stopped at $pin_name, wires of its $cleared nets removed"
+        lappend stopped $pin_name
+        utl::warn FLW 977 "route attempt $attempt stopped at $pin_name, wires of $cleared nets removed"
     }
 }
