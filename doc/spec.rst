@@ -458,6 +458,28 @@ estimate. The macro's 50 ps hold on its inputs holds at every corner because
 each macro's clock pins are clocked about 40 ps ahead of its bank registers
 (Section 8). No buffer chains are added for it.
 
+The lead that the banks need at a corner is the one at which the worst hold
+slack at their inputs is zero. A bank input is launched by a bank register
+and captured at the macro's clock pin, so an earlier macro clock raises
+every such slack by the same amount, and the lead needed is the measured
+lead less the worst slack. The slack is read with the SDC's derates and
+10 ps of hold uncertainty, and the macro's 10% is taken on its 50 ps hold
+as 5 ps more. The project's clock report gives both figures at SS and FF
+and fails where the lead needed exceeds the measured one. On t7-eco they
+are as follows.
+
+======  ==============  ================================  ===========
+Corner  Measured lead   Worst hold slack at bank inputs   Lead needed
+======  ==============  ================================  ===========
+SS      38.9 ps         73.1 ps                           -34.2 ps
+FF      22.3 ps         9.5 ps                            12.8 ps
+======  ==============  ================================  ===========
+
+The lead therefore meets the banks' hold at both corners, with 9.5 ps to
+spare at FF, and the 40 ps of Section 8 is an aim, not a requirement. At TT
+the banks' hold is judged only by sign-off's hold check, without the
+macro's 10%, because the flat timing scripts load SS and FF only.
+
 7. Floorplan
 ============
 

@@ -578,3 +578,51 @@ means that the figure does not exist at that stage.
      - -
      - -
      - ``top_eco_r9.rst``
+   * - p13 (rebuilt)
+     - flow of 0e5ef17, from an empty build folder
+     - ``foe_port``
+     - 2
+     - GDS, three ECO rounds, views, sign-off (SIGNOFF PASS)
+     - +0.2
+     - 0
+     - +2.2 (FF)
+     - 0 tiles
+     - 0 (router and deck)
+     - 4,014
+     - ``top_rebuild_r10.rst``
+   * - t7-a
+     - 0e5ef17, on the partition's views with its tree built
+     - ``foe_top``
+     - 2
+     - detailed route; abstract and tree latency found to differ from the final views, no ECO
+     - +5.1 (global route)
+     - 0
+     - -1.1 (global route, tap pin)
+     - 0
+     - 0 (router)
+     - not read
+     - ``top_rebuild_r10.rst``
+   * - t7
+     - 0e5ef17 (top.mk of aee96c9), on p13's final views
+     - ``foe_top``
+     - 2
+     - detailed route
+     - +4.8 (global route)
+     - 0
+     - +2.4 (global route)
+     - 0
+     - 0 (router)
+     - not read
+     - ``top_rebuild_r10.rst``
+   * - t7-eco
+     - ECO of d6ea18a on t7, its final session of 8a0677e (second route attempt in the shift session)
+     - ``foe_top``
+     - 2
+     - ECO with the final session, final report and GDS; sign-off's layout and timing items with p13
+     - -4.0
+     - -4.0
+     - -1.6 (top, FF); flat -14.1 at FF
+     - -
+     - 0 (router)
+     - 37,836 placed instances (53.1% routed)
+     - ``top_rebuild_r10.rst``

@@ -67,3 +67,134 @@ supplies stop inside the west strip of ports 1 and 2. Both shorts would
 have reached the merged GDS. The flow therefore builds the top on the
 final views again (commit 0dd6d55), and ``make signoff`` runs the
 partition's sign-off beside the top's base flow instead.
+
+3. The top on the final views (t7)
+==================================
+
+Run t7 is the top's flow of record on the rebuilt partition's final views,
+on 8 threads pinned to 7 CPUs while the partition's sign-off and the trial
+above took the others. It took 1 h 43 min to a routed database: synthesis
+3:01, floorplan 1:29, global placement 10:32, resizing and legalization
+1:26, tree 22:39 and the two shift sessions about 4 minutes, global route
+with its repair 18:05, detailed route 36:04.
+
+.. code-block:: text
+
+   clock: register mean 589.8 ps, latest leaf 609.1 ps, on global routes
+   [INFO FLW-0950] 498 leaf delay buffers
+   shift session: worst slack min -67.40, 123 hold buffers, worst slack min 9.72
+   Total          6323448        842416           13.32%             0 /  0 /  0
+   repair on global routes: setup +4.8 ps, hold +2.4 ps (u_accumulate_p2.in_data[20])
+   [INFO DRT-0199]   Number of violations = 0.
+
+4. Its ECO stage (t7-eco)
+=========================
+
+The ECO stage ran on the routed t7 with the final views. Its clock session
+found the partitions at 558.7 to 562.4 ps once routed, about 20 ps before
+the aim of the tree stage on global routes, added 363 delay buffers,
+removed 28 and sized 581, and expected the partitions at 575.7 to
+578.6 ps, the banks at 542.1 to 543.0 ps and the flops' mean at 578.8 ps.
+Its repair left setup at +11.4 ps and hold at +5.0 ps with 4 hold
+buffers, and the shift session put in 27.
+
+The shift session's router then stopped with the pin-access error that
+stopped the two trials on t6:
+
+.. code-block:: text
+
+   [INFO FLW-0928] 4419 nets to route after the ECO
+   [INFO DRT-0199]   Number of violations = 302.
+   [ERROR DRT-1231] Pin u_acquire.u_refine.u_power.partial\[159\]$_DFF_P_/D does not have access point
+
+The flop's own nets had not been touched. The ECO's detailed route now
+reads the router's message, removes the wires of every net of the named
+pin's cell and routes again (``flow/common/eco_route.tcl``, commit
+d6ea18a). The sessions from the shift session on were run again from the
+repaired database with that script, and the second attempt routed:
+
+.. code-block:: text
+
+   [WARNING FLW-0977] route attempt 1 stopped at u_acquire.u_refine.u_power.partial\[159\]$_DFF_P_/D, wires of its 3 nets removed
+
+The threshold swaps followed, and the final session
+(``flow/foe_top/eco_final.tcl``) then read the swapped database:
+
+.. code-block:: text
+
+   worst slack max -16.79   worst slack min -17.79        (session start)
+   final: u_port0 register mean 577.0 ps before, 577.0 ps after, aim 583.0 ps
+   final: u_port3 register mean 579.5 ps before, 579.5 ps after, aim 583.0 ps
+   [INFO FLW-0981] 0 threshold swaps on the partitions' clock chains
+   [INFO FLW-0982] 1 hold buffers on setup paths resized, 0 of them removed
+   [INFO FLW-0992] 0 buffer size steps for slew
+   [INFO FLW-0983] 384 register clock pins behind the partitions' outputs
+   worst slack min -27.45   tns min -2054.72              (gaps as uncertainty)
+   [INFO RSZ-0046] Found 555 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   worst slack max -4.07    worst slack min -0.76
+   [INFO FLW-0984] 795 nets to route after the last fixes
+   [INFO DRT-0199]   Number of violations = 0.
+
+The session's repair found 555 endpoints under the raised hold uncertainty
+but put in 3 buffers, because every other delay would have cost setup that
+the raised setup uncertainty at the partitions' pins no longer left. The
+sessions from the shift session to the GDS took 1 h 19 min, the two route
+attempts of the shift session 46 minutes of it.
+
+5. Results
+==========
+
+Sign-off's layout and timing items ran on t7-eco with p13 (``signoff run
+--only slack,electrical,clocks,routing,antenna,placement,macros,grid,levels``),
+and the project's flat timing, clock report and floorplan check ran on it.
+The whole sign-off was not run.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   OPEN  slack        33 of 36 items passed
+     fail setup/func/SS: -0.004028 ns, u_acquire.u_lane1.absolute_data[1]$_DFF_P_/QN to u_acquire.u_lane1.rank_magnitude[15]$_DFF_P_/D
+     fail hold/func/FF: -0.00155 ns, u_acquire.u_lane1.absolute_data[23]$_DFF_P_/QN to u_acquire.u_lane1.absolute_data[24]$_DFF_P_/SI
+   FLAT slow setup_wns_ps -4.0 failing 1 hold_wns_ps -0.8 failing 1
+   FLAT fast setup_wns_ps 88.7 failing 0 hold_wns_ps -14.1 failing 4
+   CLOCK FAIL insertion_ps_slow 651.4 595
+   CLOCK slow  skew_block_ps 80.5, gate_spread_ps 0.8, macro_lead_ps 38.9
+   CLOCK fast  skew_block_ps 49.2, gate_spread_ps 0.8, macro_lead_ps 22.3, macro_lead_needed_ps 12.8
+
+The table compares t7-eco with t6-eco (both with p13).
+
+===============================================  ==============  ==============
+Figure                                           t6-eco          t7-eco
+===============================================  ==============  ==============
+Setup, top's own timing, SS                      -17.8 ps        -4.0 ps
+Hold, top's own timing, worst mode and corner    +3.8 ps         -1.6 ps (FF)
+Slew over Liberty's limit                        4 pins          none
+Flat setup at SS, worst tap bit                  +3.5 ps         +4.5 ps
+Flat hold at FF                                  -4.6 ps (54)    -14.1 ps (4)
+Latest leaf at SS                                595.6 ps        651.4 ps
+Skew across the block, SS and FF                 23.6, 35.6 ps   80.5, 49.2 ps
+Banks' lead at SS and FF                         32.9, 28.2 ps   38.9, 22.3 ps
+Utilization placed, routed                       51.8%, -        51.8%, 53.1%
+===============================================  ==============  ==============
+
+6. What is open
+===============
+
+- 903 leaves at SS lie over 600 ps, up to 651.4 ps, in the groups of
+  ``u_accumulate_p3``, ``u_accumulate_p0``, ``u_refine`` and both scan
+  lanes. ``u_accumulate_p3.in_data[0]`` is clocked through four delay
+  buffers that the ECO's clock session put in front of its leaf buffer
+  (``eco_clock_3820783`` to ``eco_clock_32221067``, about 110 ps), where
+  that session expected every group at 585.2 ps or less. The cause has not
+  been traced. The session judges each chain by its cells on short nets,
+  and where the placer put those buffers was not read.
+- Setup misses by 4.0 ps at one scan lane register, and hold at FF by
+  1.55 ps at one scan path of the same lane.
+- Flat hold at FF misses on the accumulate bus of port 0
+  (``in_index[1]`` -14.1 ps, ``in_valid`` -0.2 ps) and one tap bit
+  (-0.01 ps). The final session's repair stopped on setup there.
+- Sign-off's routing, LVS, DRC, IR and function items, the idle power, the
+  SLVT share and the scan shift of the top were not run on t7-eco.

@@ -11,10 +11,10 @@ results leave on a second one. The block is implemented in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 top level (`foe_top`) with four hardened port partitions (`foe_port`).
 
-![Routed top level](runs/foe_top_route_r9.png)
+![Routed top level](runs/foe_top_route_r10.png)
 
 The picture shows the routed top at R = 2 on its outline of 463.32 by
-154.44 um after its ECO stage (run t6-eco): the four port partitions along
+154.44 um after its ECO stage (run t7-eco): the four port partitions along
 the south edge above the port buffer strip, and the north band with the
 bank groups, the search, the sequencer and the MAC interface.
 
@@ -22,17 +22,17 @@ bank groups, the search, the sequencer and the MAC interface.
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that produced it. The design is
-**not signed off**. The partition, built under the constraints that carry
-the top's share of the clock path and finished by its three ECO rounds,
-passes sign-off (run p13, SIGNOFF PASS, 28 checks, flow of eae50ac). The
-top has not had its whole sign-off on its new outline. Run t6 (flow of
-2c61890, on the partition views of p8) routed with no violation, and its
-ECO stage (run t6-eco, flow of eae50ac) balanced the clock on the routed
-wires and routed again with no violation; its timing and electrical
-sign-off items, its clock report and flat timing with p13 were run
-(`runs/top_eco_r9.rst`). The top's other figures come from run t5 (flow
-of d7007bc) or from t4-eco-5 on the earlier outline of 415.53 by
-138.51 um, as each row says.
+**not signed off**. Both levels were rebuilt from the checkout on a new
+machine (`runs/top_rebuild_r10.rst`). The partition, built under the
+constraints that carry the top's share of the clock path and finished by
+its three ECO rounds, passes sign-off with the same figures as before (run
+p13, SIGNOFF PASS, 28 checks, rebuilt with the flow of 0e5ef17). The top
+was routed on its final views (run t7, flow of 0e5ef17 with the route
+stage of aee96c9) and taken through its ECO stage with the new final
+session (run t7-eco, d6ea18a and 8a0677e); sign-off's layout and timing
+items, flat timing, the clock report and the floorplan check ran on it,
+and its whole sign-off did not. Rows that t7-eco did not measure come
+from earlier runs, as each row says.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -41,24 +41,24 @@ of d7007bc) or from t4-eco-5 on the earlier outline of 415.53 by
 | Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits); with the top's share of the clock path in the SDC | p13 (flow of eae50ac), sign-off |
 | Hold, partition | >= 0 | +2.2 ps at FF, both modes (p9 before the third round: +0.07 ps) | p13 (flow of eae50ac), sign-off |
 | Slew, partition | Liberty's limits | pass at every corner and mode | p13 (flow of eae50ac), sign-off |
-| Setup, top | WNS >= 0 | -17.8 ps func SS at `time_sync` only (1 endpoint, a shift hold buffer in its path); every other path passes | t6-eco (eae50ac) with p13, sign-off's slack item |
-| Hold, top | >= 0 | +3.8 ps, both modes, SS, TT and FF | t6-eco (eae50ac) with p13, sign-off's slack item |
-| Slew, top | Liberty's limits | 4 pins over, 448 ps, loads of one net from placement | t6-eco (eae50ac), sign-off's electrical item |
-| Hold in shift, top, at the tree | >= 0 | t6: -64.8 ps before, +10.0 ps after the flow's shift hold session (132 hold buffers); t5: -67.2 ps and +10.0 ps (74) | t6 (2c61890), t5 (d7007bc), the session's own report on estimated wires; after the ECO, shift hold passes at SS, TT and FF in t6-eco's sign-off slack item (worst hold of every mode +3.8 ps) |
-| Flat timing across the hierarchy | >= 0 | SS setup -14.6 ps (1, `time_sync`), every tap bit +3.5 ps or more; SS hold +17.8 ps; FF setup +75.3 ps; FF hold -4.6 ps (54: accumulate bus registers of ports 0 and 1, tap bits of ports 2 and 3 at -1.2 and -0.1 ps) | t6-eco (eae50ac) with p13, `scripts/flat_timing.tcl` at eae50ac |
-| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | latest 595.6 ps (port 2's leaves), mean 583.1 ps at SS | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` at eae50ac |
-| Skew across the block, within a partition | 100 ps, 80 ps | 23.6 ps SS, 35.6 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 581.2 to 586.1 ps at SS | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` at eae50ac |
-| Regional gate outputs | within 40 ps | 0.7 ps SS, 0.8 ps FF | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` at eae50ac |
-| Bank clocks ahead of their registers | about 40 ps | 32.9 ps SS, 28.2 ps FF (routed t6 before its ECO: 43.3 ps and 37.7 ps) | t6-eco (eae50ac) with p13, `scripts/clock_report.tcl` at eae50ac |
+| Setup, top | WNS >= 0 | -4.0 ps func SS at one scan lane register (`u_lane1.rank_magnitude[15]`); every other path passes | t7-eco (d6ea18a, 8a0677e) with p13, sign-off's slack item |
+| Hold, top | >= 0 | -1.55 ps at FF at one scan path of the same lane, func and shift; every other hold passes at SS, TT and FF | t7-eco with p13, sign-off's slack item |
+| Slew, top | Liberty's limits | pass at every corner and mode | t7-eco with p13, sign-off's electrical item |
+| Hold in shift, top, at the tree | >= 0 | t7: -67.4 ps before, +9.7 ps after the flow's shift hold session (123 hold buffers), on estimated wires; after the ECO, shift hold misses only at the lane's scan path above | t7 (0e5ef17), the session's own report; t7-eco, sign-off's slack item |
+| Flat timing across the hierarchy | >= 0 | SS setup -4.0 ps (1, the lane register above), every tap bit +4.5 ps or more; SS hold -0.8 ps (1); FF setup +88.7 ps; FF hold -14.1 ps (4: port 0's accumulate bus `in_index[1]` and `in_valid`, the lane's scan path, one tap bit at -0.01 ps) | t7-eco with p13, `scripts/flat_timing.tcl` at 8a0677e |
+| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | latest 651.4 ps (903 leaves over 600 ps behind the ECO's delay chains in the accumulate, refine and lane groups), mean 584.7 ps at SS | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
+| Skew across the block, within a partition | 100 ps, 80 ps | 80.5 ps SS, 49.2 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 579.4 to 586.2 ps at SS | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
+| Regional gate outputs | within 40 ps | 0.8 ps SS, 0.8 ps FF | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
+| Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 38.9 ps SS (needed -34.2 ps), 22.3 ps FF (needed 12.8 ps) | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
 | SLVT share | 35% of cells | 16.19% of 167,928 (partition 20.55%, top 8.61%) | t5 (d7007bc) with p2-route-2, `scripts/slvt_share.tcl` at 815ed30 |
-| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p8 placement, p9 routed (p13 keeps p9's placement and changes only threshold flavours), `scripts/check_floorplan.tcl` at 2c61890 |
-| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | t6: 51.8% placed (36,932 of 71,238 um2), every floorplan item passing; t5: 52.7% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band | t6 (2c61890), `scripts/check_floorplan.tcl` at 2c61890 (placed); t5 (d7007bc), the same script at 815ed30 (routed) |
+| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p13 rebuilt (0e5ef17), `scripts/check_floorplan.tcl` |
+| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band; every floorplan item passes placed and routed | t7 and t7-eco, `scripts/check_floorplan.tcl` at 8a0677e |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
-| Routing, top | no overflow, no violation | t6: global route 0 overflow (13.34% used), detailed route 0 violations; its ECO's route of 4,146 nets: 0 violations | t6 (2c61890), t6-eco (eae50ac) |
+| Routing, top | no overflow, no violation | t7: global route 0 overflow (13.32% used), detailed route 0 violations; its ECO's routes: 0 violations after a second attempt in the shift session | t7, t7-eco |
 | IR drop | 1.5% per level | partition 0.33% (worst rail); top VDD 1.00%, VSS 0.99% | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
 | DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
 | Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-5, `make idle-power` at f785da8 |
-| Scan | full scan, all chains | partition 8 of 8, top 40 of 40 chains pass the shift simulation | t4-eco-5 with p2-route-2, `make scan-shift` at f785da8 |
+| Scan | full scan, all chains | partition 8 of 8 chains pass the shift simulation; top 40 of 40 on t4-eco-5 | p13 rebuilt, `scripts/scan_shift.sh`; t4-eco-5 with p2-route-2, `make scan-shift` at f785da8 |
 | Reset: no unknown control output | none | 0 unknown samples (PASS) | CI at 815ed30 |
 | Coverage | 90% lines and branches | 100% and 100% at the top | CI at 815ed30 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | CI at 815ed30 |
@@ -74,24 +74,16 @@ The outline of the top was fixed again from the placed area at that RTL,
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
-Stage times of t5 on 8 threads: synthesis 3:23 (t4), floorplan 1:04,
-global placement 18:51, resizing and legalization 2:45, clock tree 46:34,
-shift hold session about 5 min, global route 39:01, detailed route
-1:21:03, fill and final 8:10. The partition's run p8 on 7 CPUs: synthesis
-2:31, floorplan 0:37, placement 4:47, tree 2:33, global route 8:49,
-detailed route 34:38, final 1:42; its ECO stage (run p9): first round
-18:32, extraction 0:45, second round 13:33, final report and GDS 1:41,
-views about 2 minutes. Run t6 on 8 threads, whose tree balances every leaf
-group itself: synthesis 3:39, floorplan 2:00, global placement 16:26,
-resizing and legalization 2:20, tree 45:45, the two shift sessions about
-8 minutes, global route with its repair 28:02, detailed route 1:13:28
-(no violation), fill 0:37, then its final stage. Its ECO stage (run
-t6-eco): extraction 1:02, clock balance 12:07, repair 4:02, shift repair
-and the route of the changed nets 46:00, threshold swaps 3:06, final
-report and GDS 9:17. The partition's third ECO round (run p13) adds about
-4 minutes. CI (`.ci/run` from a clean clone of 302c67d, empty HOME,
-7 CPUs) passed in about 23 minutes; the later commits change run records
-only.
+Stage times on the machine of the rebuild, on 8 threads: the partition
+took 49 minutes to its final views (synthesis 1:05, placement 3:19, tree
+1:09, global route 3:38, detailed route 14:27, three ECO rounds about
+19 minutes) and its sign-off about 10 minutes. The top (t7, 7 CPUs) took
+1 h 43 min to its routed database (synthesis 3:01, floorplan 1:29, global
+placement 10:32, tree 22:39, global route with repair 18:05, detailed route
+36:04), and its ECO stage about 1 h 50 min, of which the shift session's
+two route attempts took 46 minutes. CI (`.ci/run` from a clean clone of
+d6ea18a, empty HOME, 7 CPUs) passed in about 12 minutes; the later commits
+change the ECO's route retry and the documents.
 
 Closed in this state:
 
@@ -117,51 +109,45 @@ Closed in this state:
   keep off the tap nets, so that after the repair on global routes setup
   stood at +5.1 ps and hold missed only at the tap pins (-2.1 ps), which
   the partition mends inside (`runs/top_clock_r8.rst`);
-- the floorplan check on the placed top of t6, the supplies of the
-  buffers kept by timing-driven placement included;
+- the floorplan check on the placed top of t7 and on its routed database
+  after the ECO, the supplies of the buffers kept by timing-driven
+  placement included;
 - the partition under the constraints that carry the top's share of the
   clock path and the top's port buffer in the tap and load budgets:
   SIGNOFF PASS on run p13, whose ECO stage (`make port-eco`) mends the tap
   window bit by bit on the routed database and then trims threshold
   flavours to 2.2 ps of hold at FF (`runs/port_eco_r4.rst`,
-  `runs/port_eco_r5.rst`);
-- the top's clock balance on the routed wires (`make top-eco`, run
-  t6-eco): skew 23.6 ps across the block and the partitions' means within
-  4.9 ps of each other, so the tap's setup in flat timing passes on every
-  bit (`runs/top_eco_r9.rst`);
+  `runs/port_eco_r5.rst`), rebuilt from the checkout on a new machine with
+  the same figures to the last digit (`runs/top_rebuild_r10.rst`);
+- the top's slew: the final ECO session's repair leaves no pin over
+  Liberty's limit on t7-eco (sign-off's electrical item passes);
+- the banks' clock lead, derived from their hold at SS and FF
+  (Specification, Section 6) and met at both on t7-eco;
 - hand-off views (`make views`) and the integration notes
   (`doc/integration.rst`).
 
 Open:
 
-- the top after its ECO (t6-eco) is not signed off: setup misses by
-  17.8 ps at `time_sync` through a hold buffer that the shift session put
-  in, four pins of one net from placement are over the slew limit, and
-  the ECO sessions repair without the flow's dont-use list
-  (`runs/top_eco_r9.rst`);
-- the latest leaf, 595.6 ps at SS against 595 ps, since the partitions
-  came about 6 ps later once routed than the clock session expected;
-- two further trials on t6 with the fixes for these items (the dont-use
-  list in the ECO's repairs, repeaters on long nets, the partitions
-  expected 6 ps later, and a lowered partition derate for the repair)
-  stopped in the router with a pin-access error at one register, with and
-  without the derate (`runs/top_eco_r9.rst`), so the flow of record stays
-  that of t6-eco;
-- the banks' clock lead, 32.9 ps at SS and 28.2 ps at FF against the
-  specification's 40 ps; the macros' hold passes in the top's sign-off
-  slack item, but the lead that it needs is not yet derived in the
-  specification;
-- flat hold at FF, -4.6 ps on 54 endpoints: the accumulate bus registers,
-  whose leaf groups trail the partitions by 13.4 ps at FF against 6.6 ps
-  at SS and which the top's own timing reads 13.3 ps better than flat
-  timing (the partition's fast view holds one clock-to-output table per
-  arc), and tap bits of ports 2 and 3 at -1.2 and -0.1 ps;
+- the top after its ECO (t7-eco) is not signed off: setup misses by
+  4.0 ps and hold at FF by 1.55 ps, each at one path of a scan lane, and
+  its whole sign-off has not run (`runs/top_rebuild_r10.rst`);
+- the latest leaf, 651.4 ps at SS against 595 ps: 903 leaves of the
+  accumulate, refine and lane groups sit behind delay chains of the ECO's
+  clock session that landed about 65 ps later once routed than the session
+  expected, and skew reads 80.5 ps at SS;
+- flat hold at FF, -14.1 ps on port 0's accumulate bus; the final ECO
+  session's hold repair, with the gaps between flat timing and the top's
+  own timing as uncertainty, stopped on setup;
+- the ECO's router stops on pin access now and then (DRT-1231); the retry
+  of `flow/common/eco_route.tcl` mended it once on t7-eco;
 - the record of the top's figures, kept back until its timing closes;
 - three surviving mutants, each shown invisible at the ports by a
   side-by-side simulation (`signoff/pending`);
 - a full-load IR analysis: sign-off's IR check ran at 109.1 mW against a
   full-load window of 355.6 mW in the workload run, so the top's 1.00% at
   that power would scale to about 2.9% (an estimate, `doc/integration.rst`);
+- idle power, the SLVT share and the top's scan shift have not run on
+  t7-eco;
 - `make signoff` has not been run in one piece from a clean checkout.
 
 Every open item with a figure is listed in `signoff/pending`.
