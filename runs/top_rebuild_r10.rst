@@ -188,9 +188,21 @@ Utilization placed, routed                       51.8%, -        51.8%, 53.1%
   lanes. ``u_accumulate_p3.in_data[0]`` is clocked through four delay
   buffers that the ECO's clock session put in front of its leaf buffer
   (``eco_clock_3820783`` to ``eco_clock_32221067``, about 110 ps), where
-  that session expected every group at 585.2 ps or less. The cause has not
-  been traced. The session judges each chain by its cells on short nets,
-  and where the placer put those buffers was not read.
+  that session expected every group at 585.2 ps or less. The four buffers
+  stand within 1.2 um of the leaf buffer, so their wires are short. A
+  session on the routed base and one on t7-eco, each with its own
+  extraction, read the latest arrival (SS, derated) at the same pins:
+
+  .. code-block:: text
+
+     pin                                   t7 routed   t7-eco
+     clkbuf_5_21_0_gclk_acc_regs/Y         536.9 ps    537.3 ps
+     clkbuf_leaf_147_gclk_acc_regs/A       546.7 ps    664.9 ps
+     clkbuf_leaf_147_gclk_acc_regs/Y       586.2 ps    697.9 ps
+
+  The tree above the chain did not move, and the group was already at its
+  aim before the ECO, so the clock session put in a chain for a group that
+  needed none. Why it judged these groups early has not been found.
 - Setup misses by 4.0 ps at one scan lane register, and hold at FF by
   1.55 ps at one scan path of the same lane.
 - Flat hold at FF misses on the accumulate bus of port 0
