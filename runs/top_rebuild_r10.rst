@@ -155,6 +155,7 @@ The whole sign-off was not run.
    PASS  electrical   13 of 13 items passed
    PASS  grid         7 of 7 items passed
    PASS  macros       11 of 11 items passed
+   PASS  routing      6 of 6 items passed
    OPEN  slack        33 of 36 items passed
      fail setup/func/SS: -0.004028 ns, u_acquire.u_lane1.absolute_data[1]$_DFF_P_/QN to u_acquire.u_lane1.rank_magnitude[15]$_DFF_P_/D
      fail hold/func/FF: -0.00155 ns, u_acquire.u_lane1.absolute_data[23]$_DFF_P_/QN to u_acquire.u_lane1.absolute_data[24]$_DFF_P_/SI

@@ -50,7 +50,7 @@ from earlier runs, as each row says.
 | Skew across the block, within a partition | 100 ps, 80 ps | 80.5 ps SS, 49.2 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 579.4 to 586.2 ps at SS | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
 | Regional gate outputs | within 40 ps | 0.8 ps SS, 0.8 ps FF | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
 | Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 38.9 ps SS (needed -34.2 ps), 22.3 ps FF (needed 12.8 ps) | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
-| SLVT share | 35% of cells | 16.19% of 167,928 (partition 20.55%, top 8.61%) | t5 (d7007bc) with p2-route-2, `scripts/slvt_share.tcl` at 815ed30 |
+| SLVT share | 35% of cells | 21.86% of 174,552 (partition 29.65%, top 8.47%) | t7-eco with p13, `scripts/slvt_share.tcl` at 3e22541 |
 | Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p13 rebuilt (0e5ef17), `scripts/check_floorplan.tcl` |
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band; every floorplan item passes placed and routed | t7 and t7-eco, `scripts/check_floorplan.tcl` at 8a0677e |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
@@ -58,7 +58,7 @@ from earlier runs, as each row says.
 | IR drop | 1.5% per level | partition 0.33% (worst rail); top VDD 1.00%, VSS 0.99% | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
 | DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
 | Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-5, `make idle-power` at f785da8 |
-| Scan | full scan, all chains | partition 8 of 8 chains pass the shift simulation; top 40 of 40 on t4-eco-5 | p13 rebuilt, `scripts/scan_shift.sh`; t4-eco-5 with p2-route-2, `make scan-shift` at f785da8 |
+| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 rebuilt and t7-eco, `scripts/scan_shift.sh` at 3e22541 |
 | Reset: no unknown control output | none | 0 unknown samples (PASS) | CI at 815ed30 |
 | Coverage | 90% lines and branches | 100% and 100% at the top | CI at 815ed30 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | CI at 815ed30 |
@@ -82,8 +82,8 @@ took 49 minutes to its final views (synthesis 1:05, placement 3:19, tree
 placement 10:32, tree 22:39, global route with repair 18:05, detailed route
 36:04), and its ECO stage about 1 h 50 min, of which the shift session's
 two route attempts took 46 minutes. CI (`.ci/run` from a clean clone of
-d6ea18a, empty HOME, 7 CPUs) passed in about 12 minutes; the later commits
-change the ECO's route retry and the documents.
+3e22541, empty HOME, 7 CPUs) passed in about 17 minutes; the later commits
+change documents only.
 
 Closed in this state:
 
@@ -146,8 +146,7 @@ Open:
 - a full-load IR analysis: sign-off's IR check ran at 109.1 mW against a
   full-load window of 355.6 mW in the workload run, so the top's 1.00% at
   that power would scale to about 2.9% (an estimate, `doc/integration.rst`);
-- idle power, the SLVT share and the top's scan shift have not run on
-  t7-eco;
+- idle power has not run on t7-eco;
 - `make signoff` has not been run in one piece from a clean checkout.
 
 Every open item with a figure is listed in `signoff/pending`.
