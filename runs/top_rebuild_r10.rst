@@ -156,6 +156,9 @@ The whole sign-off was not run.
    PASS  grid         7 of 7 items passed
    PASS  macros       11 of 11 items passed
    PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  clocks       12 of 13 items passed
+     fail port_skew/func/SS/clk_core: 0.046451 ns (at most 0.0444), u_acquire.u_refine.u_power.partial[122]$_DFF_P_/CLK at 0.6348, mean 0.5883
    OPEN  slack        33 of 36 items passed
      fail setup/func/SS: -0.004028 ns, u_acquire.u_lane1.absolute_data[1]$_DFF_P_/QN to u_acquire.u_lane1.rank_magnitude[15]$_DFF_P_/D
      fail hold/func/FF: -0.00155 ns, u_acquire.u_lane1.absolute_data[23]$_DFF_P_/QN to u_acquire.u_lane1.absolute_data[24]$_DFF_P_/SI
@@ -204,6 +207,8 @@ Utilization placed, routed                       51.8%, -        51.8%, 53.1%
   The tree above the chain did not move, and the group was already at its
   aim before the ECO, so the clock session put in a chain for a group that
   needed none. Why it judged these groups early has not been found.
+- Sign-off's port skew at SS reads 46.5 ps against 44.4 ps, at two port
+  registers of ``u_refine`` behind the same late chains.
 - Setup misses by 4.0 ps at one scan lane register, and hold at FF by
   1.55 ps at one scan path of the same lane.
 - Flat hold at FF misses on the accumulate bus of port 0

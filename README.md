@@ -129,8 +129,11 @@ Closed in this state:
 Open:
 
 - the top after its ECO (t7-eco) is not signed off: setup misses by
-  4.0 ps and hold at FF by 1.55 ps, each at one path of a scan lane, and
-  its whole sign-off has not run (`runs/top_rebuild_r10.rst`);
+  4.0 ps and hold at FF by 1.55 ps, each at one path of a scan lane,
+  sign-off's port skew at SS reads 46.5 ps against 44.4 ps at two
+  registers behind the late clock chains below, and its whole sign-off
+  (function, equivalence, IR, DRC and LVS items among them) has not run
+  (`runs/top_rebuild_r10.rst`);
 - the latest leaf, 651.4 ps at SS against 595 ps: 903 leaves of the
   accumulate, refine and lane groups sit behind delay chains of the ECO's
   clock session that landed about 65 ps later once routed than the session
