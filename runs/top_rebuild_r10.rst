@@ -216,3 +216,6 @@ Utilization placed, routed                       51.8%, -        51.8%, 53.1%
   (-0.01 ps). The final session's repair stopped on setup there.
 - Sign-off's routing, LVS, DRC, IR and function items, the idle power, the
   SLVT share and the scan shift of the top were not run on t7-eco.
+- The routing tail of the final session repeats that of the shift
+  session (the repository's duplicate scan lists it); it was left so,
+  since neither session could be run again before the stop.

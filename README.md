@@ -38,23 +38,23 @@ from earlier runs, as each row says.
 |---|---|---|---|
 | Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, CI at 815ed30 |
 | Load word latency, no contention | 80 cycles | 48 | bench `workload`, CI at 815ed30 |
-| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits); with the top's share of the clock path in the SDC | p13 (flow of eae50ac), sign-off |
-| Hold, partition | >= 0 | +2.2 ps at FF, both modes (p9 before the third round: +0.07 ps) | p13 (flow of eae50ac), sign-off |
-| Slew, partition | Liberty's limits | pass at every corner and mode | p13 (flow of eae50ac), sign-off |
-| Setup, top | WNS >= 0 | -4.0 ps func SS at one scan lane register (`u_lane1.rank_magnitude[15]`); every other path passes | t7-eco (d6ea18a, 8a0677e) with p13, sign-off's slack item |
-| Hold, top | >= 0 | -1.55 ps at FF at one scan path of the same lane, func and shift; every other hold passes at SS, TT and FF | t7-eco with p13, sign-off's slack item |
-| Slew, top | Liberty's limits | pass at every corner and mode | t7-eco with p13, sign-off's electrical item |
-| Hold in shift, top, at the tree | >= 0 | t7: -67.4 ps before, +9.7 ps after the flow's shift hold session (123 hold buffers), on estimated wires; after the ECO, shift hold misses only at the lane's scan path above | t7 (0e5ef17), the session's own report; t7-eco, sign-off's slack item |
+| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits); with the top's share of the clock path in the SDC | p13 (flow of eae50ac), sign-off; the same figures on p13 rebuilt (0e5ef17), sign-off at 0e5ef17 |
+| Hold, partition | >= 0 | +2.2 ps at FF, both modes (p9 before the third round: +0.07 ps) | p13 (flow of eae50ac), sign-off; the same figures on p13 rebuilt (0e5ef17), sign-off at 0e5ef17 |
+| Slew, partition | Liberty's limits | pass at every corner and mode | p13 (flow of eae50ac), sign-off; the same figures on p13 rebuilt (0e5ef17), sign-off at 0e5ef17 |
+| Setup, top | WNS >= 0 | -4.0 ps func SS at one scan lane register (`u_lane1.rank_magnitude[15]`); every other path passes | t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt, sign-off's slack item run at 8a0677e |
+| Hold, top | >= 0 | -1.55 ps at FF at one scan path of the same lane, func and shift; every other hold passes at SS, TT and FF | t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt, sign-off's slack item run at 8a0677e |
+| Slew, top | Liberty's limits | pass at every corner and mode | t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt, sign-off's electrical item run at 8a0677e |
+| Hold in shift, top, at the tree | >= 0 | t7: -67.4 ps before, +9.7 ps after the flow's shift hold session (123 hold buffers), on estimated wires; after the ECO, shift hold misses only at the lane's scan path above | t7 (0e5ef17), the session's own report; t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt, sign-off's slack item run at 8a0677e |
 | Flat timing across the hierarchy | >= 0 | SS setup -4.0 ps (1, the lane register above), every tap bit +4.5 ps or more; SS hold -0.8 ps (1); FF setup +88.7 ps; FF hold -14.1 ps (4: port 0's accumulate bus `in_index[1]` and `in_valid`, the lane's scan path, one tap bit at -0.01 ps) | t7-eco with p13, `scripts/flat_timing.tcl` at 8a0677e |
 | clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | latest 651.4 ps (903 leaves over 600 ps behind the ECO's delay chains in the accumulate, refine and lane groups), mean 584.7 ps at SS | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
 | Skew across the block, within a partition | 100 ps, 80 ps | 80.5 ps SS, 49.2 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 579.4 to 586.2 ps at SS | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
 | Regional gate outputs | within 40 ps | 0.8 ps SS, 0.8 ps FF | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
 | Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 38.9 ps SS (needed -34.2 ps), 22.3 ps FF (needed 12.8 ps) | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
 | SLVT share | 35% of cells | 21.86% of 174,552 (partition 29.65%, top 8.47%) | t7-eco with p13, `scripts/slvt_share.tcl` at 3e22541 |
-| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p13 rebuilt (0e5ef17), `scripts/check_floorplan.tcl` |
+| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p13 rebuilt (0e5ef17), `scripts/check_floorplan.tcl` at 0dd6d55 |
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band; every floorplan item passes placed and routed | t7 and t7-eco, `scripts/check_floorplan.tcl` at 8a0677e |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
-| Routing, top | no overflow, no violation | t7: global route 0 overflow (13.32% used), detailed route 0 violations; its ECO's routes: 0 violations after a second attempt in the shift session | t7, t7-eco |
+| Routing, top | no overflow, no violation | t7: global route 0 overflow (13.32% used), detailed route 0 violations; its ECO's routes: 0 violations after a second attempt in the shift session | t7 (0e5ef17, route stage of aee96c9); t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt |
 | IR drop | 1.5% per level | partition 0.33% (worst rail); top VDD 1.00%, VSS 0.99% | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
 | DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
 | Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-5, `make idle-power` at f785da8 |
