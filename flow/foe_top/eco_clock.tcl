@@ -125,12 +125,21 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # Expected arrival of every target, behind its leaf buffer for a group and
-# a partition, timed once for each round.
+# a partition, timed once for each round. The chain is walked again each
+# time, because the first buffer that this step puts in front of a target
+# without a chain becomes its start. With the start held at the target's
+# own pin, such a chain went unseen, each later round added one more
+# buffer, and a group judged at 546.0 ps was given four buffers, about
+# 118 ps, for 37 ps (t7-eco).
 proc expected_arrivals {targets} {
     sta::worst_slack -max
     set arrivals [dict create]
     foreach target $targets {
         lassign $target pin_name start before target_aim count measure
+        set chain [chain_buffers $pin_name]
+        if {[llength $chain]} {
+            set start "[lindex $chain end]/A"
+        }
         set end   [dict get [::clock_arrival::at_vertex [lindex [[get_pins $measure] vertices] 0] rise] clk_core slow]
         set begin [dict get [::clock_arrival::at_vertex [lindex [[get_pins $start] vertices] 0] rise] clk_core slow]
         dict set arrivals $pin_name [expr {$before + 1e12 * ($end - $begin)}]
