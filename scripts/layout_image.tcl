@@ -22,6 +22,14 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# IMAGE_WIRES=0 leaves the signal and clock wires out, so that the placed
+# cells, the banks and the partitions' outlines show on a routed database.
+if {[info exists ::env(IMAGE_WIRES)] && !$::env(IMAGE_WIRES)} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
+
 # A heat map is laid over the layout where one is named, for example
 # "Placement Density" on a placed database or "Routing Congestion" once it
 # has global routes. Layers are left out of such a picture.
