@@ -41,11 +41,16 @@ ECO_CLOCK_AIM         ?= 577
 ECO_CLOCK_TOP_LEAD    ?= 6
 
 # Last session. The partition aim keeps the latest leaf, about 9.5 ps after
-# its partition's register mean, 2.5 ps inside the 595 ps limit. The gaps
+# its partition's register mean, 2.5 ps inside the 595 ps limit. The
+# partition gaps are the amounts by which flat timing of both netlists read
+# each partition's register mean at SS later than the session did, and the
+# spread bounds the partitions' clock pins at FF (t8-eco). The other gaps
 # are the amounts by which the top alone read the boundary better than flat
 # timing of both netlists on t6-eco with p13: hold of the partitions' inputs
 # and of the accumulate bus at FF, setup of the partitions' inputs at SS.
 ECO_FINAL_PARTITION_MEAN  ?= 583
+ECO_FINAL_PARTITION_GAPS  ?= 2.4 7.9 3.1 2.8
+ECO_FINAL_PARTITION_FAST_SPREAD ?= 1.0
 ECO_FINAL_INPUT_HOLD_GAP  ?= 11
 ECO_FINAL_OUTPUT_HOLD_GAP ?= 15
 ECO_FINAL_INPUT_SETUP_GAP ?= 17
@@ -83,6 +88,8 @@ top-eco: top-route port-views
 	    RUN_LOG_NAME_STEM=6_0_eco_final \
 	    ECO_INPUT_DB=6_1_swap.odb ECO_INPUT_SDC=../base/5_route.sdc \
 	    ECO_FINAL_PARTITION_MEAN=$(ECO_FINAL_PARTITION_MEAN) \
+	    ECO_FINAL_PARTITION_GAPS='$(ECO_FINAL_PARTITION_GAPS)' \
+	    ECO_FINAL_PARTITION_FAST_SPREAD=$(ECO_FINAL_PARTITION_FAST_SPREAD) \
 	    ECO_FINAL_INPUT_HOLD_GAP=$(ECO_FINAL_INPUT_HOLD_GAP) \
 	    ECO_FINAL_OUTPUT_HOLD_GAP=$(ECO_FINAL_OUTPUT_HOLD_GAP) \
 	    ECO_FINAL_INPUT_SETUP_GAP=$(ECO_FINAL_INPUT_SETUP_GAP) \

@@ -77,7 +77,22 @@ proc endpoint_slack {pin_name side} {
 # threshold swaps on the single-load buffers in front of its clock pin,
 # nearest first. The swaps keep every wire, so the arrival read here holds
 # once routed.
-set partition_aim $::env(ECO_FINAL_PARTITION_MEAN)
+#
+# This session reads a partition's mean as its clock pin plus the
+# partition's own mean, which flat timing of both netlists exceeds by 2.4
+# to 7.9 ps, most at port 1, whose latest leaf then read 595.6 ps (t8-eco).
+# Each partition is therefore judged with its own gap. At FF the tap's hold
+# follows the partition's arrival against the top's mean, and on t8-eco
+# the two partitions whose clock pins came latest at FF, 2 to 3 ps after
+# port 2, missed flat hold at FF on tap bits by up to 1.3 ps. A partition
+# whose clock pin comes more than the spread after the earliest one at FF
+# is therefore made faster too. A swap that takes the tap's setup at the
+# partition's pins below the margin and the setup gap is undone, and the
+# partition keeps its chain from there.
+set partition_aim    $::env(ECO_FINAL_PARTITION_MEAN)
+set partition_gaps   $::env(ECO_FINAL_PARTITION_GAPS)
+set fast_spread      $::env(ECO_FINAL_PARTITION_FAST_SPREAD)
+set tap_setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_FINAL_INPUT_SETUP_GAP)}]
 
 proc clock_chain {pin_name} {
     set found {}
@@ -97,21 +112,60 @@ proc clock_chain {pin_name} {
     return $found
 }
 
+proc partition_flat {port} {
+    return [expr {[partition_leaf $port] + [lindex $::partition_gaps $port]}]
+}
+
+proc partition_pin_fast {port} {
+    sta::worst_slack -min
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins u_port$port/clk] vertices] 0] rise]
+    if {![dict exists $arrivals clk_core fast]} {
+        utl::error FLW 993 "no arrival of clk_core at u_port$port/clk at the fast corner"
+    }
+    return [expr {1e12 * [dict get $arrivals clk_core fast]}]
+}
+
+proc tap_setup {port} {
+    set worst 1e9
+    foreach pin [get_pins u_port$port/tap_data*] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc report_partition {port label} {
+    puts [format "final: u_port%d %s, mean %.1f ps at SS with its gap, clock pin %.1f ps at FF, tap setup %.1f ps" \
+        $port $label [partition_flat $port] [partition_pin_fast $port] [tap_setup $port]]
+}
+
+set earliest_fast [tcl::mathfunc::min {*}[lmap port {0 1 2 3} {partition_pin_fast $port}]]
 set clock_swaps 0
 for {set port 0} {$port < 4} {incr port} {
-    set before [partition_leaf $port]
+    report_partition $port before
+    set stop 0
     foreach name [clock_chain u_port$port/clk] {
-        while {[partition_leaf $port] > $partition_aim} {
-            set next [faster [master_of $name]]
+        while {[partition_flat $port] > $partition_aim || [partition_pin_fast $port] > $earliest_fast + $fast_spread} {
+            set old  [master_of $name]
+            set next [faster $old]
             if {$next eq ""} {
                 break
             }
             replace_cell [escape $name] $next
+            if {[tap_setup $port] < $tap_setup_margin} {
+                replace_cell [escape $name] $old
+                set stop 1
+                break
+            }
             incr clock_swaps
         }
+        if {$stop} {
+            break
+        }
     }
-    puts [format "final: u_port%d register mean %.1f ps before, %.1f ps after, aim %.1f ps" \
-        $port $before [partition_leaf $port] $partition_aim]
+    report_partition $port after
 }
 utl::info FLW 981 "$clock_swaps threshold swaps on the partitions' clock chains"
 
@@ -201,6 +255,63 @@ foreach pass {1 2 3 4} {
 }
 utl::info FLW 992 "$sized_up buffer size steps for slew"
 report_check_types -max_slew -max_capacitance -violators
+
+# ============================================================================
+# Setup by flavour
+# ============================================================================
+
+# The swap session's timer lost track once its first swaps were made (its
+# worst setup read -72 ps, then -805 ps and -1349 ps, on t8-eco), and this
+# session then found a scan lane's running maximum at -1.9 ps at SS with
+# six RVT cells on its path. On the worst path of each endpoint below the
+# margin, the cell with the longest delay that has a faster flavour takes
+# it, one cell at a time. A swap that takes the hold through that cell
+# below the hold margin is undone, and the cell is left out from then on.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_swaps 0
+set refused {}
+for {set round 0} {$round < 400} {incr round} {
+    set choice ""
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                          -group_path_count 50 -endpoint_path_count 1] {
+        set longest  0.0
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                set next [faster [get_property $cell ref_name]]
+                if {$next ne "" && ![is_flop $cell] && $name ni $refused
+                    && ![regexp {^(clkbuf|clock_|eco_clock)} $name]
+                    && $arrival - $previous > $longest} {
+                    set longest [expr {$arrival - $previous}]
+                    set choice  [list $name [get_property $cell ref_name] $next]
+                }
+            }
+            set previous $arrival
+        }
+        if {$choice ne ""} {
+            break
+        }
+    }
+    if {$choice eq ""} {
+        break
+    }
+    lassign $choice name old next
+    replace_cell [escape $name] $next
+    set output [get_pins -of_objects [get_cells [escape $name]] -filter "direction == output"]
+    if {[get_property [lindex $output 0] slack_min] < $hold_margin} {
+        replace_cell [escape $name] $old
+        lappend refused $name
+        continue
+    }
+    incr setup_swaps
+}
+utl::info FLW 994 "$setup_swaps threshold swaps for setup, [llength $refused] refused for hold"
+report_worst_slack -max
+report_worst_slack -min
 
 # ============================================================================
 # Hold across the partition boundary
