@@ -416,6 +416,7 @@ if {$development} {
     exit 2
 }
 if {$failures} {
+    puts "CLOCK $corner FAIL"
     exit 1
 }
 puts "CLOCK $corner PASS"
