@@ -236,7 +236,9 @@ listed in the pending list. The findings are listed below.
      - run t5 (d7007bc): natural insertion 412 to 437 ps at placement and
        467 to 484 ps on global routes at SS, no M7 trunk needed; routed,
        before the ECO, latest leaf 579.8 ps at SS and 366.8 ps at FF (clock
-       report passes at both corners)
+       report passes at both corners); after the ECO stage on t9-eco
+       (a7fc4df) 595.1 ps at SS, 0.1 ps over, at one leaf of the top's own
+       tree (listed), 373.1 ps at FF
    * - DR-20
      - With the ends of the row counted as channels, the widest 3:1 outline
        is 415.5 by 138.5 um and the top reads 63.6%, so 52% cannot be
@@ -263,7 +265,8 @@ listed in the pending list. The findings are listed below.
      - The utilization script at placement, and the die area goal in the
        top's limits.
      - run t5 (d7007bc): 51.8% at placement (36,930 of 71,238 um²), die
-       71,555 um²; the top's sign-off has not been run on it
+       71,555 um²; the same placement routed and through its ECO stage
+       (t9-eco) reads 53.1% routed, and sign-off's die area goal passes
    * - DR-22
      - A 5% derate on the top's 300 ps share of the clock path is 15 ps, less
        than the gap measured between the partition alone and flat timing
@@ -275,8 +278,6 @@ listed in the pending list. The findings are listed below.
        each corner, and the tap budget includes the top's port buffer,
        derated (Specification, Section 9).
      - Flat timing of both netlists with their parasitics at SS and FF.
-     - open: the partition's SDC carries the share from 815ed30, and built
-       under it with its ECO stage (run p9, 2c61890) the partition alone
-       passes sign-off with +1.5 ps of tap setup at SS and +0.07 ps of
-       hold at FF; flat timing not yet run on a top built with that
-       partition
+     - run t9-eco with p13 (``make signoff`` at a7fc4df): flat timing of
+       both netlists reads setup +2.1 ps and hold +6.8 ps at SS, setup
+       +91.0 ps and hold +0.5 ps at FF, with no failing endpoint

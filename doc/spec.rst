@@ -695,7 +695,11 @@ or RVT) that bring the target nearest its aim, because the size of a
 chain's last buffer on its short net moved the target by less than a
 picosecond, while the RVT flavour adds about 5 ps a buffer. Each target is
 judged by the arrival before the ECO at the start of its chain plus the
-chain's delay as it now stands. Arrivals timed behind new buffers on a net
+chain's delay as it now stands. The chain is walked again each time the
+targets are timed, so that a chain that this step starts in front of a
+target counts from its first buffer. With the start held at the target's
+own pin, the step gave one group of t7-eco four buffers (about 118 ps) for
+37 ps, and 903 leaves read over 600 ps. Arrivals timed behind new buffers on a net
 that keeps its extracted parasitics came up to 20 ps early once routed
 (run t4-eco-2), so they are not used. On t6 the step added 214 delay
 buffers and sized 797, and expected the partitions at 575.9 to 578.0 ps,
@@ -727,7 +731,15 @@ database and its extraction, then routes the nets that it changes.
    first, until it meets that aim. The latest leaf of a partition lies
    about 9.5 ps after its mean, so the aim keeps it 2.5 ps inside 595 ps.
    On t6 the partitions came 4.4 to 8.1 ps later once routed than the
-   clock session expected, and port 2's latest leaf read 595.6 ps.
+   clock session expected, and port 2's latest leaf read 595.6 ps. The
+   session reads a partition's mean as its clock pin plus the partition's
+   own mean, and flat timing read the means 2.4, 7.9, 3.1 and 2.8 ps later
+   at ports 0 to 3 (t8-eco), so each partition is judged with its own gap.
+   A partition whose clock pin comes more than 1 ps after the earliest
+   partition's at FF is made faster as well, because the tap's hold at FF
+   follows the partition's arrival against the top's mean. A swap that
+   leaves the tap's setup at the partition's pins below the setup margin
+   plus its 17 ps gap is undone.
 #. A hold buffer of the shift session on a function-mode path below 2 ps
    of setup becomes a BUFx2 of the RVT flavour, about 25 ps at SS, and is
    removed if the path still misses. The shift session cannot see
@@ -735,6 +747,13 @@ database and its extraction, then routes the nets that it changes.
    17.8 ps on t6.
 #. The resizer repairs slew and capacitance on the routed parasitics. On
    t6 one net from placement ran 183 um and reached 448 ps.
+#. On the worst path of each endpoint below the setup margin, the cell
+   with the longest delay that has a faster flavour takes it, one cell at
+   a time, and a swap that takes the hold through that cell below the hold
+   margin is undone. The swap session's timer read -805 ps and -1349 ps
+   after its own first swaps on t8-eco, figures that no later session
+   confirmed, and a scan lane path was left at -1.9 ps with six RVT cells
+   on it.
 #. Hold is repaired with 2 ps of margin, with the clock uncertainty
    raised at the capturing pins of the partition boundary by the amount by
    which the top alone read it better than flat timing of both netlists
