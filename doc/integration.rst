@@ -17,12 +17,13 @@ its south edge. The chip places ``foe_top`` alone. The partition's views are
 handed over as well, because the top's GDS, netlist and timing models refer
 to it.
 
-The figures come from the top's ECO run t4-eco-5 (routed at commit f785da8)
-and the partition's run p2-route-2 (flow of 4030637). Every table names the
-run and the script that gave its figures. The design is not signed off. The
-partition passes sign-off, and the top's sign-off at f785da8 left hold and
-the run record open. A new outline is being built, and every figure here
-will then be taken again from its runs.
+The figures come from the top's run t9-eco (the routed t7, flow of 0e5ef17
+with the route stage of aee96c9, taken through the ECO stage with the clock
+session of 1f4110e and the final session of a7fc4df) and the partition's
+run p13 (flow of 0e5ef17). Every table names the run and the script that
+gave its figures. Both levels pass sign-off (p13 in the ``make signoff`` at
+a7fc4df, t9-eco with ``--record`` at fde4869). The latest leaf of the clock
+report reads 595.1 ps at SS against 595 ps, which stays open.
 
 2. Hand-off views
 =================
@@ -37,9 +38,9 @@ abstract and timing models are those that the top was built and signed off
 with (``make port-views``). The target fails when a view cannot be made,
 and its last lines give every view with its size, or FAIL.
 
-The views that ``make views`` wrote from t4-eco-5 and p2-route-2 are listed
-below. The run took 8 min 21 s on one CPU, most of it in the top's three
-timing model sessions.
+The views that ``make views`` wrote from t9-eco and p13 are listed below.
+The run took 5 min 22 s on one thread, most of it in the top's three timing
+model sessions.
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +52,11 @@ timing model sessions.
      - Made by
    * - GDS, top with partitions
      - ``foe_top.gds``
-     - 126.3
+     - 130.6
      - the flow's GDS, checked and completed
    * - GDS, partition
      - ``foe_port.gds``
-     - 32.1
+     - 33.7
      - copied
    * - Abstract, top
      - ``foe_top.lef``
@@ -79,15 +80,15 @@ timing model sessions.
      - ``write_verilog``, without fill, taps and decaps
    * - Netlist, top, physical
      - ``foe_top_physical.v``
-     - 17.9
+     - 20.9
      - ``write_verilog``, every cell, with supply pins
    * - Netlists, partition
      - ``foe_port.v``, ``foe_port_physical.v``
-     - 2.9 and 5.6
+     - 2.9 and 5.7
      - as for the top
    * - Parasitics
      - ``foe_top.spef``, ``foe_port.spef``
-     - 105.9 and 35.1
+     - 101.5 and 38.0
      - the flow's extraction, copied
    * - Constraints
      - ``foe_top.func.sdc``, ``foe_top.shift.sdc``, ``foe_port.func.sdc``, ``foe_port.shift.sdc``
@@ -122,29 +123,29 @@ with the origin at the lower left corner of the die.
      - Orientation
      - Run
    * - ``foe_top`` die
-     - 415.53 by 138.51
+     - 463.32 by 154.44
      - N
-     - t4-eco-5
+     - t9-eco
    * - ``foe_top`` core
-     - (0.216, 0.27) to (415.314, 138.24)
+     - (0.216, 0.27) to (463.104, 154.17)
      - N
-     - t4-eco-5
+     - t9-eco
    * - ``foe_port`` die
      - 88.884 by 75.6
      - N
-     - p2-route-2
+     - p13
    * - ``u_port0`` to ``u_port3``
-     - x = 12.096, 112.896, 213.696, 314.496, y = 3.51
+     - x = 36.0, 136.8, 237.6, 338.4, y = 3.51
      - N
-     - t4-eco-5
+     - t9-eco
    * - Banks, pair 0 of ports 0 to 3
-     - x = 44.928, 145.692, 246.510, 347.328, y = 91.056, each 8.36 by 28
+     - x = 68.796, 169.614, 270.432, 371.196, y = 91.056, each 8.36 by 28
      - FN
-     - t4-eco-5
+     - t9-eco
    * - Banks, pair 1 of ports 0 to 3
-     - x = 59.768, 160.532, 261.350, 362.168, y = 91.056
+     - x = 83.636, 184.454, 285.272, 386.036, y = 91.056
      - N
-     - t4-eco-5
+     - t9-eco
 
 The taps and load words leave at the south edge, and the MAC streams,
 clocks, resets and test ports at the north edge. The abstract names no
@@ -155,7 +156,7 @@ front end and port 0 at the west.
 =======
 
 Every signal pin of the top sits on the die edge, on a vertical layer. The
-pins by side are listed below (run t4-eco-5, placed by
+pins by side are listed below (run t9-eco, placed by
 ``flow/foe_top/pins.tcl``, read from the DEF). The tap and load word pins
 of port N lie 100.8 N um east of those of port 0, and a pitch is taken
 between neighbours on the same layer.
@@ -174,67 +175,67 @@ between neighbours on the same layer.
      - ``tap_pN_data``, ``tap_pN_valid``
      - 4 x 577
      - M3, M5
-     - 14.157 to 92.277 for port 0
+     - 38.061 to 116.181 for port 0
      - 0.252 to 0.288 on M3, 0.240 to 0.288 on M5
    * - South
      - ``load_pN_word``, ``load_pN_valid``
      - 4 x 49
      - M3, M5
-     - 92.412 to 98.892 for port 0
+     - 116.316 to 122.796 for port 0
      - as the tap
    * - South
      - ``time_sync``
      - 1
      - M5
-     - 207.756
+     - 231.660
      - one pin
    * - North
      - ``scan_in``
      - 40
      - M5
-     - 184.044 to 191.532
+     - 207.900 to 215.388
      - 0.192
    * - North
      - ``scan_en``, ``test_mode``
      - 2
      - M5
-     - 191.724, 191.916
+     - 215.580, 215.772
      - 0.192
    * - North
      - ``clk_mac``
      - 1
      - M5
-     - 192.924
+     - 216.780
      - about 1 um clear on each side
    * - North
      - ``rst_mac_n``, ``mac_rx_*``
      - 68
      - M5
-     - 193.884 to 206.748
+     - 217.788 to 230.652
      - 0.192
    * - North
      - ``clk_core``
      - 1
      - M5
-     - 207.756, the centre
+     - 231.660, the centre
      - about 1 um clear on each side
    * - North
      - ``rst_core_n``, ``mac_tx_*``
      - 68
      - M5
-     - 208.764 to 221.628
+     - 232.668 to 245.532
      - 0.192
    * - North
      - ``scan_clk``
      - 1
      - M5
-     - 222.636
+     - 246.540
      - about 1 um clear on each side
    * - North
      - ``scan_out``
      - 40
      - M5
-     - 223.644 to 231.132
+     - 247.548 to 255.036
      - 0.192
 
 A south pin takes the x and layer of the partition pin that it feeds, so
@@ -244,7 +245,7 @@ north pins are 0.024 by 0.096 um on M5. The west and east edges carry no
 pins.
 
 The partition's pins, which the top connects inside its own outline, are
-listed below (run p2-route-2).
+listed below (the abstract of p13).
 
 .. list-table::
    :header-rows: 1
@@ -311,13 +312,13 @@ and FF. The supply pins and the straps behind them are given below.
      - Straps below
      - Run
    * - Top
-     - M7, vertical, 0.544 um wide, from y = 0.261 to 138.249 um. VDD 38 straps at x = 7.344 + 10.8 k, VSS 39 straps at x = 1.944 + 10.8 k
-     - M6 and M5 at a 5.4 um pitch, M1 and M2 rails, three M5 pairs at a 2.7 um pitch over every bank
-     - t4-eco-5
+     - M7, vertical, 0.544 um wide, from y = 0.261 to 154.179 um. VDD 43 straps at x = 7.344 + 10.8 k, VSS 43 straps at x = 1.944 + 10.8 k
+     - M6 and M5 at a 5.4 um pitch, M1 and M2 rails, M5 pairs at a 2.7 um pitch over every bank
+     - t9-eco
    * - Partition
      - M6, horizontal, 0.288 um wide, from x = 1.08 to 87.804 um. VDD 14 and VSS 14 straps, each net at a 5.4 um pitch
      - M5 at a 5.4 um pitch, M1 and M2 rails
-     - p2-route-2
+     - p13
 
 The chip grid lands on the top's M7 straps from M8, along their whole length
 where it can. The top's M7 straps land on the partitions' M6 pins through
@@ -342,41 +343,41 @@ with are listed below. A current is the power over 0.7 V.
      - Current per rail (mA)
      - Run
    * - Partition
-     - 0.29%
-     - 0.24%
-     - 10.74
-     - 15.3
-     - p2-route-2, sign-off at 8ed7332
+     - 0.33%
+     - 0.23%
+     - 12.3
+     - 17.6
+     - p13, sign-off in ``make signoff`` at a7fc4df
    * - Top, partitions included
-     - 1.00%
-     - 0.99%
-     - 109.1
-     - 156
-     - t4-eco-5, sign-off at f785da8
+     - 1.14%
+     - 1.24%
+     - 116
+     - 166
+     - t9-eco, sign-off at fde4869
    * - Top, full load (Section 12)
      - not analysed
      - not analysed
-     - 355.6
-     - 508
-     - t4-eco-5 with p2-route-2, ``make idle-power`` at f785da8
+     - 366.0
+     - 523
+     - t9-eco with p13, ``make signoff`` at a7fc4df
 
-The top's analysis counts each partition at its own 10.74 mW, drawn at its
+The top's analysis counts each partition at its own 12.26 mW, drawn at its
 M6 pins, and each bank at 1.5 mW, which is an estimate. Both analyses take
 their power from the sign-off command's own simulated workload at TT. The
 full-load window of the workload run draws about three times as much, and
-the chip grid must be sized for that window's 508 mA, in which the banks
+the chip grid must be sized for that window's 523 mA, in which the banks
 count with their Liberty power (an estimate). Its drop has not been
-analysed. Scaled linearly from the top's 1.00%, with the banks at 1.5 mW,
-it would be about 2.9%, which is an estimate and above the top's share. This
-is an open point of the hand-off.
+analysed. Scaled linearly from the top's 1.24%, it would be about 3.9%,
+which is an estimate and above the top's share. This is an open point of
+the hand-off.
 
 6. Clocks
 =========
 
-``clk_core`` enters at the centre of the north edge (x = 207.756 um, M5),
-``clk_mac`` at x = 192.924 um and ``scan_clk`` at x = 222.636 um. The
+``clk_core`` enters at the centre of the north edge (x = 231.660 um, M5),
+``clk_mac`` at x = 216.780 um and ``scan_clk`` at x = 246.540 um. The
 latencies from the ``clk_core`` pin to the register clock pins are given
-below (``make clock-report`` at f785da8 on t4-eco-5 with p2-route-2, flat
+below (``make clock-report`` at a7fc4df on t9-eco with p13, flat
 across both levels with extracted parasitics). Each latency is taken midway
 between the early and late arrival, so that the 5% derates do not count into
 it, except in the row that says so.
@@ -390,69 +391,46 @@ it, except in the row that says so.
      - FF
      - TT
    * - Mean over 19,364 register leaves
-     - 565.2
-     - 343.5
+     - 581.4
+     - 355.6
      - not run
    * - Earliest leaf
-     - 547.4
-     - 323.7
+     - 570.4
+     - 346.8
      - not run
    * - Latest leaf (limit 595 at SS)
-     - 587.9
-     - 365.6
+     - 595.1
+     - 373.1
      - not run
    * - Latest leaf with the late derate
-     - 632.6
-     - 392.5
+     - 639.8
+     - 400.3
      - not run
    * - Regional gate outputs
-     - 220.0 to 220.9
-     - 120.9 to 121.8
+     - 212.1 to 212.9
+     - 118.4 to 119.2
      - not run
    * - Bank clock pins, mean of 16
-     - 541.2
-     - 316.3
+     - 546.0
+     - 334.6
      - not run
    * - ``clk_mac`` insertion, 707 leaves
-     - 217.6
-     - 128.0
+     - 181.1
+     - 106.3
      - not run
-
-The sign-off command also gives the mean arrival at the top's own
-registers, with the partitions as timing models, at all three corners. Its
-figures are listed below (t4-eco-5, sign-off at f785da8).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Mean arrival (ps)
-     - SS
-     - TT
-     - FF
-   * - ``clk_core``, functional mode
-     - 572.9
-     - 432.6
-     - 352.5
-   * - ``clk_mac``, functional mode
-     - 207.3
-     - 150.9
-     - 119.7
-   * - ``scan_clk``, shift mode
-     - 543.6
-     - 407.3
-     - 329.7
 
 The front end clocks its tap flops at 595 ps at the slow corner, counted from
 the same edge at the ``clk_core`` pin. The functional SDC adds the gap
 between 595 ps and the block's mean at SS to the tap's input budget at every
-corner (Section 7). The mean is the one that each timing session measures. In
-flat timing it is the mean over every leaf, 565.2 ps, which gives a gap of
-29.8 ps. In the top's sign-off it is the mean over the top's own registers,
-572.9 ps, which gives 22.1 ps. The chip must drive ``clk_core`` so that the
-front end's flops see 595 ps at SS from the edge at this pin. The clock
-report runs at SS and FF only, so at TT only the sign-off's mean over the
-top's own registers has been measured.
+corner (Section 7). The mean is the one that each timing session measures.
+In flat timing it is the mean over every leaf, 581.4 ps, which gives a gap
+of 13.6 ps. In the top's sign-off it is the mean over the top's own
+registers, with the partitions as timing models, and the tap's maximum input
+delay there reads 589.1 ps at SS, a gap of 11.1 ps and a mean of 584.0 ps
+(t9-eco, ``timing/func/SS/effective.sdc`` of the sign-off run). In a session
+of the fast or typical corner alone the SDC takes the planned 560 ps for the
+mean, and the maximum reads 613 ps there. The chip must drive ``clk_core``
+so that the front end's flops see 595 ps at SS from the edge at this pin.
 
 The timing models are written with the propagated clocks of the routed
 database, so their arcs already contain these latencies. The chip's timing
@@ -524,12 +502,11 @@ derates on cells and nets, 30 ps of setup and 10 ps of hold uncertainty, a
      - no hold check
      - input
 
-The tap's maximum is 607.8 ps in flat timing and 600.1 ps in the top's
-sign-off (t4-eco-5). The tap has the narrowest window. In flat timing of both
-netlists (``make flat-timing`` at f785da8 on t4-eco-5 with p2-route-2) the
-tap registers inside the partitions miss setup at SS by up to 14.1 ps and
-hold at FF by up to 15.5 ps, so the tap's budget has no margin left for the
-chip.
+The tap's maximum is 591.6 ps in flat timing and 589.1 ps in the top's
+sign-off (t9-eco). The tap has the narrowest window. In flat timing of both
+netlists (``make signoff`` at a7fc4df on t9-eco with p13) the tap registers
+inside the partitions keep 2.1 ps or more of setup at SS and 0.5 ps or more
+of hold at FF, so the tap's budget leaves the chip almost no margin.
 
 7.2 Scan shift mode
 -------------------
@@ -573,8 +550,8 @@ Mistassini-FOE Interface, Section 3.3, then apply.
 ================
 
 Full scan uses SDFH flops in 40 chains, each on one clock tree. The chains
-are listed below (``make scan-shift`` at f785da8 on the final netlists of
-t4-eco-5 and p2-route-2, in which every chain passed). An inverted chain
+are listed below (the scan shift check of ``make signoff`` at a7fc4df on the
+final netlists of t9-eco and p13, in which every chain passed). An inverted chain
 delivers the complement of the bits shifted in.
 
 .. list-table::
@@ -590,16 +567,16 @@ delivers the complement of the bits shifted in.
      - ``gclk_pN``
      - 8N+1 to 8N+3 and 8N+5 to 8N+7
    * - 32 to 38, top
-     - 1,179 to 1,190
+     - 1,179 to 1,188
      - ``clk_core``
-     - 32, 34, 35, 37
+     - 32, 37
    * - 39, top
      - 707
      - ``clk_mac``
      - 39
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold 20,071
-flops in all, and the longest takes 1,190 shifts. The test controls are
+flops in all, and the longest takes 1,188 shifts. The test controls are
 given below.
 
 .. list-table::
@@ -621,8 +598,8 @@ functional timing at 888 ps. Sign-off times the shift mode at SS, TT and FF.
 10. Routing layers
 ==================
 
-The layers of each level are given below (runs p2-route-2 and t4-eco-5, and
-the abstracts of ``make views``).
+The layers of each level are given below (runs p13 and t9-eco, and the
+abstracts of ``make views``).
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +619,7 @@ the abstracts of ``make views``).
      - M2 to M7
      - M3, M5
      - M7
-     - M1 to M7, x = 0.216 to 415.314 um, full height
+     - M1 to M7, x = 0.216 to 463.104 um, full height
 
 The chip may route over the block on M8 and M9 only, and reaches each pin
 from the die edge on its own layer. Inside the top, the partitions are
@@ -663,11 +640,11 @@ estimate.
      - Basis
    * - Bank timing at SS and FF
      - the typical view with a 10% derate each way
-   * - Bank clock lead of 24.1 ps at SS
+   * - Bank clock lead of 35.4 ps at SS and 21.0 ps at FF
      - latency to the bank clock pins through that view (aim about 40 ps)
    * - Bank power
      - Liberty's 49.5 mW for the 8 banks at full load (idle power), or 1.5 mW per bank (IR drop)
-   * - Top's IR drop of 1.00%
+   * - Top's IR drop of 1.24%
      - banks at 1.5 mW each
    * - Top's GDS, DRC and LVS
      - banks as empty cells, checked at their LEF pins
@@ -683,8 +660,8 @@ boundary.
 
 With every port between bursts, the regional gates of the partitions and of
 the banks are closed. The standard-cell power in that state against full
-load is given below (``make idle-power`` at f785da8 on t4-eco-5 with
-p2-route-2).
+load is given below (the idle power check of ``make signoff`` at a7fc4df on
+t9-eco with p13).
 
 .. list-table::
    :header-rows: 1
@@ -693,11 +670,11 @@ p2-route-2).
    * - Item
      - Value
    * - Full load, standard cells
-     - 306.1 mW, workload window 1,781 to 5,190 ns
+     - 316.5 mW, workload window 1,781 to 5,190 ns
    * - Idle, standard cells
-     - 17.3 mW, window 5,483.5 to 7,302.1 ns
+     - 20.5 mW, window 5,483.5 to 7,302.1 ns
    * - Ratio
-     - 5.65%, limit 18%
+     - 6.47%, limit 18%
    * - Banks, left out of the ratio
      - 49.5 mW at full load, 1.03 mW idle (estimate)
    * - Corner

@@ -626,3 +626,27 @@ means that the figure does not exist at that stage.
      - 0 (router)
      - 37,836 placed instances (53.1% routed)
      - ``top_rebuild_r10.rst``
+   * - t8-eco
+     - ECO of 1f4110e on t7 (clock session with chains walked again)
+     - ``foe_top``
+     - 2
+     - ECO with the final session, final report and GDS; sign-off's timing items with p13, flat timing, clock report
+     - -1.9
+     - -1.9
+     - passes (top alone, every mode and corner); flat -1.3 at FF
+     - -
+     - 0 (router)
+     - not read
+     - ``top_eco_r11.rst``
+   * - t9-eco
+     - final session of a7fc4df on t8-eco's swapped database
+     - ``foe_top``
+     - 2
+     - final session, report and GDS; whole sign-off (SIGNOFF PASS, recorded), flat timing and the own checks with p13
+     - +7.7
+     - 0
+     - +3.2 (FF, func and shift); flat +0.5 at FF
+     - -
+     - 0 (router and deck)
+     - 8,843 (top's own cells); 53.1% routed
+     - ``top_eco_r11.rst``

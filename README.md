@@ -11,57 +11,54 @@ results leave on a second one. The block is implemented in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 top level (`foe_top`) with four hardened port partitions (`foe_port`).
 
-![Routed top level](runs/foe_top_route_r10.png)
+![Placed and routed top level](runs/foe_top_place_r11.png)
 
-The picture shows the routed top at R = 2 on its outline of 463.32 by
-154.44 um after its ECO stage (run t7-eco): the four port partitions along
-the south edge above the port buffer strip, and the north band with the
-bank groups, the search, the sequencer and the MAC interface.
+The picture shows the top's placed cells on its outline of 463.32 by
+154.44 um after its ECO stage (run t9-eco), with the wires left out: the
+four port partitions along the south edge above the port buffer strip,
+drawn as their abstracts, the eight banks in the north band, and the
+search, the sequencer and the MAC interface around them. The routed
+picture and the congestion map are in `runs/top_eco_r11.rst`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that produced it. The design is
-**not signed off**. Both levels were rebuilt from the checkout on a new
-machine (`runs/top_rebuild_r10.rst`). The partition, built under the
-constraints that carry the top's share of the clock path and finished by
-its three ECO rounds, passes sign-off with the same figures as before (run
-p13, SIGNOFF PASS, 28 checks, rebuilt with the flow of 0e5ef17). The top
-was routed on its final views (run t7, flow of 0e5ef17 with the route
-stage of aee96c9) and taken through its ECO stage with the new final
-session (run t7-eco, d6ea18a and 8a0677e); sign-off's layout and timing
-items, flat timing, the clock report and the floorplan check ran on it,
-and its whole sign-off did not. Rows that t7-eco did not measure come
-from earlier runs, as each row says.
+measured figure, with the run and commit that produced it. Both levels
+pass sign-off. The partition (run p13) gave SIGNOFF PASS in the `make
+signoff` at a7fc4df. The top (run t9-eco) gave SIGNOFF PASS with 29 checks
+in a run of its own with `--record` at fde4869. It is the routed t7 (flow
+of 0e5ef17, route stage of aee96c9) taken through its ECO stage with the
+clock session of 1f4110e and the final session of a7fc4df. `make signoff`
+ran at a7fc4df on the stages already built, not from a clean checkout,
+and its own checks are the source of the rows that name it. One of them
+fails: the latest leaf reads 595.1 ps against 595 ps. The design is
+therefore not yet signed off as a whole.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, CI at 815ed30 |
-| Load word latency, no contention | 80 cycles | 48 | bench `workload`, CI at 815ed30 |
-| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits); with the top's share of the clock path in the SDC | p13 (flow of eae50ac), sign-off; the same figures on p13 rebuilt (0e5ef17), sign-off at 0e5ef17 |
-| Hold, partition | >= 0 | +2.2 ps at FF, both modes (p9 before the third round: +0.07 ps) | p13 (flow of eae50ac), sign-off; the same figures on p13 rebuilt (0e5ef17), sign-off at 0e5ef17 |
-| Slew, partition | Liberty's limits | pass at every corner and mode | p13 (flow of eae50ac), sign-off; the same figures on p13 rebuilt (0e5ef17), sign-off at 0e5ef17 |
-| Setup, top | WNS >= 0 | -4.0 ps func SS at one scan lane register (`u_lane1.rank_magnitude[15]`); every other path passes | t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt, sign-off's slack item run at 8a0677e |
-| Hold, top | >= 0 | -1.55 ps at FF at one scan path of the same lane, func and shift; every other hold passes at SS, TT and FF | t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt, sign-off's slack item run at 8a0677e |
-| Slew, top | Liberty's limits | pass at every corner and mode | t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt, sign-off's electrical item run at 8a0677e |
-| Hold in shift, top, at the tree | >= 0 | t7: -67.4 ps before, +9.7 ps after the flow's shift hold session (123 hold buffers), on estimated wires; after the ECO, shift hold misses only at the lane's scan path above | t7 (0e5ef17), the session's own report; t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt, sign-off's slack item run at 8a0677e |
-| Flat timing across the hierarchy | >= 0 | SS setup -4.0 ps (1, the lane register above), every tap bit +4.5 ps or more; SS hold -0.8 ps (1); FF setup +88.7 ps; FF hold -14.1 ps (4: port 0's accumulate bus `in_index[1]` and `in_valid`, the lane's scan path, one tap bit at -0.01 ps) | t7-eco with p13, `scripts/flat_timing.tcl` at 8a0677e |
-| clk_core insertion | every leaf about 560 ps at SS, at most 595 ps | latest 651.4 ps (903 leaves over 600 ps behind the ECO's delay chains in the accumulate, refine and lane groups), mean 584.7 ps at SS | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
-| Skew across the block, within a partition | 100 ps, 80 ps | 80.5 ps SS, 49.2 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 579.4 to 586.2 ps at SS | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
-| Regional gate outputs | within 40 ps | 0.8 ps SS, 0.8 ps FF | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
-| Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 38.9 ps SS (needed -34.2 ps), 22.3 ps FF (needed 12.8 ps) | t7-eco with p13, `scripts/clock_report.tcl` at 8a0677e |
-| SLVT share | 35% of cells | 21.86% of 174,552 (partition 29.65%, top 8.47%) | t7-eco with p13, `scripts/slvt_share.tcl` at 3e22541 |
-| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed after the ECO | p13 rebuilt (0e5ef17), `scripts/check_floorplan.tcl` at 0dd6d55 |
-| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um and 11.946 um below the band; every floorplan item passes placed and routed | t7 and t7-eco, `scripts/check_floorplan.tcl` at 8a0677e |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p2-route-2 (4030637), p8 (815ed30); t5 (d7007bc), `scripts/check_floorplan.tcl` at 815ed30 |
-| Routing, top | no overflow, no violation | t7: global route 0 overflow (13.32% used), detailed route 0 violations; its ECO's routes: 0 violations after a second attempt in the shift session | t7 (0e5ef17, route stage of aee96c9); t7-eco (ECO of d6ea18a, final session of 8a0677e) with p13 rebuilt |
-| IR drop | 1.5% per level | partition 0.33% (worst rail); top VDD 1.00%, VSS 0.99% | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
-| DRC, LVS | clean | partition clean, LVS pass; top: routing check, LVS and DRC deck pass on t4-eco-5 | p13, sign-off at eae50ac; t4-eco-5, sign-off at f785da8 |
-| Idle standard-cell power | 18% of full load | 5.65% (306.1 mW full, 17.3 mW idle, TT, extracted parasitics of both levels) | t4-eco-5, `make idle-power` at f785da8 |
-| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 rebuilt and t7-eco, `scripts/scan_shift.sh` at 3e22541 |
-| Reset: no unknown control output | none | 0 unknown samples (PASS) | CI at 815ed30 |
-| Coverage | 90% lines and branches | 100% and 100% at the top | CI at 815ed30 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | CI at 815ed30 |
+| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, sign-off at a7fc4df |
+| Load word latency, no contention | 80 cycles | 48 | bench `workload`, sign-off at a7fc4df |
+| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits), with the top's share of the clock path in the SDC | p13 (flow of 0e5ef17), sign-off in `make signoff` at a7fc4df |
+| Hold, partition | >= 0 | +2.2 ps at FF, both modes | p13, sign-off in `make signoff` at a7fc4df |
+| Setup at SS, top | WNS >= 0 | +7.7 ps func SS (TT +52.3 ps, FF +87.2 ps); shift +5.1 ns | t9-eco, sign-off `--record` at fde4869 |
+| Hold, top | >= 0 | +3.2 ps at FF in func and shift; +11.7 ps func SS, +6.6 ps func TT | t9-eco, sign-off `--record` at fde4869 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass at both levels, every corner and mode | p13 and t9-eco, sign-off |
+| Flat timing across the hierarchy | >= 0 | SS setup +2.1 ps, SS hold +6.8 ps, FF setup +91.0 ps, FF hold +0.5 ps, no failing endpoint | t9-eco with p13, `make signoff` at a7fc4df (`scripts/flat_timing.tcl`) |
+| clk_core insertion | every leaf at most 595 ps at SS, mean about 560 ps | latest 595.1 ps (`u_accumulate_p1.sum_index[1]`, 0.1 ps over), earliest 570.4 ps, mean 581.4 ps at SS; latest 373.1 ps at FF | t9-eco with p13, `make signoff` at a7fc4df (`scripts/clock_report.tcl`) |
+| Skew across the block, within a partition | 100 ps, 80 ps | 24.8 ps SS, 26.3 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 576.6 to 582.5 ps at SS | t9-eco with p13, `make signoff` at a7fc4df |
+| Regional gate outputs | within 40 ps | 0.8 ps SS, 0.8 ps FF | t9-eco with p13, `make signoff` at a7fc4df |
+| Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 35.4 ps SS (needed -37.2 ps), 21.0 ps FF (needed 11.9 ps) | t9-eco with p13, `make signoff` at a7fc4df |
+| SLVT share | 35% of cells | 21.83% of 174,397 (partition 29.65%, top 8.36%) | t9-eco with p13, `make signoff` at a7fc4df |
+| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed | p13, `make signoff` at a7fc4df |
+| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um, 11.946 um below the band | t7 and t9-eco, `make signoff` at a7fc4df |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p13 and t9-eco, `scripts/check_floorplan.tcl` in `make signoff` at a7fc4df |
+| Routing, DRC, LVS | no violation; clean | partition clean; top: routing check, LVS and the DRC deck pass | p13 and t9-eco, sign-off |
+| IR drop | 1.5% per level | partition 0.33% (VDD), 0.23% (VSS) at 12.3 mW; top VDD 1.14%, VSS 1.24% at 116 mW | p13 and t9-eco, sign-off |
+| Idle standard-cell power | 18% of full load | 6.47% (316.5 mW full, 20.5 mW idle, TT, extracted parasitics of both levels) | t9-eco with p13, `make signoff` at a7fc4df (`scripts/idle_power.sh`) |
+| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 and t9-eco, `make signoff` at a7fc4df |
+| Reset: no unknown control output | none | 0 unknown samples (PASS) | `make signoff` at a7fc4df |
+| Coverage | 90% lines and branches | 100% and 100% at the top | t9-eco, sign-off `--record` at fde4869 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | sign-off `--record` at fde4869 |
 | Cells, top | 53,441 planned (Specification, Section 2.6), ceiling 107,000 | 53,441 own cells in the synthesized netlist | t4 synthesis, RTL of 9f3443e |
 | Seeded tracker | every seed within 35 degrees, every payload symbol within 45 degrees | worst seed 22.8 degrees, payload 23.5 degrees (R = 6); 5.4 and 7.3 degrees at the built R = 2 | `make model` at 00e9892 |
 
@@ -70,20 +67,18 @@ from earlier runs, as each row says.
 **RTL freeze.** The RTL is frozen at 9f3443e, the last change to `rtl/`.
 The outline of the top was fixed again from the placed area at that RTL,
 463.32 by 154.44 um (Specification, Section 7.1), and the partition keeps
-88.884 by 75.6 um. No run since has called for an RTL change. From here an
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+88.884 by 75.6 um. No run since has called for an RTL change.
 
-Stage times on the machine of the rebuild, on 8 threads: the partition
-took 49 minutes to its final views (synthesis 1:05, placement 3:19, tree
-1:09, global route 3:38, detailed route 14:27, three ECO rounds about
-19 minutes) and its sign-off about 10 minutes. The top (t7, 7 CPUs) took
-1 h 43 min to its routed database (synthesis 3:01, floorplan 1:29, global
-placement 10:32, tree 22:39, global route with repair 18:05, detailed route
-36:04), and its ECO stage about 1 h 50 min, of which the shift session's
-two route attempts took 46 minutes. CI (`.ci/run` from a clean clone of
-3e22541, empty HOME, 7 CPUs) passed in about 17 minutes; the later commits
-change documents only.
+Stage times on this machine, on 8 threads: the partition took 49 minutes
+to its final views and its sign-off about 12 minutes; the top took 1 h 43
+min to its routed database (t7) and its ECO stage 1 h 17 min (t8-eco);
+the final session alone with its report and GDS took 27 minutes (t9-eco).
+In the `make signoff` at a7fc4df the partition's sign-off, the own checks
+and the views ran on the stages already built; the top's sign-off in it
+was stopped once its timing items had read a pending row that no longer
+failed, and was run again with `--record` (`runs/top_eco_r11.rst`).
+CI (`.ci/run` from a clean clone of a7fc4df, empty HOME, 7 CPUs) passed
+in 678 s.
 
 Closed in this state:
 
@@ -94,65 +89,47 @@ Closed in this state:
 - the RTL of both levels with `ROTATOR_PAIRS` = 2, frozen, and the
   self-checking testbench (nine runs, coverage 100% of lines and branches,
   part of CI, mutants 29 of 30 and 18 of 20);
-- the top's outline: 51.8% at placement by OpenROAD's design utilization,
-  die 71,555 um2, channels under 12 um, the ends of the row 35.8 um and the
-  north band 63.1 um, with the utilization check judging at placement and
-  reporting the routed figure beside it;
-- a top flow that routes once: the banks' straps are in the floorplan's
-  grid, slow leaves are split on global routes, and shift is repaired for
-  hold after the tree in a session of its own; t5 routed with no overflow
-  and no violation, and its clock passed the clock report before any ECO
-  (latest leaf 579.8 ps, DR-19), as did every item of the floorplan check
-  on the routed database; since t6 the tree stage also brings every leaf
-  group, partition and bank group to its aim on global routes (877 delay
-  buffers, top flops at a mean of 589.6 ps there), and the top's repairs
-  keep off the tap nets, so that after the repair on global routes setup
-  stood at +5.1 ps and hold missed only at the tap pins (-2.1 ps), which
-  the partition mends inside (`runs/top_clock_r8.rst`);
-- the floorplan check on the placed top of t7 and on its routed database
-  after the ECO, the supplies of the buffers kept by timing-driven
-  placement included;
-- the partition under the constraints that carry the top's share of the
-  clock path and the top's port buffer in the tap and load budgets:
-  SIGNOFF PASS on run p13, whose ECO stage (`make port-eco`) mends the tap
-  window bit by bit on the routed database and then trims threshold
-  flavours to 2.2 ps of hold at FF (`runs/port_eco_r4.rst`,
-  `runs/port_eco_r5.rst`), rebuilt from the checkout on a new machine with
-  the same figures to the last digit (`runs/top_rebuild_r10.rst`);
-- the top's slew: the final ECO session's repair leaves no pin over
-  Liberty's limit on t7-eco (sign-off's electrical item passes);
-- the banks' clock lead, derived from their hold at SS and FF
-  (Specification, Section 6) and met at both on t7-eco;
-- hand-off views (`make views`) and the integration notes
-  (`doc/integration.rst`).
+- the outline and utilization of both levels at placement, the channels
+  and the floorplan items, placed and routed;
+- the partition: SIGNOFF PASS (p13), with the top's share of the clock
+  path in its SDC and the top's port buffer in its tap budgets;
+- the top: SIGNOFF PASS (t9-eco), setup and hold met in both modes at SS,
+  TT and FF, its figures recorded in `runs/signoff.csv`;
+- flat timing of both netlists with their parasitics at SS and FF;
+- skew, gate output spread and the banks' lead at SS and FF, idle power,
+  SLVT share, scan shift of every chain and the four-state reset check;
+- hand-off views (`make views`, Section 2 of `doc/integration.rst`).
 
 Open:
 
-- the top after its ECO (t7-eco) is not signed off: setup misses by
-  4.0 ps and hold at FF by 1.55 ps, each at one path of a scan lane,
-  sign-off's port skew at SS reads 46.5 ps against 44.4 ps at two
-  registers behind the late clock chains below, and its whole sign-off
-  (function, equivalence, IR, DRC and LVS items among them) has not run
-  (`runs/top_rebuild_r10.rst`);
-- the latest leaf, 651.4 ps at SS against 595 ps: 903 leaves of the
-  accumulate, refine and lane groups sit behind delay chains of the ECO's
-  clock session that landed about 65 ps later once routed than the session
-  expected, and skew reads 80.5 ps at SS;
-- flat hold at FF, -14.1 ps on port 0's accumulate bus; the final ECO
-  session's hold repair, with the gaps between flat timing and the top's
-  own timing as uncertainty, stopped on setup;
-- the ECO's router stops on pin access now and then (DRT-1231); the retry
-  of `flow/common/eco_route.tcl` mended it once on t7-eco;
-- the record of the top's figures, kept back until its timing closes;
+- the latest leaf, 595.1 ps at SS against 595 ps, at the far end of one
+  leaf group of `u_accumulate_p1` whose leaf buffer is already of the
+  fastest flavour; the mean is 581.4 ps against the planned 560 ps;
 - three surviving mutants, each shown invisible at the ports by a
   side-by-side simulation (`signoff/pending`);
-- a full-load IR analysis: sign-off's IR check ran at 109.1 mW against a
-  full-load window of 355.6 mW in the workload run, so the top's 1.00% at
-  that power would scale to about 2.9% (an estimate, `doc/integration.rst`);
-- idle power has not run on t7-eco;
-- `make signoff` has not been run in one piece from a clean checkout.
+- a full-load IR analysis: sign-off's IR check ran at the workload's
+  116 mW, while the full-load window draws 366 mW, so the top's drop at
+  full load would scale to about 3.9% against its 1.5% share (an estimate);
+- `make signoff` has not been run in one piece from a clean checkout, and
+  the top's sign-off of record ran alone beside it (`runs/top_eco_r11.rst`).
 
 Every open item with a figure is listed in `signoff/pending`.
+
+## Hand-off views
+
+`make views` writes the hand-off set of both levels into `build/views`
+from the signed-off databases of the flow (`build/top_flow/.../eco` and
+`build/port_flow/.../eco`): the top's GDS with the partitions merged and
+the partition's GDS, the abstract LEF of each level, Liberty at SS, TT and
+FF for each level (one OpenROAD session per corner, from the functional
+SDC without a driving cell), the final netlists with and without physical
+cells, the SPEF of each level, the SDC of each mode as sign-off read it,
+and the clock report with every leaf at SS and FF. The target fails and
+names the view when one can't be made. On t9-eco and p13 it wrote 24
+views in about 5 minutes (top GDS 130.6 MB, top SPEF 101.5 MB, each top
+Liberty 1.7 MB). Nothing that it writes is committed. The integration
+notes (`doc/integration.rst`) give the outline, pins, supplies, clocks,
+budgets, resets, scan and routing layers from the same runs.
 
 ## Use
 
