@@ -159,8 +159,23 @@ of the top's own, ``u_acquire.u_accumulate_p1.sum_index[1]`` at 595.1 ps,
 A trial step in the final session that gave the leaf buffer of every
 register clock pin over 594 ps its next faster flavour found three such
 buffers (``clkbuf_leaf_13``, ``clkbuf_leaf_36`` and ``clkbuf_leaf_51`` of
-``gclk_acc_regs``), all of them SLVT already, and changed nothing. It was
-stopped and not kept.
+``gclk_acc_regs``), all of them BUFx24 of the SLVT flavour already, and
+changed nothing. It was stopped and not kept. A second trial (t10-eco, in a
+variant folder of its own) moved instead the nearest buffer of the chain in
+front of each of those leaf buffers one flavour faster (three swaps). The
+session then put in 110 hold buffers instead of 111 and routed 751 nets
+with no violation, and the clock report read:
+
+.. code-block:: text
+
+   CLOCK slow  insertion_ps                  595.1  latest leaf, limit 595 at slow
+   u_acquire.u_lane1.capture_upper[56]$_DFFE_PP_/CLK 595.1 549.4 640.7 clk_core register
+   u_acquire.u_refine.peak_word[59]$_DFFE_PP_/CLK 595.0 549.4 640.6 clk_core register
+
+The group of ``u_accumulate_p1`` moved earlier, but leaves of the lane and
+refine groups that had read 594.2 ps came up to 595.1 ps. The trial was not
+kept, since the next step would take the tree's aim itself, which the
+tap's hold at FF (+0.5 ps flat) leaves no room to lower.
 
 4. Sign-off of t9-eco
 =====================
