@@ -508,19 +508,19 @@ about 70,985 um². A core of 570 rows (153.9 um) and a 3:1 die give the
 outline below, and the placed design of run t5 reads 51.8% (36,930 of
 71,238 um²), within the specification's 51% to 53%. The die is 71,555 um².
 
-=========================  ================================  ====================
-Region                     x (um)                            y (um)
-=========================  ================================  ====================
-Die                        0 to 463.32                       0 to 154.44
-Core                       0.216 to 463.104                  0.27 to 154.17
-Port buffer strip          core width                        0.27 to 3.51
-``u_portN``                36.0 + 100.8N, width 88.884       3.51 to 79.11
-Channels between ports     11.916 wide                       3.51 to 79.11
-West and east ends         0.216 to 36.0, 427.284 to 463.104 3.51 to 79.11
-Channel below the band     core width                        79.11 to 91.056
-North band                 core width                        91.056 to 154.17
-Bank groups                above each partition, 28 um tall  91.056 to 119.056
-=========================  ================================  ====================
+=========================  ==================================  ====================
+Region                     x (um)                              y (um)
+=========================  ==================================  ====================
+Die                        0 to 463.32                         0 to 154.44
+Core                       0.216 to 463.104                    0.27 to 154.17
+Port buffer strip          core width                          0.27 to 3.51
+``u_portN``                36.0 + 100.8N, width 88.884         3.51 to 79.11
+Channels between ports     11.916 wide                         3.51 to 79.11
+West and east ends         0.216 to 36.0, 427.284 to 463.104   3.51 to 79.11
+Channel below the band     core width                          79.11 to 91.056
+North band                 core width                          91.056 to 154.17
+Bank groups                above each partition, 28 um tall    91.056 to 119.056
+=========================  ==================================  ====================
 
 The row of partitions is 391.3 um wide and centred, so each end keeps
 35.8 um. The band is 63.1 um tall, above the 11.946 um channel below it. The
@@ -767,18 +767,22 @@ database and its extraction, then routes the nets that it changes.
 8.2 Targets
 -----------
 
-The clock targets are listed below. The measured values will come from the
-project's clock report on the top's routed database.
+The clock targets are listed below, with the figures of the project's clock
+report on the routed top of run t9-eco with the partition p13, flat across
+both levels at SS.
 
-===========================================  ==========  ==============
-Quantity                                     Planned     Limit
-===========================================  ==========  ==============
-``clk_core`` insertion at SS                 560 ps      595 ps
-Skew across the block                                    100 ps
-Skew within a partition                                  80 ps
-Spread of the five regional gate outputs                 40 ps
-Macro clock pins ahead of bank registers     40 ps
-===========================================  ==========  ==============
+===========================================  ==========  ==============  ==========================
+Quantity                                     Planned     Limit           t9-eco
+===========================================  ==========  ==============  ==========================
+``clk_core`` insertion at SS                 560 ps      595 ps          mean 581.4 ps, latest 595.1 ps
+Skew across the block                                    100 ps          24.8 ps
+Skew within a partition                                  80 ps           15.7 ps
+Spread of the five regional gate outputs                 40 ps           0.8 ps
+Macro clock pins ahead of bank registers     40 ps                       35.4 ps
+===========================================  ==========  ==============  ==========================
+
+The latest leaf lies 0.1 ps over its limit, at the far end of one of the
+top's leaf groups, and is listed as open.
 
 8.3 Enable path
 ---------------
