@@ -73,12 +73,13 @@ Stage times on this machine, on 8 threads: the partition took 49 minutes
 to its final views and its sign-off about 12 minutes; the top took 1 h 43
 min to its routed database (t7) and its ECO stage 1 h 17 min (t8-eco);
 the final session alone with its report and GDS took 27 minutes (t9-eco).
-In the `make signoff` at a7fc4df the partition's sign-off, the own checks
-and the views ran on the stages already built; the top's sign-off in it
-was stopped once its timing items had read a pending row that no longer
-failed, and was run again with `--record` (`runs/top_eco_r11.rst`).
-CI (`.ci/run` from a clean clone of a7fc4df, empty HOME, 7 CPUs) passed
-in 678 s.
+In the `make signoff` at a7fc4df the partition's sign-off and the own
+checks ran on the stages already built, and `make views` followed it. The
+top's sign-off in it was stopped once its timing items had read a pending
+row that no longer failed, and was run again alone with `--record`
+(43 minutes on 10 jobs, `runs/top_eco_r11.rst`).
+CI (`.ci/run` from a clean clone of 2dd18eb, empty HOME, 7 CPUs) passed
+in 853 s; the later commits change documents only.
 
 Closed in this state:
 
