@@ -276,6 +276,16 @@ PASS`` when it passed but no verdict line when it failed. The clock report
 now prints ``CLOCK slow FAIL`` before it exits with an error, and the
 views were written again.
 
+The release bars were then run on both levels at afd41d0 (``signoff run
+--release``, each with its own output folder). Both passed, the top with
+its record compared against the figures just written:
+
+.. code-block:: text
+
+   SIGNOFF PASS foe_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS foe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 6. What is open
 ===============
 

@@ -99,7 +99,13 @@ Closed in this state:
 - flat timing of both netlists with their parasitics at SS and FF;
 - skew, gate output spread and the banks' lead at SS and FF, idle power,
   SLVT share, scan shift of every chain and the four-state reset check;
-- hand-off views (`make views`, Section 2 of `doc/integration.rst`).
+- hand-off views (`make views`, Section 2 of `doc/integration.rst`);
+- the release bars of the sign-off command: `signoff run --release` gave
+  SIGNOFF PASS on both levels at afd41d0 (partition 28 checks, top 30
+  checks with its record compared, 21 of 21 figures).
+
+Release 1.0 has not been made. It waits for a `make signoff` from a clean
+checkout at the release commit and for the latest leaf below.
 
 Open:
 
