@@ -299,3 +299,6 @@ its record compared against the figures just written:
   figures that the later extraction confirmed.
 - The routing tail of the final session repeats that of the shift
   session, as the repository's duplicate scan lists it.
+- The ECO sessions repair without the flow's dont-use list, so HB4xp67
+  hold buffers are in the top's netlist. A trial that barred them stopped
+  the router (t6-eco-2 and t6-eco-3). No check fails on it.

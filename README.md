@@ -36,13 +36,13 @@ therefore not yet signed off as a whole.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, sign-off at a7fc4df |
-| Load word latency, no contention | 80 cycles | 48 | bench `workload`, sign-off at a7fc4df |
+| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, RTL of 9f3443e, sign-off in `make signoff` at a7fc4df and `--record` at fde4869 |
+| Load word latency, no contention | 80 cycles | 48 | bench `workload`, RTL of 9f3443e, sign-off in `make signoff` at a7fc4df and `--record` at fde4869 |
 | Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits), with the top's share of the clock path in the SDC | p13 (flow of 0e5ef17), sign-off in `make signoff` at a7fc4df |
 | Hold, partition | >= 0 | +2.2 ps at FF, both modes | p13, sign-off in `make signoff` at a7fc4df |
 | Setup at SS, top | WNS >= 0 | +7.7 ps func SS (TT +52.3 ps, FF +87.2 ps); shift +5.1 ns | t9-eco, sign-off `--record` at fde4869 |
 | Hold, top | >= 0 | +3.2 ps at FF in func and shift; +11.7 ps func SS, +6.6 ps func TT | t9-eco, sign-off `--record` at fde4869 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass at both levels, every corner and mode | p13 and t9-eco, sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass at both levels, every corner and mode | p13, sign-off in `make signoff` at a7fc4df; t9-eco, sign-off `--record` at fde4869 |
 | Flat timing across the hierarchy | >= 0 | SS setup +2.1 ps, SS hold +6.8 ps, FF setup +91.0 ps, FF hold +0.5 ps, no failing endpoint | t9-eco with p13, `make signoff` at a7fc4df (`scripts/flat_timing.tcl`) |
 | clk_core insertion | every leaf at most 595 ps at SS, mean about 560 ps | latest 595.1 ps (`u_accumulate_p1.sum_index[1]`, 0.1 ps over), earliest 570.4 ps, mean 581.4 ps at SS; latest 373.1 ps at FF | t9-eco with p13, `make signoff` at a7fc4df (`scripts/clock_report.tcl`) |
 | Skew across the block, within a partition | 100 ps, 80 ps | 24.8 ps SS, 26.3 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 576.6 to 582.5 ps at SS | t9-eco with p13, `make signoff` at a7fc4df |
@@ -52,14 +52,14 @@ therefore not yet signed off as a whole.
 | Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed | p13, `make signoff` at a7fc4df |
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um, 11.946 um below the band | t7 and t9-eco, `make signoff` at a7fc4df |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p13 and t9-eco, `scripts/check_floorplan.tcl` in `make signoff` at a7fc4df |
-| Routing, DRC, LVS | no violation; clean | partition clean; top: routing check, LVS and the DRC deck pass | p13 and t9-eco, sign-off |
-| IR drop | 1.5% per level | partition 0.33% (VDD), 0.23% (VSS) at 12.3 mW; top VDD 1.14%, VSS 1.24% at 116 mW | p13 and t9-eco, sign-off |
+| Routing, DRC, LVS | no violation; clean | partition clean; top: routing check, LVS and the DRC deck pass | p13, sign-off in `make signoff` at a7fc4df; t9-eco, sign-off `--record` at fde4869 |
+| IR drop | 1.5% per level | partition 0.33% (VDD), 0.23% (VSS) at 12.3 mW; top VDD 1.14%, VSS 1.24% at 116 mW | p13, sign-off in `make signoff` at a7fc4df; t9-eco, sign-off `--record` at fde4869 |
 | Idle standard-cell power | 18% of full load | 6.47% (316.5 mW full, 20.5 mW idle, TT, extracted parasitics of both levels) | t9-eco with p13, `make signoff` at a7fc4df (`scripts/idle_power.sh`) |
 | Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 and t9-eco, `make signoff` at a7fc4df |
-| Reset: no unknown control output | none | 0 unknown samples (PASS) | `make signoff` at a7fc4df |
-| Coverage | 90% lines and branches | 100% and 100% at the top | t9-eco, sign-off `--record` at fde4869 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | sign-off `--record` at fde4869 |
-| Cells, top | 53,441 planned (Specification, Section 2.6), ceiling 107,000 | 53,441 own cells in the synthesized netlist | t4 synthesis, RTL of 9f3443e |
+| Reset: no unknown control output | none | 0 unknown samples (PASS) | RTL of 9f3443e, `make signoff` at a7fc4df (`scripts/reset_xcheck.sh`) |
+| Coverage | 90% lines and branches | 100% and 100% at the top | RTL of 9f3443e, sign-off `--record` at fde4869 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | RTL of 9f3443e, sign-off `--record` at fde4869 |
+| Cells, top | 53,441 planned (Specification, Section 2.6), ceiling 107,000 | 53,441 own cells in the synthesized netlist | t7 synthesis (flow of 0e5ef17, RTL of 9f3443e), sign-off `--record` at fde4869 |
 | Seeded tracker | every seed within 35 degrees, every payload symbol within 45 degrees | worst seed 22.8 degrees, payload 23.5 degrees (R = 6); 5.4 and 7.3 degrees at the built R = 2 | `make model` at 00e9892 |
 
 ## Closed and open
@@ -70,16 +70,18 @@ The outline of the top was fixed again from the placed area at that RTL,
 88.884 by 75.6 um. No run since has called for an RTL change.
 
 Stage times on this machine, on 8 threads: the partition took 49 minutes
-to its final views and its sign-off about 12 minutes; the top took 1 h 43
-min to its routed database (t7) and its ECO stage 1 h 17 min (t8-eco);
-the final session alone with its report and GDS took 27 minutes (t9-eco).
+to its final views (p13 rebuilt, flow of 0e5ef17) and its sign-off about
+12 minutes (`make signoff` at a7fc4df); the top took 1 h 43 min to its
+routed database (t7, flow of 0e5ef17), its ECO stage 1 h 17 min (t8-eco,
+1f4110e), and the final session alone with its report and GDS 27 minutes
+(t9-eco, a7fc4df).
 In the `make signoff` at a7fc4df the partition's sign-off and the own
 checks ran on the stages already built, and `make views` followed it. The
 top's sign-off in it was stopped once its timing items had read a pending
 row that no longer failed, and was run again alone with `--record`
 (43 minutes on 10 jobs, `runs/top_eco_r11.rst`).
-CI (`.ci/run` from a clean clone of 2dd18eb, empty HOME, 7 CPUs) passed
-in 853 s; the later commits change documents only.
+CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs) passed at 2dd18eb in
+853 s and at afd41d0 in 921 s; the later commits change documents only.
 
 Closed in this state:
 
@@ -109,16 +111,27 @@ checkout at the release commit and for the latest leaf below.
 
 Open:
 
-- the latest leaf, 595.1 ps at SS against 595 ps, at the far end of one
-  leaf group of `u_accumulate_p1` whose leaf buffer is already of the
-  fastest flavour; the mean is 581.4 ps against the planned 560 ps;
-- three surviving mutants, each shown invisible at the ports by a
+- the latest leaf, 595.1 ps at SS against 595 ps (t9-eco, clock report
+  in `make signoff` at a7fc4df), at the far end of one leaf group of
+  `u_accumulate_p1` whose leaf buffer is already of the fastest flavour;
+  the mean is 581.4 ps against the planned 560 ps;
+- three surviving mutants (29 of 30 and 18 of 20 caught, sign-off
+  `--record` at fde4869), each shown invisible at the ports by a
   side-by-side simulation (`signoff/pending`);
 - a full-load IR analysis: sign-off's IR check ran at the workload's
-  116 mW, while the full-load window draws 366 mW, so the top's drop at
-  full load would scale to about 3.9% against its 1.5% share (an estimate);
+  116 mW (t9-eco, `--record` at fde4869), while the full-load window draws
+  366 mW (idle power check in `make signoff` at a7fc4df), so the top's drop
+  at full load would scale to about 3.9% against its 1.5% share (an
+  estimate);
 - `make signoff` has not been run in one piece from a clean checkout, and
-  the top's sign-off of record ran alone beside it (`runs/top_eco_r11.rst`).
+  the top's sign-off of record ran alone beside it (`runs/top_eco_r11.rst`);
+- weaknesses that no check fails on: the ECO sessions repair without the
+  flow's dont-use list, so HB4xp67 hold buffers are in the top's netlist
+  (a trial that barred them stopped the router, t6-eco-2 and t6-eco-3);
+  the swap session's timer read -805 ps and -1349 ps after its own swaps
+  on t8-eco, figures that no later extraction confirmed and that have not
+  been explained; the routing tail of the final ECO session repeats that
+  of the shift session.
 
 Every open item with a figure is listed in `signoff/pending`.
 
@@ -132,7 +145,8 @@ FF for each level (one OpenROAD session per corner, from the functional
 SDC without a driving cell), the final netlists with and without physical
 cells, the SPEF of each level, the SDC of each mode as sign-off read it,
 and the clock report with every leaf at SS and FF. The target fails and
-names the view when one can't be made. On t9-eco and p13 it wrote 24
+names the view when one can't be made. On t9-eco and p13 (`make views` at
+7aa2780) it wrote 24
 views in about 5 minutes (top GDS 130.6 MB, top SPEF 101.5 MB, each top
 Liberty 1.7 MB). Nothing that it writes is committed. The integration
 notes (`doc/integration.rst`) give the outline, pins, supplies, clocks,
