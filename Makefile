@@ -68,12 +68,18 @@ FLAT_STA   = taskset -c $(CHECK_CPU) sta -no_init -no_splash -threads 4 -exit
 
 OWN_CHECKS := flat-timing clock-report idle-power slvt-share utilization scan-shift reset-xcheck
 
-.PHONY: signoff signoff-levels $(OWN_CHECKS)
+.PHONY: signoff signoff-levels own-checks $(OWN_CHECKS)
 
 # The top's base flow runs on the partition's final views, and the
 # partition's sign-off runs beside it on CPUs of its own. The top's ECO
 # stage and sign-off follow.
 PORT_SIGNOFF_JOBS ?= 7
+TOP_SIGNOFF_CPUS  ?= 0-9
+TOP_SIGNOFF_JOBS  ?= 10
+OWN_CHECK_CPUS    ?= 10-14
+# SIGNOFF_RECORD=--record makes both sign-off runs write their figures to
+# runs/signoff.csv.
+SIGNOFF_RECORD    ?=
 PORT_SIGNOFF_LOG   = $(CHECKS)/signoff_foe_port.log
 
 .PHONY: port-signoff
@@ -82,13 +88,18 @@ signoff:
 	rm -f $(PORT_SIGNOFF_LOG)
 	$(MAKE) -j2 port-signoff top-route
 	$(MAKE) top-eco
-	$(MAKE) -k signoff-levels $(OWN_CHECKS)
+	$(MAKE) -k -j2 signoff-levels own-checks
+
+# The project's own checks run one after another, on CPUs of their own,
+# beside the top's sign-off.
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS) CHECK_CPU=$(OWN_CHECK_CPUS)
 
 # The partition's verdict is kept in its log, whatever it is, so that the
 # top's flow beside it goes on.
 port-signoff: port-views
 	mkdir -p $(CHECKS)
-	taskset -c $(PORT_CPUS) $(SIGNOFF) run signoff/foe_port.toml -j $(PORT_SIGNOFF_JOBS) \
+	taskset -c $(PORT_CPUS) $(SIGNOFF) run signoff/foe_port.toml -j $(PORT_SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	  > $(PORT_SIGNOFF_LOG) 2>&1; echo "exit status $$?" >> $(PORT_SIGNOFF_LOG)
 
 # The top's check of its levels reads the partition's run, so the partition
@@ -96,7 +107,7 @@ port-signoff: port-views
 signoff-levels:
 	status=0; \
 	grep -q "^exit status 0$$" $(PORT_SIGNOFF_LOG) || { echo "signoff: foe_port did not pass, see $(PORT_SIGNOFF_LOG)"; status=1; }; \
-	$(SIGNOFF) run signoff/foe_top.toml -j $(JOBS) || status=1; \
+	taskset -c $(TOP_SIGNOFF_CPUS) $(SIGNOFF) run signoff/foe_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
 
 # Flat timing across the hierarchy: both netlists with their SPEF in sta.
