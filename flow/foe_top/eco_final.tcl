@@ -170,6 +170,97 @@ for {set port 0} {$port < 4} {incr port} {
 utl::info FLW 981 "$clock_swaps threshold swaps on the partitions' clock chains"
 
 # ============================================================================
+# Latest leaf of the top's groups
+# ============================================================================
+
+# The clock session brings each of the top's leaf groups to its aim by its
+# mean, and the far end of a group came up to 11 ps after it: the latest
+# leaf read 595.1 ps at SS against the 595 ps limit (t9-eco). The last
+# routing of this session also moved whole groups by up to 1.5 ps with no
+# edit on their clock nets (a trial on t9-eco that swapped three chains),
+# so the limit here leaves a margin. A group whose latest clock pin lies
+# above it is made faster by threshold swaps on its leaf buffer and then on
+# the single-load buffers in front of it, nearest first. The swaps keep
+# every wire. A swap that takes the setup at the group's registers below
+# the margin, or below where it stood, is undone, and the group keeps its
+# chain from there. The hold repair below mends what the earlier launch
+# costs, the scan inputs included, which function mode times too.
+set leaf_limit $::env(ECO_FINAL_LEAF_LIMIT)
+
+proc group_pins {leaf} {
+    set output [get_pins -of_objects [get_cells [escape $leaf]] -filter "direction == output"]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        if {[is_flop [get_cells -of_objects $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc group_latest {pins} {
+    sta::worst_slack -max
+    set latest 0.0
+    foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrivals clk_core slow]} {
+            utl::error FLW 997 "no arrival of clk_core at [get_full_name $pin] at the slow corner"
+        }
+        set latest [expr {max($latest, 1e12 * [dict get $arrivals clk_core slow])}]
+    }
+    return $latest
+}
+
+proc group_setup {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+            set slack [get_property $input slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+set leaf_swaps 0
+set late_groups 0
+dict for {leaf entry} [leaf_groups] {
+    set pins   [group_pins $leaf]
+    set before [group_latest $pins]
+    if {$before <= $leaf_limit} {
+        continue
+    }
+    incr late_groups
+    set floor [expr {min($::env(ECO_SETUP_MARGIN), [group_setup $pins])}]
+    set input [get_full_name [lindex [get_pins -of_objects [get_cells [escape $leaf]] -filter "direction == input"] 0]]
+    set stop  0
+    foreach name [concat [list $leaf] [clock_chain $input]] {
+        while {[group_latest $pins] > $leaf_limit} {
+            set old  [master_of $name]
+            set next [faster $old]
+            if {$next eq ""} {
+                break
+            }
+            replace_cell [escape $name] $next
+            if {[group_setup $pins] < $floor} {
+                replace_cell [escape $name] $old
+                set stop 1
+                break
+            }
+            incr leaf_swaps
+        }
+        if {$stop || [group_latest $pins] <= $leaf_limit} {
+            break
+        }
+    }
+    puts [format "final: leaf group %s, %d pins, latest %.1f ps at SS before, %.1f ps after" \
+        $leaf [llength $pins] $before [group_latest $pins]]
+}
+utl::info FLW 995 "$late_groups leaf groups with a clock pin over $leaf_limit ps, $leaf_swaps threshold swaps on their buffers"
+
+# ============================================================================
 # Setup
 # ============================================================================
 
