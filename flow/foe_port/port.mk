@@ -16,7 +16,10 @@ PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # are kept apart from the top's, since its sign-off runs beside the top.
 PORT_CPUS ?= 8-14
 
-PORT_ORFS = taskset -c $(PORT_CPUS) $(MAKE) -C $(FLOW_HOME) \
+# make signoff builds the partition beside the top with -j2. Without -j1 the
+# flow's own make took a slot of that, and ran the GDS merge beside the
+# final report whose DEF it reads.
+PORT_ORFS = taskset -c $(PORT_CPUS) $(MAKE) -j1 -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(PORT_ROOT)/flow/foe_port/config.mk \
             WORK_HOME=$(PORT_WORK) \
             NUM_CORES=8 \

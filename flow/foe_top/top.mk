@@ -20,7 +20,8 @@ TOP_THREADS ?= 8
 PORT_VIEWS        ?= $(TOP_ROOT)/build/port_flow/views_final
 PORT_VIEWS_TARGET ?= port-views
 
-TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) \
+# The flow's own make runs one target at a time (see PORT_ORFS).
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -j1 -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/foe_top/config.mk \
            WORK_HOME=$(TOP_WORK) \
            NUM_CORES=$(TOP_THREADS) \
