@@ -650,3 +650,39 @@ means that the figure does not exist at that stage.
      - 0 (router and deck)
      - 8,843 (top's own cells); 53.1% routed
      - ``top_eco_r11.rst``
+   * - t11-eco
+     - final session of 78292a6 (leaf step) on t8-eco's swapped database
+     - ``foe_top``
+     - 2
+     - final session, report and GDS; flat timing and clock report with p13
+     - +7.7 (session)
+     - 0
+     - flat +0.1 at FF
+     - -
+     - 0 (router)
+     - not read
+     - ``top_eco_r12.rst``
+   * - t12-grt
+     - t7's flow with M5 straps at 2.7 um and M7 straps at 5.4 um (trial, not committed)
+     - ``foe_top``
+     - 2
+     - synthesis to global routing with its repair
+     - +5.0
+     - 0
+     - +5.7
+     - 0
+     - -
+     - not read
+     - ``top_eco_r12.rst``
+   * - t13-eco
+     - clean ``make signoff`` at 723a44f (t13 and p13 rebuilt, ECO with the leaf step)
+     - ``foe_top``
+     - 2
+     - whole flow and ECO from a clean clone; SIGNOFF PASS at both levels, recorded; every own check passes
+     - +7.7
+     - 0
+     - +1.4 (FF, func and shift); flat +0.1 at FF
+     - 0
+     - 0 (router and deck)
+     - 8,843 (top's own cells); 53.1% routed
+     - ``top_eco_r12.rst``
