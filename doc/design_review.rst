@@ -238,7 +238,8 @@ listed in the pending list. The findings are listed below.
        before the ECO, latest leaf 579.8 ps at SS and 366.8 ps at FF (clock
        report passes at both corners); after the ECO stage on t9-eco
        (a7fc4df) 595.1 ps at SS, 0.1 ps over, at one leaf of the top's own
-       tree (listed), 373.1 ps at FF
+       tree, 373.1 ps at FF; on t13-eco (clean ``make signoff`` at 723a44f)
+       592.9 ps at SS and 372.7 ps at FF, the clock report passing at both
    * - DR-20
      - With the ends of the row counted as channels, the widest 3:1 outline
        is 415.5 by 138.5 um and the top reads 63.6%, so 52% cannot be

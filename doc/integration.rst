@@ -22,8 +22,11 @@ with the route stage of aee96c9, taken through the ECO stage with the clock
 session of 1f4110e and the final session of a7fc4df) and the partition's
 run p13 (flow of 0e5ef17). Every table names the run and the script that
 gave its figures. Both levels pass sign-off (p13 in the ``make signoff`` at
-a7fc4df, t9-eco with ``--record`` at fde4869). The latest leaf of the clock
-report reads 595.1 ps at SS against 595 ps, which stays open.
+a7fc4df, t9-eco with ``--record`` at fde4869). The clean ``make signoff``
+at 723a44f rebuilt both levels (p13 to the same figures, and the top as
+t13-eco, whose final session moves the latest leaf to 592.9 ps at SS) and
+passed at both levels with every own check. The views and the tables below
+have not yet been written again from t13-eco.
 
 2. Hand-off views
 =================
@@ -354,22 +357,32 @@ with are listed below. A current is the power over 0.7 V.
      - 116
      - 166
      - t9-eco, sign-off at fde4869
-   * - Top, full load (Section 12)
-     - not analysed
-     - not analysed
-     - 366.0
-     - 523
-     - t9-eco with p13, ``make signoff`` at a7fc4df
+   * - Partition, full-load window
+     - 0.52%
+     - 0.44%
+     - 22.6
+     - 32.2
+     - p13, sign-off's power and IR items with the full-load window
+   * - Top, full-load window
+     - 1.96%
+     - 2.10%
+     - 152
+     - 217
+     - t9-eco, sign-off's power and IR items with the full-load window
 
-The top's analysis counts each partition at its own 12.26 mW, drawn at its
-M6 pins, and each bank at 1.5 mW, which is an estimate. Both analyses take
-their power from the sign-off command's own simulated workload at TT. The
-full-load window of the workload run draws about three times as much, and
-the chip grid must be sized for that window's 523 mA, in which the banks
-count with their Liberty power (an estimate). Its drop has not been
-analysed. Scaled linearly from the top's 1.24%, it would be about 3.9%,
-which is an estimate and above the top's share. This is an open point of
-the hand-off.
+The top's analysis counts each partition at its own sign-off power (12.26 mW
+over the whole workload), drawn at its M6 pins, and each bank at 1.5 mW,
+which is an estimate. The analyses take their power from the sign-off
+command's own simulated workload at TT, over the whole run for the first
+two rows and over the full-load window (1,781 to 5,190 ns) for the others
+(``runs/top_eco_r12.rst``). At full load the top exceeds its 1.5% share.
+The drop gathers in the column between the two banks of each port, whose
+rows are crossed by one M5 strap of each net, at their west end. A grid
+with M5 straps at 2.7 um and M7 straps at 5.4 um read 1.01% and 1.03% on
+the same database. It is not yet built, so this is an open point of the
+hand-off. The idle power check's full-load window, with both levels'
+cells and the banks at their Liberty power, draws 366.0 mW at TT
+(523 mA).
 
 6. Clocks
 =========

@@ -768,21 +768,25 @@ database and its extraction, then routes the nets that it changes.
 -----------
 
 The clock targets are listed below, with the figures of the project's clock
-report on the routed top of run t9-eco with the partition p13, flat across
-both levels at SS.
+report on the routed top of run t13-eco with the partition p13, flat across
+both levels at SS (the clean ``make signoff`` at 723a44f).
 
 ===========================================  ==========  ==============  ==========================
-Quantity                                     Planned     Limit           t9-eco
+Quantity                                     Planned     Limit           t13-eco
 ===========================================  ==========  ==============  ==========================
-``clk_core`` insertion at SS                 560 ps      595 ps          mean 581.4 ps, latest 595.1 ps
-Skew across the block                                    100 ps          24.8 ps
+``clk_core`` insertion at SS                 560 ps      595 ps          mean 581.4 ps, latest 592.9 ps
+Skew across the block                                    100 ps          22.6 ps
 Skew within a partition                                  80 ps           15.7 ps
 Spread of the five regional gate outputs                 40 ps           0.8 ps
 Macro clock pins ahead of bank registers     40 ps                       35.4 ps
 ===========================================  ==========  ==============  ==========================
 
-The latest leaf lies 0.1 ps over its limit, at the far end of one of the
-top's leaf groups, and is listed as open.
+The ECO's clock session brings each of the top's leaf groups to its aim by
+its mean, and the far end of a group can lie 11 ps after it. Its final
+session therefore makes each group whose latest clock pin lies over
+592 ps faster by threshold swaps in front of it, which leaves 3 ps for
+what the last routing moves. The mean lies 21 ps above the plan, and is
+listed as open.
 
 8.3 Enable path
 ---------------
@@ -949,10 +953,11 @@ cells, and the top takes 1.5%, from its own supply pins to its cells and to
 every partition's M6 pins. Each SRAM is taken at 1.5 mW, 24 mW for the 16 banks.
 
 The top's share must carry the four partitions' current as well as its own.
-The top is therefore analysed with each partition drawing its full-load power
+The top is therefore analysed with each partition drawing its sign-off power
 at its M6 supply pins, and the M7 straps over the partitions are sized for
-that current (DR-18). The partition's full-load power comes from the
-workload run, and the strap width and pitch were set from it.
+that current (DR-18). Both shares must hold in the workload run's full-load
+window, not only at the run's mean power, which is about three quarters of it
+at the top.
 
 The core grid's M5 straps, at a 5.4 um pitch, cross each 8.36 um bank
 twice, and the bank's current reaches them along its M4 rails. On the
@@ -961,6 +966,14 @@ therefore get a grid of their own on M5, three strap pairs at a 2.7 um
 pitch over every bank, which gave 1.00% on VSS and 0.99% on VDD on the
 same database (run t4-eco-3). The floorplan builds them with the rest of
 the grid (``flow/foe_top/pdn.tcl``).
+
+The two banks of a port stand on either side of a column of about 6.5 um,
+whose rows run between them. With the core grid's M5 straps 5.4 um apart,
+one strap of each net crosses those rows, at one end, and in the full-load
+window the top dropped 1.96% on VDD and 2.10% on VSS there (t9-eco). M5
+straps at 2.7 um and M7 straps at 5.4 um brought the same database to
+1.01% and 1.03% (``runs/top_eco_r12.rst``). That grid is the next change
+to the floorplan.
 
 11. Resets
 ==========
@@ -1089,5 +1102,8 @@ differ from the final ones. Their mean latency read 193.6 ps at SS against
 west edge of port 2, over the partition's own M5 wires, and six signal
 nets ran in the two strips, one of them over a partition wire on M3. ``make signoff`` therefore builds the partition
 to its final views first, then runs the top's base flow and, beside it on
-CPUs of its own, the partition's sign-off. The top's ECO stage, the top's
-sign-off and the project's own checks follow.
+CPUs of its own, the partition's sign-off. The top's ECO stage follows,
+and then the top's sign-off and, beside it on CPUs of their own, the
+project's own checks. The flow's own make runs one target at a time,
+since with a slot of make signoff's jobs it merged the partition's GDS
+before the final report had written the DEF.

@@ -11,55 +11,55 @@ results leave on a second one. The block is implemented in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 top level (`foe_top`) with four hardened port partitions (`foe_port`).
 
-![Placed and routed top level](runs/foe_top_place_r11.png)
+![Placed and routed top level](runs/foe_top_place_r12.png)
 
 The picture shows the top's placed cells on its outline of 463.32 by
-154.44 um after its ECO stage (run t9-eco), with the wires left out: the
+154.44 um after its ECO stage (run t13-eco), with the wires left out: the
 four port partitions along the south edge above the port buffer strip,
 drawn as their abstracts, the eight banks in the north band, and the
 search, the sequencer and the MAC interface around them. The routed
-picture and the congestion map are in `runs/top_eco_r11.rst`.
+picture and the congestion map are in `runs/top_eco_r12.rst`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that produced it. Both levels
-pass sign-off. The partition (run p13) gave SIGNOFF PASS in the `make
-signoff` at a7fc4df. The top (run t9-eco) gave SIGNOFF PASS with 29 checks
-in a run of its own with `--record` at fde4869. It is the routed t7 (flow
-of 0e5ef17, route stage of aee96c9) taken through its ECO stage with the
-clock session of 1f4110e and the final session of a7fc4df. `make signoff`
-ran at a7fc4df on the stages already built, not from a clean checkout,
-and its own checks are the source of the rows that name it. One of them
-fails: the latest leaf reads 595.1 ps against 595 ps. The design is
-therefore not yet signed off as a whole.
+measured figure, with the run and commit that produced it. One `make
+signoff` from a clean checkout at 723a44f rebuilt both levels and gave
+SIGNOFF PASS at both: the partition (p13, rebuilt to the same figures)
+with 26 checks passed and the top (t13-eco) with 28, the lock check having
+nothing to compare in the clone's folder (`signoff lock` passes in the
+project). Every own check passed in the same run, which took 3 h 50 min.
+Its sign-off runs wrote `runs/signoff.csv`. The rows below name that run
+as "clean run at 723a44f". One target of the plan is met only at the mean
+power of the workload: at full load the top's IR drop exceeds its share
+(see the list of open items).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, RTL of 9f3443e, sign-off in `make signoff` at a7fc4df and `--record` at fde4869 |
-| Load word latency, no contention | 80 cycles | 48 | bench `workload`, RTL of 9f3443e, sign-off in `make signoff` at a7fc4df and `--record` at fde4869 |
-| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits), with the top's share of the clock path in the SDC | p13 (flow of 0e5ef17), sign-off in `make signoff` at a7fc4df |
-| Hold, partition | >= 0 | +2.2 ps at FF, both modes | p13, sign-off in `make signoff` at a7fc4df |
-| Setup at SS, top | WNS >= 0 | +7.7 ps func SS (TT +52.3 ps, FF +87.2 ps); shift +5.1 ns | t9-eco, sign-off `--record` at fde4869 |
-| Hold, top | >= 0 | +3.2 ps at FF in func and shift; +11.7 ps func SS, +6.6 ps func TT | t9-eco, sign-off `--record` at fde4869 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass at both levels, every corner and mode | p13, sign-off in `make signoff` at a7fc4df; t9-eco, sign-off `--record` at fde4869 |
-| Flat timing across the hierarchy | >= 0 | SS setup +2.1 ps, SS hold +6.8 ps, FF setup +91.0 ps, FF hold +0.5 ps, no failing endpoint | t9-eco with p13, `make signoff` at a7fc4df (`scripts/flat_timing.tcl`) |
-| clk_core insertion | every leaf at most 595 ps at SS, mean about 560 ps | latest 595.1 ps (`u_accumulate_p1.sum_index[1]`, 0.1 ps over), earliest 570.4 ps, mean 581.4 ps at SS; latest 373.1 ps at FF | t9-eco with p13, `make signoff` at a7fc4df (`scripts/clock_report.tcl`) |
-| Skew across the block, within a partition | 100 ps, 80 ps | 24.8 ps SS, 26.3 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 576.6 to 582.5 ps at SS | t9-eco with p13, `make signoff` at a7fc4df |
-| Regional gate outputs | within 40 ps | 0.8 ps SS, 0.8 ps FF | t9-eco with p13, `make signoff` at a7fc4df |
-| Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 35.4 ps SS (needed -37.2 ps), 21.0 ps FF (needed 11.9 ps) | t9-eco with p13, `make signoff` at a7fc4df |
-| SLVT share | 35% of cells | 21.83% of 174,397 (partition 29.65%, top 8.36%) | t9-eco with p13, `make signoff` at a7fc4df |
-| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed | p13, `make signoff` at a7fc4df |
-| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um, 11.946 um below the band | t7 and t9-eco, `make signoff` at a7fc4df |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p13 and t9-eco, `scripts/check_floorplan.tcl` in `make signoff` at a7fc4df |
-| Routing, DRC, LVS | no violation; clean | partition clean; top: routing check, LVS and the DRC deck pass | p13, sign-off in `make signoff` at a7fc4df; t9-eco, sign-off `--record` at fde4869 |
-| IR drop | 1.5% per level | partition 0.33% (VDD), 0.23% (VSS) at 12.3 mW; top VDD 1.14%, VSS 1.24% at 116 mW | p13, sign-off in `make signoff` at a7fc4df; t9-eco, sign-off `--record` at fde4869 |
-| Idle standard-cell power | 18% of full load | 6.47% (316.5 mW full, 20.5 mW idle, TT, extracted parasitics of both levels) | t9-eco with p13, `make signoff` at a7fc4df (`scripts/idle_power.sh`) |
-| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 and t9-eco, `make signoff` at a7fc4df |
-| Reset: no unknown control output | none | 0 unknown samples (PASS) | RTL of 9f3443e, `make signoff` at a7fc4df (`scripts/reset_xcheck.sh`) |
-| Coverage | 90% lines and branches | 100% and 100% at the top | RTL of 9f3443e, sign-off `--record` at fde4869 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | RTL of 9f3443e, sign-off `--record` at fde4869 |
-| Cells, top | 53,441 planned (Specification, Section 2.6), ceiling 107,000 | 53,441 own cells in the synthesized netlist | t7 synthesis (flow of 0e5ef17, RTL of 9f3443e), sign-off `--record` at fde4869 |
+| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, RTL of 9f3443e, sign-off in the clean run at 723a44f |
+| Load word latency, no contention | 80 cycles | 48 | bench `workload`, RTL of 9f3443e, sign-off in the clean run at 723a44f |
+| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits), with the top's share of the clock path in the SDC | p13, sign-off in the clean run at 723a44f |
+| Hold, partition | >= 0 | +2.2 ps at FF, both modes | p13, sign-off in the clean run at 723a44f |
+| Setup at SS, top | WNS >= 0 | +7.7 ps func SS (TT +54.4 ps, FF +86.9 ps); shift +5.1 ns | t13-eco, sign-off in the clean run at 723a44f |
+| Hold, top | >= 0 | +1.4 ps at FF in func and shift; +11.5 ps func SS, +8.6 ps func TT | t13-eco, sign-off in the clean run at 723a44f |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass at both levels, every corner and mode | p13 and t13-eco, sign-off in the clean run at 723a44f |
+| Flat timing across the hierarchy | >= 0 | SS setup +2.1 ps, SS hold +6.8 ps, FF setup +90.6 ps, FF hold +0.1 ps, no failing endpoint | t13-eco with p13, clean run at 723a44f (`scripts/flat_timing.tcl`) |
+| clk_core insertion | every leaf at most 595 ps at SS, mean about 560 ps | latest 592.9 ps (`u_refine.lower_word[57]`), earliest 570.4 ps, mean 581.4 ps at SS; latest 372.7 ps at FF | t13-eco with p13, clean run at 723a44f (`scripts/clock_report.tcl`) |
+| Skew across the block, within a partition | 100 ps, 80 ps | 22.6 ps SS, 25.9 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 576.6 to 582.5 ps at SS | t13-eco with p13, clean run at 723a44f |
+| Regional gate outputs | within 40 ps | 0.8 ps SS, 0.8 ps FF | t13-eco with p13, clean run at 723a44f |
+| Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 35.4 ps SS (needed -37.2 ps), 21.0 ps FF (needed 11.9 ps) | t13-eco with p13, clean run at 723a44f |
+| SLVT share | 35% of cells | 21.83% of 174,395 (partition 29.65%, top 8.37%) | t13-eco with p13, clean run at 723a44f |
+| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed | p13, clean run at 723a44f |
+| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um, 11.946 um below the band | t13 and t13-eco, clean run at 723a44f |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p13 and t13-eco, `scripts/check_floorplan.tcl` in the clean run at 723a44f |
+| Routing, DRC, LVS | no violation; clean | partition clean; top: routing check, LVS and the DRC deck pass | p13 and t13-eco, sign-off in the clean run at 723a44f |
+| IR drop | 1.5% per level | at the workload's mean power, partition 0.33% (VDD), 0.23% (VSS) at 12.3 mW, top VDD 1.14%, VSS 1.24% at 116 mW; in the full-load window, partition 0.52% and 0.44% at 22.6 mW, top 1.96% and 2.10% at 152 mW (over its share) | p13 and t13-eco, sign-off in the clean run at 723a44f; full-load window on p13 and t9-eco, sign-off's power and IR items (`runs/top_eco_r12.rst`) |
+| Idle standard-cell power | 18% of full load | 6.47% (316.5 mW full, 20.5 mW idle, TT, extracted parasitics of both levels) | t13-eco with p13, clean run at 723a44f (`scripts/idle_power.sh`) |
+| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 and t13-eco, clean run at 723a44f |
+| Reset: no unknown control output | none | 0 unknown samples (PASS) | RTL of 9f3443e, clean run at 723a44f (`scripts/reset_xcheck.sh`) |
+| Coverage | 90% lines and branches | 100% and 100% at the top | RTL of 9f3443e, sign-off in the clean run at 723a44f |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | RTL of 9f3443e, sign-off in the clean run at 723a44f |
+| Cells, top | 53,441 planned (Specification, Section 2.6), ceiling 107,000 | 53,441 own cells in the synthesized netlist | t13 synthesis, sign-off in the clean run at 723a44f |
 | Seeded tracker | every seed within 35 degrees, every payload symbol within 45 degrees | worst seed 22.8 degrees, payload 23.5 degrees (R = 6); 5.4 and 7.3 degrees at the built R = 2 | `make model` at 00e9892 |
 
 ## Closed and open
@@ -69,19 +69,26 @@ The outline of the top was fixed again from the placed area at that RTL,
 463.32 by 154.44 um (Specification, Section 7.1), and the partition keeps
 88.884 by 75.6 um. No run since has called for an RTL change.
 
-Stage times on this machine, on 8 threads: the partition took 49 minutes
-to its final views (p13 rebuilt, flow of 0e5ef17) and its sign-off about
-12 minutes (`make signoff` at a7fc4df); the top took 1 h 43 min to its
-routed database (t7, flow of 0e5ef17), its ECO stage 1 h 17 min (t8-eco,
-1f4110e), and the final session alone with its report and GDS 27 minutes
-(t9-eco, a7fc4df).
-In the `make signoff` at a7fc4df the partition's sign-off and the own
-checks ran on the stages already built, and `make views` followed it. The
-top's sign-off in it was stopped once its timing items had read a pending
-row that no longer failed, and was run again alone with `--record`
-(43 minutes on 10 jobs, `runs/top_eco_r11.rst`).
-CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs) passed at 2dd18eb in
-853 s and at afd41d0 in 921 s; the later commits change documents only.
+The clean run at 723a44f (`make signoff SIGNOFF_RECORD=--record` in a
+fresh clone of main with an empty `build/`, flows on 8 threads) took
+3 h 50 min from 12:47 to 16:38. Its stages, each timed from the make log:
+
+| Stage | Time |
+|---|---|
+| Partition, synthesis to final views (p13) | 51 min |
+| Partition's sign-off, beside the top's flow | 13 min |
+| Top, synthesis to routed database (t13) | 1 h 34 min |
+| Top's ECO stage, final report and GDS (t13-eco) | 53 min |
+| Top's sign-off (10 jobs) beside the own checks (5 CPUs) | 31 min |
+
+The first attempt, at 78292a6, stopped after 50 minutes: the flow's own
+make took a slot of make signoff's `-j2` and merged the partition's GDS
+before its final report had written the DEF. The flow's make now runs
+with `-j1` (723a44f). The partition and the top came out to the last
+digit as the stages built before (p13, and t7 taken through the ECO
+with the final session of 78292a6, trial t11-eco).
+CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs) passed at 723a44f
+in 565 s.
 
 Closed in this state:
 
@@ -94,37 +101,37 @@ Closed in this state:
   part of CI, mutants 29 of 30 and 18 of 20);
 - the outline and utilization of both levels at placement, the channels
   and the floorplan items, placed and routed;
-- the partition: SIGNOFF PASS (p13), with the top's share of the clock
-  path in its SDC and the top's port buffer in its tap budgets;
-- the top: SIGNOFF PASS (t9-eco), setup and hold met in both modes at SS,
-  TT and FF, its figures recorded in `runs/signoff.csv`;
-- flat timing of both netlists with their parasitics at SS and FF;
-- skew, gate output spread and the banks' lead at SS and FF, idle power,
-  SLVT share, scan shift of every chain and the four-state reset check;
-- hand-off views (`make views`, Section 2 of `doc/integration.rst`);
-- the release bars of the sign-off command: `signoff run --release` gave
-  SIGNOFF PASS on both levels at afd41d0 (partition 28 checks, top 30
-  checks with its record compared, 21 of 21 figures).
+- one `make signoff` from a clean checkout (723a44f) with SIGNOFF PASS at
+  both levels, setup and hold met in both modes at SS, TT and FF, and
+  every own check passing: flat timing of both netlists at SS and FF, the
+  clock report at SS and FF (every leaf within 595 ps, skew, gate output
+  spread, the banks' lead), idle power, SLVT share, utilization and
+  channels, scan shift of every chain and the four-state reset check;
+  its sign-off figures are in `runs/signoff.csv`;
+- hand-off views (`make views`, Section 2 of `doc/integration.rst`, last
+  written from t9-eco and p13).
 
-Release 1.0 has not been made. It waits for a `make signoff` from a clean
-checkout at the release commit and for the latest leaf below.
+Release 1.0 has not been made. The top's IR drop at full load exceeds its
+share, and the grid that meets it is to be built first. The release then
+needs its own clean `make signoff`, in a clone where the lock check finds
+the locked limits, and `signoff run --release` on both levels.
 
 Open:
 
-- the latest leaf, 595.1 ps at SS against 595 ps (t9-eco, clock report
-  in `make signoff` at a7fc4df), at the far end of one leaf group of
-  `u_accumulate_p1` whose leaf buffer is already of the fastest flavour;
-  the mean is 581.4 ps against the planned 560 ps;
-- three surviving mutants (29 of 30 and 18 of 20 caught, sign-off
-  `--record` at fde4869), each shown invisible at the ports by a
-  side-by-side simulation (`signoff/pending`);
-- a full-load IR analysis: sign-off's IR check ran at the workload's
-  116 mW (t9-eco, `--record` at fde4869), while the full-load window draws
-  366 mW (idle power check in `make signoff` at a7fc4df), so the top's drop
-  at full load would scale to about 3.9% against its 1.5% share (an
-  estimate);
-- `make signoff` has not been run in one piece from a clean checkout, and
-  the top's sign-off of record ran alone beside it (`runs/top_eco_r11.rst`);
+- IR drop at full load: sign-off judges it at the workload's mean power
+  (116 mW at the top). With the full-load window, sign-off's power and IR
+  items read 1.96% on VDD and 2.10% on VSS at the top (t9-eco, 152 mW)
+  against its 1.5% share, and 0.52% and 0.44% in the partition. The drop
+  gathers in the column between each port's two banks. M5 straps at
+  2.7 um with M7 straps at 5.4 um read 1.01% and 1.03% on the same
+  database and routed globally without overflow (t12-grt); the grid has
+  not been built further (`runs/top_eco_r12.rst`);
+- the mean clock arrival, 581.4 ps at SS against the planned 560 ps (the
+  latest leaf passes at 592.9 ps);
+- three surviving mutants (29 of 30 and 18 of 20 caught), each shown
+  invisible at the ports by a side-by-side simulation (`signoff/pending`);
+- flat hold at FF is +0.1 ps at one tap bit of port 0, passing with no
+  margin; its fall from +0.5 ps on t9-eco has not been traced;
 - weaknesses that no check fails on: the ECO sessions repair without the
   flow's dont-use list, so HB4xp67 hold buffers are in the top's netlist
   (a trial that barred them stopped the router, t6-eco-2 and t6-eco-3);
@@ -161,7 +168,7 @@ OpenROAD and Yosys), Verilator, Icarus Verilog and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: cases check, lock, design, bench and mutants at both levels, the four-state reset check, the partition through global placement, the top's synthesis, the early sign-off runs and the floorplan check |
-| `make signoff` | rebuilds both levels to GDS, the top's ECO included, then runs `signoff` on both and the project's own checks; the partition's sign-off runs beside the top's base flow (Specification, Section 13.3); logs in `build/checks/` |
+| `make signoff` | rebuilds both levels to GDS, the top's ECO included, then runs `signoff` on both and the project's own checks; the partition's sign-off runs beside the top's base flow, and the top's sign-off beside the own checks (Specification, Section 13.3); `SIGNOFF_RECORD=--record` writes both sign-off runs' figures to `runs/signoff.csv`; logs in `build/checks/` |
 | `make port-final`, `make port-views`, `make top-route` | flow stages, each kept in `build/` and redone when its inputs' content changes |
 | `make port-eco` | slew, tap window and hold repair on the routed partition in two rounds, each routing only the nets it changed, then a round that changes threshold flavours only, written as the flow variant `eco`, the partition of record |
 | `make top-eco` | clock balance, repair in function mode and hold repair in shift on the routed top, a route of the changed nets only, threshold swaps on the routed database, and a final session (partition clock chains, hold buffers on setup paths, slew, hold across the partition boundary) that routes the nets it changed, written as the flow variant `eco` with its own final report and GDS |
