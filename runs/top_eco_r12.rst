@@ -170,7 +170,11 @@ Top's ECO stage, final report and GDS (t13-eco)                 15:13        53 
 Top's sign-off and the own checks, side by side                 16:06        31 min
 ==============================================================  ===========  ==========
 
-The partition's ECO, the top's tree and its routed wire length
+The trial t12-grt ran on CPUs 8 to 14 beside the partition's sign-off,
+and a CI run during the top's routing took CPUs 0 to 7 for its top
+synthesis, as the flow pins it, for a few minutes. Those two stages may
+therefore read a little long. The partition's ECO, the top's tree and its
+routed wire length
 (486,447 um, 641,698 vias) equal those of p13 and t7, and the final
 session printed the same lines as t11-eco. Sign-off read:
 
