@@ -146,7 +146,7 @@ after 50 minutes:
 
 .. code-block:: text
 
-   ERROR: RuntimeError: Unable to open file: .../port_flow/results/asap7/foe_port/eco//6_final.def (errno=2) in Layout.read
+   ERROR: RuntimeError: Unable to open file: build/port_flow/results/asap7/foe_port/eco//6_final.def (errno=2) in Layout.read
    make[3]: *** [Makefile:681: do-gds-merged] Error 1
    make[2]: *** Waiting for unfinished jobs....
 
@@ -182,11 +182,11 @@ session printed the same lines as t11-eco. Sign-off read:
 
    SIGNOFF PASS foe_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS foe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-   N/A   lock         there is no ../shared/lock, so nothing was compared
 
-The clone stood outside the project's parent folder, so the lock check had
-nothing to compare. ``signoff lock`` passes in the project at 723a44f, and
-the two limits files are those of the lock. The record item writes the
+The lock check reported N/A in both runs: the clone stood in a folder
+where the locked limits were not found, so it had nothing to compare.
+``signoff lock`` passes in the project at 723a44f, and the two limits
+files are those of the lock. The record item writes the
 figures and compares nothing. Setup and hold WNS in ps:
 
 ========  =====  =============  =============  =============
