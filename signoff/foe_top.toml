@@ -17,6 +17,16 @@ odb   = "build/top_flow/results/asap7/foe_top/eco/6_final.odb"
 gds   = "build/top_flow/results/asap7/foe_top/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+
+# Power and IR drop are read over the workload's full-load window, in which
+# every port acquires, since the whole run also averages its idle gaps.
+[power]
+from_ns = "full_from_ns"
+to_ns   = "full_to_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
