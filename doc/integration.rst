@@ -26,7 +26,9 @@ a7fc4df, t9-eco with ``--record`` at fde4869). The clean ``make signoff``
 at 723a44f rebuilt both levels (p13 to the same figures, and the top as
 t13-eco, whose final session moves the latest leaf to 592.9 ps at SS) and
 passed at both levels with every own check. The views and the tables below
-have not yet been written again from t13-eco.
+have not yet been written again from t13-eco. Since 5ee89df sign-off reads
+power and IR drop over the workload's full-load window, where the top
+exceeds its IR share (Section 5.2), so the top's sign-off is open.
 
 2. Hand-off views
 =================
@@ -368,7 +370,7 @@ with are listed below. A current is the power over 0.7 V.
      - 2.10%
      - 152
      - 217
-     - t9-eco, sign-off's power and IR items with the full-load window
+     - t9-eco and t13-eco, sign-off's power and IR items with the full-load window
 
 The top's analysis counts each partition at its own sign-off power (12.26 mW
 over the whole workload), drawn at its M6 pins, and each bank at 1.5 mW,
@@ -379,8 +381,10 @@ two rows and over the full-load window (1,781 to 5,190 ns) for the others
 The drop gathers in the column between the two banks of each port, whose
 rows are crossed by one M5 strap of each net, at their west end. A grid
 with M5 straps at 2.7 um and M7 straps at 5.4 um read 1.01% and 1.03% on
-the same database. It is not yet built, so this is an open point of the
-hand-off. The idle power check's full-load window, with both levels'
+the same database, but built through the flow it left the ECO's route with
+5,708 violations in the north band (t14, ``runs/top_grid_r13.rst``). The
+block is handed over with the first grid, and the top's IR drop at full
+load is an open point of the hand-off. The idle power check's full-load window, with both levels'
 cells and the banks at their Liberty power, draws 366.0 mW at TT
 (523 mA).
 

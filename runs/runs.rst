@@ -686,3 +686,27 @@ means that the figure does not exist at that stage.
      - 0 (router and deck)
      - 8,843 (top's own cells); 53.1% routed
      - ``top_eco_r12.rst``
+   * - t12-eco
+     - t12-grt detailed routed, then the ECO stage (trial, not committed)
+     - ``foe_top``
+     - 2
+     - detailed route with 0 violations; ECO stopped in its shift session by the kernel's memory killer beside the clean run's detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0 (base route)
+     - not read
+     - ``top_grid_r13.rst``
+   * - t14
+     - clean ``make signoff`` at 5ee89df (grid C, sign-off's power window at full load)
+     - ``foe_top``
+     - 2
+     - partition p13 again, SIGNOFF PASS and release pass; top routed with 0 violations; ECO route ended with 5,708 violations, run stopped in the swap session
+     - +10.2 (ECO repair session)
+     - 0
+     - +2.9 (ECO repair session)
+     - 0
+     - 5,708 (ECO router)
+     - not read
+     - ``top_grid_r13.rst``

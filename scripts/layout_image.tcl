@@ -38,6 +38,13 @@ if {[info exists ::env(IMAGE_HEAT_MAP)]} {
   gui::set_display_controls "Layers/*" visible false
 }
 
+# IMAGE_MARKERS names a category of markers that the database holds, such as
+# the router's "DRC", to be drawn over the macros' and partitions' outlines.
+if {[info exists ::env(IMAGE_MARKERS)]} {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::select_marker_category $::env(IMAGE_MARKERS)
+}
+
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 save_image -resolution [expr {$height / $::env(IMAGE_HEIGHT)}] $::env(IMAGE_PNG)
 

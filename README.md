@@ -31,8 +31,10 @@ nothing to compare in the clone's folder (`signoff lock` passes in the
 project). Every own check passed in the same run, which took 3 h 50 min.
 Its sign-off runs wrote `runs/signoff.csv`. The rows below name that run
 as "clean run at 723a44f". One target of the plan is met only at the mean
-power of the workload: at full load the top's IR drop exceeds its share
-(see the list of open items).
+power of the workload: at full load the top's IR drop exceeds its share.
+Since 5ee89df sign-off reads power and IR drop over the full-load window,
+so the top's sign-off at the current commit is OPEN on that item
+(`foe_top:ir` in `signoff/pending`) and the block is not signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -53,7 +55,7 @@ power of the workload: at full load the top's IR drop exceeds its share
 | Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um, 11.946 um below the band | t13 and t13-eco, clean run at 723a44f |
 | Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p13 and t13-eco, `scripts/check_floorplan.tcl` in the clean run at 723a44f |
 | Routing, DRC, LVS | no violation; clean | partition clean; top: routing check, LVS and the DRC deck pass | p13 and t13-eco, sign-off in the clean run at 723a44f |
-| IR drop | 1.5% per level | at the workload's mean power, partition 0.33% (VDD), 0.23% (VSS) at 12.3 mW, top VDD 1.14%, VSS 1.24% at 116 mW; in the full-load window, partition 0.52% and 0.44% at 22.6 mW, top 1.96% and 2.10% at 152 mW (over its share) | p13 and t13-eco, sign-off in the clean run at 723a44f; full-load window on p13 and t9-eco, sign-off's power and IR items (`runs/top_eco_r12.rst`) |
+| IR drop | 1.5% per level, at full load | full-load window: partition 0.52% (VDD) and 0.44% (VSS) at 22.6 mW; top 1.96% and 2.10% at 152 mW, over its share (open); at the workload's mean power, partition 0.33% and 0.23%, top 1.14% and 1.24% | full-load window: p13 in the partition's sign-off of the run at 5ee89df, t13-eco in sign-off's power and IR items at 5ee89df's configuration (`runs/top_grid_r13.rst`); mean power: clean run at 723a44f |
 | Idle standard-cell power | 18% of full load | 6.47% (316.5 mW full, 20.5 mW idle, TT, extracted parasitics of both levels) | t13-eco with p13, clean run at 723a44f (`scripts/idle_power.sh`) |
 | Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 and t13-eco, clean run at 723a44f |
 | Reset: no unknown control output | none | 0 unknown samples (PASS) | RTL of 9f3443e, clean run at 723a44f (`scripts/reset_xcheck.sh`) |
@@ -103,7 +105,8 @@ Closed in this state:
 - the outline and utilization of both levels at placement, the channels
   and the floorplan items, placed and routed;
 - one `make signoff` from a clean checkout (723a44f) with SIGNOFF PASS at
-  both levels, setup and hold met in both modes at SS, TT and FF, and
+  both levels, IR drop then read at the workload's mean power, setup and
+  hold met in both modes at SS, TT and FF, and
   every own check passing: flat timing of both netlists at SS and FF, the
   clock report at SS and FF (every leaf within 595 ps, skew, gate output
   spread, the banks' lead), idle power, SLVT share, utilization and
@@ -113,20 +116,21 @@ Closed in this state:
   written from t9-eco and p13).
 
 Release 1.0 has not been made. The top's IR drop at full load exceeds its
-share, and the grid that meets it is to be built first. The release then
-needs its own clean `make signoff`, in a clone where the lock check finds
-the locked limits, and `signoff run --release` on both levels.
+share. A grid with M5 straps at 2.7 um and M7 straps at 5.4 um meets it on
+a rebuilt copy, and a clean `make signoff` at 5ee89df built it (t14): the
+partition passed sign-off and `signoff run --release` with the full-load
+window, and the top routed cleanly, but the ECO's route then ended with
+5,708 violations across the north band and the run was stopped
+(`runs/top_grid_r13.rst`). The flow is back on the first grid, and the
+release waits for a grid that both meets the drop and routes.
 
 Open:
 
-- IR drop at full load: sign-off judges it at the workload's mean power
-  (116 mW at the top). With the full-load window, sign-off's power and IR
-  items read 1.96% on VDD and 2.10% on VSS at the top (t9-eco, 152 mW)
-  against its 1.5% share, and 0.52% and 0.44% in the partition. The drop
-  gathers in the column between each port's two banks. M5 straps at
-  2.7 um with M7 straps at 5.4 um read 1.01% and 1.03% on the same
-  database and routed globally without overflow (t12-grt); the grid has
-  not been built further (`runs/top_eco_r12.rst`);
+- IR drop at full load (`foe_top:ir`): sign-off's power and IR items read
+  1.96% on VDD and 2.10% on VSS at the top (t13-eco, 152 mW) against its
+  1.5% share, in the column between port 1's two banks; the partition
+  passes at 0.52% and 0.44%. The denser grid that meets the drop left the
+  ECO's route with 5,708 violations (t14, `runs/top_grid_r13.rst`);
 - the mean clock arrival, 581.4 ps at SS against the planned 560 ps (the
   latest leaf passes at 592.9 ps);
 - three surviving mutants (29 of 30 and 18 of 20 caught), each shown
