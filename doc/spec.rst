@@ -975,9 +975,12 @@ straps at 2.7 um and M7 straps at 5.4 um brought the same database to
 1.01% and 1.03% (``runs/top_eco_r12.rst``). Built through the flow, that
 grid took 4.9% of the global router's M3 resources and 2.6% of its M4, and
 the ECO's detailed route on it ended with 5,708 violations in the north band
-(t14-eco, ``runs/top_grid_r13.rst``). The core grid keeps its first pitches
-until a grid that meets the drop also routes, and sign-off reads power and
-IR drop over the full-load window at both levels, where the top is open.
+(t14-eco, ``runs/top_grid_r13.rst``). One more M5 strap of each net in
+each column, with M7 at 5.4 um, read 1.01% and 1.03% as well and routed
+cleanly up to the ECO (t15). The core grid keeps its first pitches until
+a grid that meets the drop also routes through the ECO, and sign-off reads
+power and IR drop over the full-load window at both levels, where the top
+is open.
 
 11. Resets
 ==========

@@ -165,7 +165,96 @@ therefore OPEN, not PASS, from this commit on. A grid that feeds the
 columns between the banks without adding stacks across the rest of the
 north band is the next attempt.
 
-5. Not checked
+5. Straps in the columns only (t15)
+===================================
+
+The drop needs more straps in the columns, not across the whole band. A
+post-PDN step (``pdn_columns.tcl``, trial) adds one more M5 strap of each
+net in each of the four columns, 2.7 um from the strap that crosses it,
+copied with its V2 to V5 vias over the height of the banks: eight
+straps and 1,276 vias in all. It was tried on the same rebuilt copies of
+t9-eco as grid C, with sign-off's power and IR items over the full-load
+window (partitions at their Liberty power, about 103 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - M5 pitch
+     - M7 pitch
+     - VDD drop
+     - VSS drop
+     - Worst place
+   * - first grid
+     - 5.4 um
+     - 10.8 um
+     - 1.96%
+     - 2.10%
+     - column of port 1
+   * - grid C
+     - 2.7 um
+     - 5.4 um
+     - 1.01%
+     - 1.03%
+     - bank of port 1
+   * - column straps (E)
+     - 5.4 um, 2.7 um in the columns
+     - 10.8 um
+     - 1.54%
+     - 1.59%
+     - banks of ports 0 and 3
+   * - column straps (F)
+     - 5.4 um, 2.7 um in the columns
+     - 5.4 um
+     - 1.01%
+     - 1.03%
+     - bank of port 1
+
+Grid F reads the same as grid C with a small part of its stacks on the
+lower layers. It was built through the flow in a trial clone (t15, from the
+floorplan on, flow of 723a44f with grid F). The base route was clean, and
+the global router lost almost nothing on the lower layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t13 (first grid)
+     - t15 (grid F)
+   * - M3 resources of the global router
+     - 1,480,698
+     - 1,479,678
+   * - M4 resources
+     - 1,140,967
+     - 1,140,537
+   * - Detailed route, violations at the end
+     - 0
+     - 0 (25 min 12 s, 26.6 GB)
+   * - Wire length (um)
+     - 486,447
+     - 487,292
+   * - Vias
+     - 641,698
+     - 638,062
+
+The ECO's shift session (3,770 nets) started better than on t14 (4,918
+violations after the first iteration against 11,583), but its route still
+stopped twice on pins without access points, neither of them in a column:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_rx_fifo.memory_q\[4\]\[9\]$_DFFE_PP_/SI does not have access point
+   [WARNING FLW-0977] route attempt 1 stopped at u_rx_fifo.memory_q\[4\]\[9\]$_DFFE_PP_/SI, wires of 5 nets removed
+   [ERROR DRT-1231] Pin u_acquire.u_refine.peak_word\[51\]$_DFFE_PP_/SE does not have access point
+   [WARNING FLW-0977] route attempt 2 stopped at u_acquire.u_refine.peak_word\[51\]$_DFFE_PP_/SE, wires of 5 nets removed
+
+The trial was stopped during the third attempt, to leave time for this
+record. Grid F is not in the flow. The stops on t15 are at pins far from
+the columns, so the denser M7 straps, whose V6 arrays take M6 space over
+every M6 strap, are the next suspect. The next step is an IR trial of the
+column straps with other M7 pitches and widths, then a build.
+
+6. Not checked
 ==============
 
 Grid C's IR drop was measured only on rebuilt copies of the first grid's

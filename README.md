@@ -121,8 +121,11 @@ a rebuilt copy, and a clean `make signoff` at 5ee89df built it (t14): the
 partition passed sign-off and `signoff run --release` with the full-load
 window, and the top routed cleanly, but the ECO's route then ended with
 5,708 violations across the north band and the run was stopped
-(`runs/top_grid_r13.rst`). The flow is back on the first grid, and the
-release waits for a grid that both meets the drop and routes.
+(`runs/top_grid_r13.rst`). A grid that adds straps only in the columns
+between the banks meets the drop on a rebuilt copy, and its trial build
+routed cleanly up to the ECO (t15). The flow is back on the first grid, and
+the release waits for a grid that both meets the drop and routes through
+the ECO.
 
 Open:
 
@@ -130,7 +133,11 @@ Open:
   1.96% on VDD and 2.10% on VSS at the top (t13-eco, 152 mW) against its
   1.5% share, in the column between port 1's two banks; the partition
   passes at 0.52% and 0.44%. The denser grid that meets the drop left the
-  ECO's route with 5,708 violations (t14, `runs/top_grid_r13.rst`);
+  ECO's route with 5,708 violations (t14). Two more M5 straps in each
+  column between banks, with M7 at 5.4 um, meet it as well (1.01% and
+  1.03% on a rebuilt copy) and routed cleanly in a trial build (t15), but
+  the ECO's route there stopped twice on pins without access points away
+  from the columns (`runs/top_grid_r13.rst`);
 - the mean clock arrival, 581.4 ps at SS against the planned 560 ps (the
   latest leaf passes at 592.9 ps);
 - three surviving mutants (29 of 30 and 18 of 20 caught), each shown
