@@ -977,7 +977,7 @@ grid took 4.9% of the global router's M3 resources and 2.6% of its M4, and
 the ECO's detailed route on it ended with 5,708 violations in the north band
 (t14-eco, ``runs/top_grid_r13.rst``). One more M5 strap of each net in
 each column, with M7 at 5.4 um, read 1.01% and 1.03% as well and routed
-cleanly up to the ECO (t15). The core grid keeps its first pitches until
+cleanly up to the ECO (t15), where the route ended at 440 violations. The core grid keeps its first pitches until
 a grid that meets the drop also routes through the ECO, and sign-off reads
 power and IR drop over the full-load window at both levels, where the top
 is open.

@@ -714,11 +714,11 @@ means that the figure does not exist at that stage.
      - flow of 723a44f with M7 straps at 5.4 um and two M5 straps more per column between banks (trial, not committed)
      - ``foe_top``
      - 2
-     - floorplan to detailed route with 0 violations; ECO's shift route stopped twice on pins without access points, trial stopped in the third attempt
+     - floorplan to detailed route with 0 violations; ECO's shift route stopped twice on pins without access points and the third attempt ended at 440 violations; trial stopped
      - -
      - -
      - -
      - 0
-     - 0 (base route)
+     - 440 (ECO router)
      - not read
      - ``top_grid_r13.rst``

@@ -248,8 +248,9 @@ stopped twice on pins without access points, neither of them in a column:
    [ERROR DRT-1231] Pin u_acquire.u_refine.peak_word\[51\]$_DFFE_PP_/SE does not have access point
    [WARNING FLW-0977] route attempt 2 stopped at u_acquire.u_refine.peak_word\[51\]$_DFFE_PP_/SE, wires of 5 nets removed
 
-The trial was stopped during the third attempt, to leave time for this
-record. Grid F is not in the flow. The stops on t15 are at pins far from
+The third attempt went through but, as on t14, stood still from its
+fourth iteration on, here at 440 violations, and the trial was stopped.
+Grid F is not in the flow. The stops on t15 are at pins far from
 the columns, so the denser M7 straps, whose V6 arrays take M6 space over
 every M6 strap, are the next suspect. The next step is an IR trial of the
 column straps with other M7 pitches and widths, then a build.

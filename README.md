@@ -137,7 +137,8 @@ Open:
   column between banks, with M7 at 5.4 um, meet it as well (1.01% and
   1.03% on a rebuilt copy) and routed cleanly in a trial build (t15), but
   the ECO's route there stopped twice on pins without access points away
-  from the columns (`runs/top_grid_r13.rst`);
+  from the columns and then ended at 440 violations
+  (`runs/top_grid_r13.rst`);
 - the mean clock arrival, 581.4 ps at SS against the planned 560 ps (the
   latest leaf passes at 592.9 ps);
 - three surviving mutants (29 of 30 and 18 of 20 caught), each shown
