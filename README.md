@@ -90,8 +90,8 @@ with `-j1` (723a44f). The partition and the top came out to the last
 digit as the stages built before (p13, and t7 taken through the ECO
 with the final session of 78292a6, trial t11-eco).
 CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs) passed at 723a44f
-in 565 s and at d7e865b in 489 s; the later commits change documents
-only.
+in 565 s, at 02651d9 (first grid, full-load window) in 442 s and at
+b37271d in 447 s; the later commits change documents only.
 
 Closed in this state:
 
