@@ -117,34 +117,40 @@ Closed in this state:
 
 Release 1.0 has not been made. The top's IR drop at full load exceeds its
 share. A grid with M5 straps at 2.7 um and M7 straps at 5.4 um meets it on
-a rebuilt copy, and a clean `make signoff` at 5ee89df built it (t14): the
+a rebuilt copy of t9-eco, and a clean `make signoff` at 5ee89df built it (t14): the
 partition passed sign-off and `signoff run --release` with the full-load
 window, and the top routed cleanly, but the ECO's route then ended with
 5,708 violations across the north band and the run was stopped
 (`runs/top_grid_r13.rst`). A grid that adds straps only in the columns
-between the banks meets the drop on a rebuilt copy, and its trial build
-routed cleanly up to the ECO (t15). The flow is back on the first grid, and
+between the banks meets the drop on a rebuilt copy of t9-eco, and its
+trial build on the flow of 723a44f routed cleanly up to the ECO, where the
+route ended at 440 violations (t15). The flow is back on the first grid, and
 the release waits for a grid that both meets the drop and routes through
 the ECO.
 
 Open:
 
-- IR drop at full load (`foe_top:ir`): sign-off's power and IR items read
-  1.96% on VDD and 2.10% on VSS at the top (t13-eco, 152 mW) against its
-  1.5% share, in the column between port 1's two banks; the partition
-  passes at 0.52% and 0.44%. The denser grid that meets the drop left the
-  ECO's route with 5,708 violations (t14). Two more M5 straps in each
-  column between banks, with M7 at 5.4 um, meet it as well (1.01% and
-  1.03% on a rebuilt copy) and routed cleanly in a trial build (t15), but
-  the ECO's route there stopped twice on pins without access points away
-  from the columns and then ended at 440 violations
-  (`runs/top_grid_r13.rst`);
+- IR drop at full load (`foe_top:ir`): sign-off's power and IR items, with
+  the configuration of 5ee89df, read 1.96% on VDD and 2.10% on VSS at the
+  top (t13-eco of the clean run at 723a44f, 152 mW) against its 1.5%
+  share, in the column between port 1's two banks; the partition passes
+  at 0.52% and 0.44% (p13, sign-off in the run at 5ee89df). M5 straps at
+  2.7 um with M7 at 5.4 um (grid C) read 1.01% and 1.03% on a rebuilt copy
+  of t9-eco, but left the ECO's route with 5,708 violations (t14, clean
+  `make signoff` at 5ee89df). One more M5 strap of each net in each column
+  between banks, with M7 at 5.4 um (grid F), read 1.01% and 1.03% on a
+  rebuilt copy of t9-eco and routed cleanly in a trial build on the flow
+  of 723a44f (t15), but the ECO's route there stopped twice on pins
+  without access points away from the columns and then ended at 440
+  violations (`runs/top_grid_r13.rst`);
 - the mean clock arrival, 581.4 ps at SS against the planned 560 ps (the
-  latest leaf passes at 592.9 ps);
+  latest leaf passes at 592.9 ps; t13-eco with p13, clean run at
+  723a44f);
 - three surviving mutants (29 of 30 and 18 of 20 caught), each shown
   invisible at the ports by a side-by-side simulation (`signoff/pending`);
-- flat hold at FF is +0.1 ps at one tap bit of port 0, passing with no
-  margin; its fall from +0.5 ps on t9-eco has not been traced;
+- flat hold at FF is +0.1 ps at one tap bit of port 0 (t13-eco with p13,
+  clean run at 723a44f), passing with no margin; its fall from +0.5 ps on
+  t9-eco has not been traced;
 - weaknesses that no check fails on: the ECO sessions repair without the
   flow's dont-use list, so HB4xp67 hold buffers are in the top's netlist
   (a trial that barred them stopped the router, t6-eco-2 and t6-eco-3);
@@ -153,7 +159,9 @@ Open:
   been explained; the routing tail of the final ECO session repeats that
   of the shift session.
 
-Every open item with a figure is listed in `signoff/pending`.
+Every open miss is listed in `signoff/pending` with its figure. The flat
+hold margin and the weaknesses above pass their checks and are listed here
+only.
 
 ## Hand-off views
 
