@@ -80,6 +80,7 @@ export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW)/pdn_columns.tcl
 
 # ============================================================================
 # Placement

@@ -19,6 +19,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/foe_top/eco
 TOP_ECO_INPUTS  = $(TOP_ROOT)/flow/common/eco_extract.tcl \
                   $(TOP_ROOT)/flow/common/eco_spef.tcl \
                   $(TOP_ROOT)/flow/common/eco_route.tcl \
+                  $(TOP_ROOT)/flow/common/eco_place.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco_clock.tcl \
                   $(TOP_ROOT)/flow/foe_top/clock_groups.tcl \
                   $(TOP_ROOT)/flow/foe_top/eco.tcl \

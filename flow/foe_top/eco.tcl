@@ -11,6 +11,8 @@ if {![grt::have_routes]} {
     utl::error FLW 922 "$::env(ECO_INPUT_DB) holds no global routes"
 }
 global_route -start_incremental
+source $::env(FOE_COMMON)/eco_place.tcl
+set masters_before [eco_masters]
 
 # Nets that the clock balance left alone keep the parasitics extracted from
 # the routed wires. Its new nets have none and are timed with their pin loads.
@@ -46,7 +48,7 @@ report_tns
 
 # The changed cells are legalized and their nets routed globally. Shift is
 # repaired and every changed net is routed in the next session.
-detailed_placement
+eco_legalize $masters_before
 check_placement -verbose
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -allow_congestion \

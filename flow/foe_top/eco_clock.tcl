@@ -12,6 +12,8 @@ if {![grt::have_routes]} {
 }
 remove_fillers
 global_route -start_incremental
+source $::env(FOE_COMMON)/eco_place.tcl
+set masters_before [eco_masters]
 
 # ============================================================================
 # Parasitics of the routed wires
@@ -285,9 +287,9 @@ puts "eco: [balance_scan_mac $delay_cell eco_clock_scan_mac 20 {}]"
 # Result
 # ============================================================================
 
-# The new buffers are legalized and their nets routed globally, so the
-# repair that follows starts from guides for every net.
-detailed_placement
+# The new and resized buffers are legalized and their nets routed globally,
+# so the repair that follows starts from guides for every net.
+eco_legalize $masters_before
 check_placement -verbose
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -allow_congestion \

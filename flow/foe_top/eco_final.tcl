@@ -30,10 +30,8 @@ report_tns
 # the accumulate bus registers, and its router stopped with DRT-1231 at one
 # of them (t6-eco-2 and t6-eco-3).
 set block [ord::get_db_block]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+source $::env(FOE_COMMON)/eco_place.tcl
+set masters_before [eco_masters]
 
 proc flavour {master} {
     if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
@@ -487,21 +485,7 @@ report_tns
 # Routing
 # ============================================================================
 
-# Only new and changed cells may move, so that the wires of every other
-# cell stay as they are.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+eco_legalize $masters_before
 check_placement -verbose
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -allow_congestion \

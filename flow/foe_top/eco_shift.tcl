@@ -10,6 +10,8 @@ if {![grt::have_routes]} {
     utl::error FLW 922 "$::env(ECO_INPUT_DB) holds no global routes"
 }
 global_route -start_incremental
+source $::env(FOE_COMMON)/eco_place.tcl
+set masters_before [eco_masters]
 
 # The SDC is read once before the parasitics, so that its output loads are
 # set when the SPEF is reduced, and again after them with the tree built,
@@ -41,7 +43,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
 report_worst_slack -min
 report_tns -min
 
-detailed_placement
+eco_legalize $masters_before
 check_placement -verbose
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -end_incremental -allow_congestion \

@@ -29,13 +29,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # The M6 offset puts one pair of straps inside the port buffer strip, whose M5
 # straps end under the partitions and would otherwise reach M7 through nothing.
-# At full load the column between each port's two banks drops 1.96% on VDD and
-# 2.10% on VSS with these pitches. M5 at 2.7 um and M7 at 5.4 um mend the drop,
-# but the ECO route of the top then ended with 5,708 violations in the north
-# band (t14-eco), so this grid stays until a denser one routes.
+# With M7 at 10.8 um the column between each port's two banks dropped 1.96%
+# on VDD and 2.10% on VSS at full load. With M7 at 5.4 um and the column
+# straps of pdn_columns.tcl it read 1.01% and 1.03% on a rebuilt copy. M5
+# stays at 5.4 um over the logic, because stacks at 2.7 um there left the
+# ECO's route with 5,708 violations in the north band (t14-eco).
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 1.000
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

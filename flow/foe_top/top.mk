@@ -46,6 +46,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_ROOT)/flow/foe_top/floorplan.tcl \
                        $(TOP_ROOT)/flow/foe_top/macros.tcl \
                        $(TOP_ROOT)/flow/foe_top/pins.tcl \
                        $(TOP_ROOT)/flow/foe_top/pdn.tcl \
+                       $(TOP_ROOT)/flow/foe_top/pdn_columns.tcl \
                        $(TOP_ROOT)/flow/common/scan_swap.tcl \
                        $(PORT_VIEWS)/foe_port.lef \
                        $(PORT_VIEWS)/foe_port_slow.lib \
