@@ -53,10 +53,23 @@ global_route -end_incremental -allow_congestion \
 # Routing
 # ============================================================================
 
-# The detailed router keeps the wires of every net that the ECO left alone
-# and routes the rest from their guides, so it repairs around them instead
-# of routing the block again (one pass of about 28 minutes on 4 threads for
-# 40 new buffers and 200 resized cells in a trial on t4-eco-5).
+# Every signal wire is removed here and the whole top is routed again from
+# its guides. On the grid with M7 at 5.4 um an incremental route of this
+# session's nets stopped twice on pins without access points
+# (u_rx_fifo.memory_q[4][9]/SI, then u_acquire.u_refine.peak_word[51]/SE)
+# and its third attempt stood still, with and without the unchanged cells
+# locked (t15-eco, t16-trial). A route from guides has not stopped on this
+# design, and the sessions that follow time the new wires from their own
+# extraction.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+utl::info FLW 934 "wires of $cleared nets removed before the route"
+
 proc unrouted_nets {} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
