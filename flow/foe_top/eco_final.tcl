@@ -308,7 +308,13 @@ report_worst_slack -max
 # resizer. A buffer that still drives a load over Liberty's limit, which
 # the resizer left on the routed base of t7 (324 ps), is then sized up
 # within its flavour until every load meets the limit.
+# The flow's dont-use list holds for this repair alone. Without it the
+# resizer buffered the four nets that the shift session's route left over
+# the limit with HB1xp67 hold cells, which then drove 28 fF at 0.53 ns and
+# missed setup by 120 ps at sign-off (t17-eco).
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design
+unset_dont_use $::env(DONT_USE_CELLS)
 
 proc slew_violators {} {
     sta::redirect_string_begin
