@@ -44,13 +44,16 @@ ECO_CLOCK_TOP_LEAD    ?= 6
 # Last session. The partition aim keeps the latest leaf, about 9.5 ps after
 # its partition's register mean, 2.5 ps inside the 595 ps limit. The
 # partition gaps are the amounts by which flat timing of both netlists read
-# each partition's register mean at SS later than the session did, and the
-# spread bounds the partitions' clock pins at FF (t8-eco). The other gaps
+# each partition's register mean at SS later than the session did. Since the
+# shift session routes the whole top again, they are those of t17-eco, where
+# port 0's latest leaf read 596.3 ps with the gaps of the incremental route
+# (2.4 7.9 3.1 2.8 on t8-eco). The spread bounds the partitions' clock pins
+# at FF (t8-eco). The other gaps
 # are the amounts by which the top alone read the boundary better than flat
 # timing of both netlists on t6-eco with p13: hold of the partitions' inputs
 # and of the accumulate bus at FF, setup of the partitions' inputs at SS.
 ECO_FINAL_PARTITION_MEAN  ?= 583
-ECO_FINAL_PARTITION_GAPS  ?= 2.4 7.9 3.1 2.8
+ECO_FINAL_PARTITION_GAPS  ?= 7.2 7.7 7.6 7.9
 ECO_FINAL_PARTITION_FAST_SPREAD ?= 1.0
 # The latest clock pin of each of the top's leaf groups at SS, 3 ps inside
 # the 595 ps limit for what the last routing moves (up to 1.5 ps, t9-eco).
