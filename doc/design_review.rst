@@ -218,11 +218,10 @@ listed in the pending list. The findings are listed below.
      - Top analysed with each partition's full-load power at its M6 supply
        pins, M7 straps sized for it (Specification, Section 10.2).
      - The top's IR analysis at sign-off.
-     - sign-off's power and IR items over the full-load window on t13-eco
-       (723a44f), each partition at its own run's 12.26 mW: VDD 1.96%, VSS
-       2.10% against 1.5% in the column between port 1's banks (listed as
-       ``foe_top:ir``); a denser grid that meets it did not route in the
-       ECO (t14, ``runs/top_grid_r13.rst``)
+     - sign-off of release 1.0 on t18-eco (ed63191), over the full-load
+       window with each partition at its own 22.57 mW: VDD 1.02%, VSS
+       1.03%, after column straps and M7 at 5.4 um (1.96% and 2.10% with
+       the first grid on t13-eco, ``runs/top_release_r14.rst``)
    * - DR-19
      - The taller outline puts the farthest partition's clock pin about
        15 um further from the clock entry. At about 1 ps per um the latest

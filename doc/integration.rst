@@ -17,18 +17,14 @@ its south edge. The chip places ``foe_top`` alone. The partition's views are
 handed over as well, because the top's GDS, netlist and timing models refer
 to it.
 
-The figures come from the top's run t9-eco (the routed t7, flow of 0e5ef17
-with the route stage of aee96c9, taken through the ECO stage with the clock
-session of 1f4110e and the final session of a7fc4df) and the partition's
-run p13 (flow of 0e5ef17). Every table names the run and the script that
-gave its figures. Both levels pass sign-off (p13 in the ``make signoff`` at
-a7fc4df, t9-eco with ``--record`` at fde4869). The clean ``make signoff``
-at 723a44f rebuilt both levels (p13 to the same figures, and the top as
-t13-eco, whose final session moves the latest leaf to 592.9 ps at SS) and
-passed at both levels with every own check. The views and the tables below
-have not yet been written again from t13-eco. Since 5ee89df sign-off reads
-power and IR drop over the workload's full-load window, where the top
-exceeds its IR share (Section 5.2), so the top's sign-off is open.
+The figures come from release 1.0 (commit ed63191): the top's run t18-eco
+and the partition's run p13, both built by the release's ``make signoff``
+(``runs/top_release_r14.rst``). Every table names the run and the script
+that gave its figures. Both levels pass sign-off there, and ``signoff run
+--release`` passes on both. Two of the project's own checks miss: the
+latest clock leaf arrives 1.3 ps after the 595 ps limit (Section 6), and
+flat timing reads -0.8 ps of hold at FF at seven tap bits of port 3
+(Section 7.1).
 
 2. Hand-off views
 =================
@@ -130,11 +126,11 @@ with the origin at the lower left corner of the die.
    * - ``foe_top`` die
      - 463.32 by 154.44
      - N
-     - t9-eco
+     - t18-eco
    * - ``foe_top`` core
      - (0.216, 0.27) to (463.104, 154.17)
      - N
-     - t9-eco
+     - t18-eco
    * - ``foe_port`` die
      - 88.884 by 75.6
      - N
@@ -142,15 +138,15 @@ with the origin at the lower left corner of the die.
    * - ``u_port0`` to ``u_port3``
      - x = 36.0, 136.8, 237.6, 338.4, y = 3.51
      - N
-     - t9-eco
+     - t18-eco
    * - Banks, pair 0 of ports 0 to 3
      - x = 68.796, 169.614, 270.432, 371.196, y = 91.056, each 8.36 by 28
      - FN
-     - t9-eco
+     - t18-eco
    * - Banks, pair 1 of ports 0 to 3
      - x = 83.636, 184.454, 285.272, 386.036, y = 91.056
      - N
-     - t9-eco
+     - t18-eco
 
 The taps and load words leave at the south edge, and the MAC streams,
 clocks, resets and test ports at the north edge. The abstract names no
@@ -161,7 +157,7 @@ front end and port 0 at the west.
 =======
 
 Every signal pin of the top sits on the die edge, on a vertical layer. The
-pins by side are listed below (run t9-eco, placed by
+pins by side are listed below (run t18-eco, placed by
 ``flow/foe_top/pins.tcl``, read from the DEF). The tap and load word pins
 of port N lie 100.8 N um east of those of port 0, and a pitch is taken
 between neighbours on the same layer.
@@ -317,9 +313,9 @@ and FF. The supply pins and the straps behind them are given below.
      - Straps below
      - Run
    * - Top
-     - M7, vertical, 0.544 um wide, from y = 0.261 to 154.179 um. VDD 43 straps at x = 7.344 + 10.8 k, VSS 43 straps at x = 1.944 + 10.8 k
-     - M6 and M5 at a 5.4 um pitch, M1 and M2 rails, M5 pairs at a 2.7 um pitch over every bank
-     - t9-eco
+     - M7, vertical, 0.544 um wide, from y = 0.261 to 154.179 um. VDD 85 straps at x = 4.644 + 5.4 k, VSS 86 straps at x = 1.944 + 5.4 k (left edges)
+     - M6 and M5 at a 5.4 um pitch, M1 and M2 rails, M5 pairs at a 2.7 um pitch over every bank, one more M5 strap of each net in each column between a port's two banks
+     - t18-eco
    * - Partition
      - M6, horizontal, 0.288 um wide, from x = 1.08 to 87.804 um. VDD 14 and VSS 14 straps, each net at a 5.4 um pitch
      - M5 at a 5.4 um pitch, M1 and M2 rails
@@ -334,12 +330,13 @@ V6 cuts, so the chip never connects to a partition directly.
 
 The specification's 3% per rail is shared as 1.5% for each level, because
 the drops of the levels add. The chip's own grid comes on top of this, up to
-the top's M7 pins. The static drops and the powers that they were analysed
-with are listed below. A current is the power over 0.7 V.
+the top's M7 pins. The static drops over the workload's full-load window
+(1,781 to 5,190 ns) and the powers that they were analysed with are listed
+below. A current is the power over 0.7 V.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 11 11 12 14 40
+   :widths: 14 11 11 12 14 38
 
    * - Level
      - VDD drop
@@ -348,45 +345,28 @@ with are listed below. A current is the power over 0.7 V.
      - Current per rail (mA)
      - Run
    * - Partition
-     - 0.33%
-     - 0.23%
-     - 12.3
-     - 17.6
-     - p13, sign-off in ``make signoff`` at a7fc4df
-   * - Top, partitions included
-     - 1.14%
-     - 1.24%
-     - 116
-     - 166
-     - t9-eco, sign-off at fde4869
-   * - Partition, full-load window
      - 0.52%
      - 0.44%
      - 22.6
      - 32.2
-     - p13, sign-off's power and IR items with the full-load window
-   * - Top, full-load window
-     - 1.96%
-     - 2.10%
-     - 152
-     - 217
-     - t9-eco and t13-eco, sign-off's power and IR items with the full-load window
+     - p13, sign-off in the release run
+   * - Top, partitions included
+     - 1.02%
+     - 1.03%
+     - 193.3
+     - 276
+     - t18-eco, sign-off in the release run
 
-The top's analysis counts each partition at its own sign-off power (12.26 mW
-over the whole workload), drawn at its M6 pins, and each bank at 1.5 mW,
+The top's analysis counts each partition at its own sign-off power over the
+same window (22.57 mW), drawn at its M6 pins, and each bank at 1.5 mW,
 which is an estimate. The analyses take their power from the sign-off
-command's own simulated workload at TT, over the whole run for the first
-two rows and over the full-load window (1,781 to 5,190 ns) for the others
-(``runs/top_eco_r12.rst``). At full load the top exceeds its 1.5% share.
-The drop gathers in the column between the two banks of each port, whose
-rows are crossed by one M5 strap of each net, at their west end. A grid
-with M5 straps at 2.7 um and M7 straps at 5.4 um read 1.01% and 1.03% on
-the same database, but built through the flow it left the ECO's route with
-5,708 violations in the north band (t14, ``runs/top_grid_r13.rst``). The
-block is handed over with the first grid, and the top's IR drop at full
-load is an open point of the hand-off. The idle power check's full-load window, with both levels'
-cells and the banks at their Liberty power, draws 366.0 mW at TT
-(523 mA).
+command's own simulated workload at TT. The top's worst drop lies at the
+west bank of port 1's pair (173.8, 105.0 um). With the first grid, whose
+M7 straps stood 10.8 um apart and whose columns between a port's banks were
+crossed by one M5 strap of each net, the top read 1.96% and 2.10% at
+152 mW (t13-eco, partitions at 12.26 mW). The idle power check's full-load
+window, with both levels' cells and the banks at their Liberty power, draws
+366.0 mW at TT (523 mA).
 
 6. Clocks
 =========
@@ -394,7 +374,7 @@ cells and the banks at their Liberty power, draws 366.0 mW at TT
 ``clk_core`` enters at the centre of the north edge (x = 231.660 um, M5),
 ``clk_mac`` at x = 216.780 um and ``scan_clk`` at x = 246.540 um. The
 latencies from the ``clk_core`` pin to the register clock pins are given
-below (``make clock-report`` at a7fc4df on t9-eco with p13, flat
+below (the clock report of the release run on t18-eco with p13, flat
 across both levels with extracted parasitics). Each latency is taken midway
 between the early and late arrival, so that the 5% derates do not count into
 it, except in the row that says so.
@@ -408,43 +388,52 @@ it, except in the row that says so.
      - FF
      - TT
    * - Mean over 19,364 register leaves
-     - 581.4
-     - 355.6
+     - 583.8
+     - 355.7
      - not run
    * - Earliest leaf
-     - 570.4
-     - 346.8
+     - 574.9
+     - 345.3
      - not run
    * - Latest leaf (limit 595 at SS)
-     - 595.1
-     - 373.1
+     - 596.3, over the limit
+     - 370.4
      - not run
    * - Latest leaf with the late derate
-     - 639.8
-     - 400.3
+     - 640.6
+     - 398.0
+     - not run
+   * - Partition means
+     - 581.1 to 586.7
+     - 352.1 to 355.9
      - not run
    * - Regional gate outputs
-     - 212.1 to 212.9
-     - 118.4 to 119.2
+     - 190.9 to 191.5
+     - 105.4 to 106.2
      - not run
    * - Bank clock pins, mean of 16
-     - 546.0
-     - 334.6
+     - 545.2
+     - 319.6
      - not run
    * - ``clk_mac`` insertion, 707 leaves
-     - 181.1
-     - 106.3
+     - 183.3
+     - 109.4
      - not run
+
+The latest leaf lies in port 0 (``u_port0/u_despread_y.pairs[8].imag_part[0]``),
+whose register mean is the latest of the four partitions. Skew is 21.4 ps
+at SS and 25.1 ps at FF across the block, and 15.7 ps at SS and 13.4 ps at
+FF within each partition.
 
 The front end clocks its tap flops at 595 ps at the slow corner, counted from
 the same edge at the ``clk_core`` pin. The functional SDC adds the gap
 between 595 ps and the block's mean at SS to the tap's input budget at every
 corner (Section 7). The mean is the one that each timing session measures.
-In flat timing it is the mean over every leaf, 581.4 ps, which gives a gap
-of 13.6 ps. In the top's sign-off it is the mean over the top's own
+In flat timing it is the mean over every leaf, 583.8 ps, which gives a gap
+of 11.2 ps. In the top's sign-off it is the mean over the top's own
 registers, with the partitions as timing models, and the tap's maximum input
 delay there reads 589.1 ps at SS, a gap of 11.1 ps and a mean of 584.0 ps
-(t9-eco, ``timing/func/SS/effective.sdc`` of the sign-off run). In a session
+(t18-eco, ``timing/func/SS/effective.sdc`` of the release run's sign-off). In a session
 of the fast or typical corner alone the SDC takes the planned 560 ps for the
 mean, and the maximum reads 613 ps there. The chip must drive ``clk_core``
 so that the front end's flops see 595 ps at SS from the edge at this pin.
@@ -519,11 +508,12 @@ derates on cells and nets, 30 ps of setup and 10 ps of hold uncertainty, a
      - no hold check
      - input
 
-The tap's maximum is 591.6 ps in flat timing and 589.1 ps in the top's
-sign-off (t9-eco). The tap has the narrowest window. In flat timing of both
-netlists (``make signoff`` at a7fc4df on t9-eco with p13) the tap registers
-inside the partitions keep 2.1 ps or more of setup at SS and 0.5 ps or more
-of hold at FF, so the tap's budget leaves the chip almost no margin.
+The tap's maximum is 589.2 ps in flat timing and 589.1 ps in the top's
+sign-off (t18-eco). The tap has the narrowest window. In flat timing of both
+netlists (the release run on t18-eco with p13) the tap registers inside the
+partitions keep 5.2 ps or more of setup at SS, and at FF their hold reads
+from 2.2 ps in port 1 down to -0.8 ps at seven bits of port 3, which is an
+open miss of the release. The tap's budget leaves the chip no margin.
 
 7.2 Scan shift mode
 -------------------
@@ -567,8 +557,8 @@ Mistassini-FOE Interface, Section 3.3, then apply.
 ================
 
 Full scan uses SDFH flops in 40 chains, each on one clock tree. The chains
-are listed below (the scan shift check of ``make signoff`` at a7fc4df on the
-final netlists of t9-eco and p13, in which every chain passed). An inverted chain
+are listed below (the scan shift check of the release run on the final
+netlists of t18-eco and p13, in which every chain passed). An inverted chain
 delivers the complement of the bits shifted in.
 
 .. list-table::
@@ -615,7 +605,7 @@ functional timing at 888 ps. Sign-off times the shift mode at SS, TT and FF.
 10. Routing layers
 ==================
 
-The layers of each level are given below (runs p13 and t9-eco, and the
+The layers of each level are given below (runs p13 and t18-eco, and the
 abstracts of ``make views``).
 
 .. list-table::
@@ -657,11 +647,11 @@ estimate.
      - Basis
    * - Bank timing at SS and FF
      - the typical view with a 10% derate each way
-   * - Bank clock lead of 35.4 ps at SS and 21.0 ps at FF
+   * - Bank clock lead of 38.6 ps at SS and 36.1 ps at FF
      - latency to the bank clock pins through that view (aim about 40 ps)
    * - Bank power
      - Liberty's 49.5 mW for the 8 banks at full load (idle power), or 1.5 mW per bank (IR drop)
-   * - Top's IR drop of 1.24%
+   * - Top's IR drop of 1.03%
      - banks at 1.5 mW each
    * - Top's GDS, DRC and LVS
      - banks as empty cells, checked at their LEF pins
@@ -677,8 +667,8 @@ boundary.
 
 With every port between bursts, the regional gates of the partitions and of
 the banks are closed. The standard-cell power in that state against full
-load is given below (the idle power check of ``make signoff`` at a7fc4df on
-t9-eco with p13).
+load is given below (the idle power check of the release run on t18-eco
+with p13).
 
 .. list-table::
    :header-rows: 1
@@ -689,9 +679,9 @@ t9-eco with p13).
    * - Full load, standard cells
      - 316.5 mW, workload window 1,781 to 5,190 ns
    * - Idle, standard cells
-     - 20.5 mW, window 5,483.5 to 7,302.1 ns
+     - 20.4 mW, window 5,483.5 to 7,302.1 ns
    * - Ratio
-     - 6.47%, limit 18%
+     - 6.46%, limit 18%
    * - Banks, left out of the ratio
      - 49.5 mW at full load, 1.03 mW idle (estimate)
    * - Corner

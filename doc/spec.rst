@@ -969,18 +969,16 @@ the grid (``flow/foe_top/pdn.tcl``).
 
 The two banks of a port stand on either side of a column of about 6.5 um,
 whose rows run between them. With the core grid's M5 straps 5.4 um apart,
-one strap of each net crosses those rows, at one end, and in the full-load
-window the top dropped 1.96% on VDD and 2.10% on VSS there (t9-eco). M5
-straps at 2.7 um and M7 straps at 5.4 um brought the same database to
-1.01% and 1.03% (``runs/top_eco_r12.rst``). Built through the flow, that
-grid took 4.9% of the global router's M3 resources and 2.6% of its M4, and
-the ECO's detailed route on it ended with 5,708 violations in the north band
-(t14-eco, ``runs/top_grid_r13.rst``). One more M5 strap of each net in
-each column, with M7 at 5.4 um, read 1.01% and 1.03% as well and routed
-cleanly up to the ECO (t15), where the route ended at 440 violations. The core grid keeps its first pitches until
-a grid that meets the drop also routes through the ECO, and sign-off reads
-power and IR drop over the full-load window at both levels, where the top
-is open.
+one strap of each net crosses those rows, at one end, and with M7 straps
+10.8 um apart the top dropped 1.96% on VDD and 2.10% on VSS there in the
+full-load window (t13-eco). M5 straps at 2.7 um everywhere mended the drop
+but left the ECO's route with 5,708 violations in the north band (t14-eco,
+``runs/top_grid_r13.rst``). The grid therefore adds one more M5 strap of
+each net in each column only, 2.7 um from the one that crosses it, with
+its vias over the height of the banks, and runs M7 at 5.4 um
+(``flow/foe_top/pdn_columns.tcl``). The released top reads 1.02% on VDD
+and 1.03% on VSS at full load, with each partition at its own full-load
+power (t18-eco, ``runs/top_release_r14.rst``).
 
 11. Resets
 ==========

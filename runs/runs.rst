@@ -722,3 +722,39 @@ means that the figure does not exist at that stage.
      - 440 (ECO router)
      - not read
      - ``top_grid_r13.rst``
+   * - t16 (trial)
+     - flow of 6f3ff17 (unchanged cells locked in every ECO session) on t15's routed database
+     - ``foe_top``
+     - 2
+     - ECO's shift route stopped twice at the pins of t15 and stood at 211 router markers, of which the router's own DRC of the written database found no short; trial ended in the last session
+     - -
+     - -
+     - -
+     - 0
+     - 211 (ECO router)
+     - not read
+     - ``top_release_r14.rst``
+   * - t17
+     - clean ``make signoff`` at 6f3ff17, at 1cb071e from the ECO on (grid F, full route in the shift session)
+     - ``foe_top``
+     - 2
+     - partition p13 again, SIGNOFF PASS and release pass; top routed and through the ECO with 0 violations; sign-off FAIL on setup (HB1xp67 slew buffers of the last session) and slew, IR 1.02/1.03% and DRC pass; latest leaf 596.3 ps
+     - -119.9
+     - -2,193.6
+     - +7.1
+     - 0
+     - 0
+     - 8,850
+     - ``top_release_r14.rst``
+   * - t18
+     - release ``make signoff`` at ed63191, the build folder of t17 with every stage up to the ECO up to date
+     - ``foe_top``
+     - 2
+     - release 1.0: SIGNOFF PASS at both levels (29 checks at the top), ``--release`` pass on both; own checks miss on the latest leaf (596.3 ps) and flat hold at FF (-0.8 ps)
+     - +7.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,850
+     - ``top_release_r14.rst``

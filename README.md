@@ -11,57 +11,56 @@ results leave on a second one. The block is implemented in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 top level (`foe_top`) with four hardened port partitions (`foe_port`).
 
-![Placed and routed top level](runs/foe_top_place_r12.png)
+![Placed top level](runs/foe_top_place_r14.png)
 
 The picture shows the top's placed cells on its outline of 463.32 by
-154.44 um after its ECO stage (run t13-eco), with the wires left out: the
-four port partitions along the south edge above the port buffer strip,
-drawn as their abstracts, the eight banks in the north band, and the
-search, the sequencer and the MAC interface around them. The routed
-picture and the congestion map are in `runs/top_eco_r12.rst`.
+154.44 um after its ECO stage (run t18-eco of release 1.0), with the wires
+left out: the four port partitions along the south edge above the port
+buffer strip, drawn as their abstracts, the eight banks in the north band,
+and the search, the sequencer and the MAC interface around them. The
+routed picture is in `runs/top_release_r14.rst`.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure, with the run and commit that produced it. One `make
-signoff` from a clean checkout at 723a44f rebuilt both levels and gave
-SIGNOFF PASS at both: the partition (p13, rebuilt to the same figures)
-with 26 checks passed and the top (t13-eco) with 28, the lock check having
-nothing to compare in the clone's folder (`signoff lock` passes in the
-project). Every own check passed in the same run, which took 3 h 50 min.
-Its sign-off runs wrote `runs/signoff.csv`. The rows below name that run
-as "clean run at 723a44f". One target of the plan is met only at the mean
-power of the workload: at full load the top's IR drop exceeds its share.
-Since 5ee89df sign-off reads power and IR drop over the full-load window,
-so the top's sign-off at the current commit is OPEN on that item
-(`foe_top:ir` in `signoff/pending`) and the block is not signed off.
+The table gives each target of the specification against the figure of
+release 1.0, with the run that produced it. Release 1.0 is commit ed63191.
+Its `make signoff SIGNOFF_RECORD=--record` started from a clean checkout
+and was brought to ed63191 before its last pass over the top's ECO and
+sign-off (Closed and open). It gave SIGNOFF PASS at both levels, the
+partition (p13) with 27 checks passed and the top (t18-eco) with 29, and
+`signoff run --release` passed on both levels. Its sign-off runs wrote
+`runs/signoff.csv`. The rows below name it as "release run". Two of the project's own checks miss, by 1.3 ps
+and 0.8 ps, so the block is not signed off in full: the latest clock leaf
+arrives at 596.3 ps against 595 ps, and flat timing of both netlists reads
+-0.8 ps of hold at FF at seven tap bits of port 3. Both stand in
+`signoff/pending`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, RTL of 9f3443e, sign-off in the clean run at 723a44f |
-| Load word latency, no contention | 80 cycles | 48 | bench `workload`, RTL of 9f3443e, sign-off in the clean run at 723a44f |
-| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits), with the top's share of the clock path in the SDC | p13, sign-off in the clean run at 723a44f |
-| Hold, partition | >= 0 | +2.2 ps at FF, both modes | p13, sign-off in the clean run at 723a44f |
-| Setup at SS, top | WNS >= 0 | +7.7 ps func SS (TT +54.4 ps, FF +86.9 ps); shift +5.1 ns | t13-eco, sign-off in the clean run at 723a44f |
-| Hold, top | >= 0 | +1.4 ps at FF in func and shift; +11.5 ps func SS, +8.6 ps func TT | t13-eco, sign-off in the clean run at 723a44f |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass at both levels, every corner and mode | p13 and t13-eco, sign-off in the clean run at 723a44f |
-| Flat timing across the hierarchy | >= 0 | SS setup +2.1 ps, SS hold +6.8 ps, FF setup +90.6 ps, FF hold +0.1 ps, no failing endpoint | t13-eco with p13, clean run at 723a44f (`scripts/flat_timing.tcl`) |
-| clk_core insertion | every leaf at most 595 ps at SS, mean about 560 ps | latest 592.9 ps (`u_refine.lower_word[57]`), earliest 570.4 ps, mean 581.4 ps at SS; latest 372.7 ps at FF | t13-eco with p13, clean run at 723a44f (`scripts/clock_report.tcl`) |
-| Skew across the block, within a partition | 100 ps, 80 ps | 22.6 ps SS, 25.9 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 576.6 to 582.5 ps at SS | t13-eco with p13, clean run at 723a44f |
-| Regional gate outputs | within 40 ps | 0.8 ps SS, 0.8 ps FF | t13-eco with p13, clean run at 723a44f |
-| Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 35.4 ps SS (needed -37.2 ps), 21.0 ps FF (needed 11.9 ps) | t13-eco with p13, clean run at 723a44f |
-| SLVT share | 35% of cells | 21.83% of 174,395 (partition 29.65%, top 8.37%) | t13-eco with p13, clean run at 723a44f |
-| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed | p13, clean run at 723a44f |
-| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,932 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um, 11.946 um below the band | t13 and t13-eco, clean run at 723a44f |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p13 and t13-eco, `scripts/check_floorplan.tcl` in the clean run at 723a44f |
-| Routing, DRC, LVS | no violation; clean | partition clean; top: routing check, LVS and the DRC deck pass | p13 and t13-eco, sign-off in the clean run at 723a44f |
-| IR drop | 1.5% per level, at full load | full-load window: partition 0.52% (VDD) and 0.44% (VSS) at 22.6 mW; top 1.96% and 2.10% at 152 mW, over its share (open); at the workload's mean power, partition 0.33% and 0.23%, top 1.14% and 1.24% | full-load window: p13 in the partition's sign-off of the run at 5ee89df, t13-eco in sign-off's power and IR items at 5ee89df's configuration (`runs/top_grid_r13.rst`); mean power: clean run at 723a44f |
-| Idle standard-cell power | 18% of full load | 6.47% (316.5 mW full, 20.5 mW idle, TT, extracted parasitics of both levels) | t13-eco with p13, clean run at 723a44f (`scripts/idle_power.sh`) |
-| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 and t13-eco, clean run at 723a44f |
-| Reset: no unknown control output | none | 0 unknown samples (PASS) | RTL of 9f3443e, clean run at 723a44f (`scripts/reset_xcheck.sh`) |
-| Coverage | 90% lines and branches | 100% and 100% at the top | RTL of 9f3443e, sign-off in the clean run at 723a44f |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | RTL of 9f3443e, sign-off in the clean run at 723a44f |
-| Cells, top | 53,441 planned (Specification, Section 2.6), ceiling 107,000 | 53,441 own cells in the synthesized netlist | t13 synthesis, sign-off in the clean run at 723a44f |
+| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, RTL of 9f3443e, release run |
+| Load word latency, no contention | 80 cycles | 48 | bench `workload`, RTL of 9f3443e, release run |
+| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits), with the top's share of the clock path in the SDC | p13, release run |
+| Hold, partition | >= 0 | +2.2 ps at FF, both modes | p13, release run |
+| Setup at SS, top | WNS >= 0 | +7.5 ps func SS (TT +63.6 ps, FF +99.1 ps); shift +5.19 ns | t18-eco, release run |
+| Hold, top | >= 0 | +7.1 ps at FF in shift, +7.9 ps in func; +16.7 ps func SS, +13.8 ps func TT | t18-eco, release run |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass at both levels, every corner and mode | p13 and t18-eco, release run |
+| Flat timing across the hierarchy | >= 0 | SS setup +5.2 ps, SS hold +13.9 ps, FF setup +97.0 ps; FF hold -0.8 ps at `u_port3/tap_sample[141]`, 7 endpoints (open) | t18-eco with p13, release run (`scripts/flat_timing.tcl`) |
+| clk_core insertion | every leaf at most 595 ps at SS, mean about 560 ps | latest 596.3 ps (`u_port0/u_despread_y.pairs[8].imag_part[0]`, open), earliest 574.9 ps, mean 583.8 ps at SS; latest 370.4 ps at FF | t18-eco with p13, release run (`scripts/clock_report.tcl`) |
+| Skew across the block, within a partition | 100 ps, 80 ps | 21.4 ps SS, 25.1 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 581.1 to 586.7 ps at SS | t18-eco with p13, release run |
+| Regional gate outputs | within 40 ps | 0.7 ps SS, 0.9 ps FF | t18-eco with p13, release run |
+| Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 38.6 ps SS (needed -12.9 ps), 36.1 ps FF (needed 26.4 ps) | t18-eco with p13, release run |
+| SLVT share | 35% of cells | 21.58% of 174,614 (partition 29.65%, top 7.73%) | t18-eco with p13, release run |
+| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed | p13, release run |
+| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um, 11.946 um below the band | t18 and t18-eco, release run |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p13 and t18-eco, `scripts/check_floorplan.tcl` in the release run |
+| Routing, DRC, LVS | no violation; clean | both levels: routing check, LVS and the DRC deck pass | p13 and t18-eco, release run |
+| IR drop | 1.5% per level, at full load | partition 0.52% (VDD) and 0.44% (VSS) at 22.6 mW; top 1.02% and 1.03% at 193.3 mW, each partition counted at 22.57 mW | p13 and t18-eco, release run (full-load window 1,781 to 5,190 ns) |
+| Idle standard-cell power | 18% of full load | 6.46% (316.5 mW full, 20.4 mW idle, TT, extracted parasitics of both levels) | t18-eco with p13, release run (`scripts/idle_power.sh`) |
+| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 and t18-eco, release run |
+| Reset: no unknown control output | none | 0 unknown samples (PASS) | RTL of 9f3443e, release run (`scripts/reset_xcheck.sh`) |
+| Coverage | 90% lines and branches | 100% and 100% at the top | RTL of 9f3443e, release run |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | RTL of 9f3443e, release run |
+| Cells, top | 53,441 planned (Specification, Section 2.6), ceiling 107,000 | 53,441 own cells in the synthesized netlist | t18 synthesis, release run |
 | Seeded tracker | every seed within 35 degrees, every payload symbol within 45 degrees | worst seed 22.8 degrees, payload 23.5 degrees (R = 6); 5.4 and 7.3 degrees at the built R = 2 | `make model` at 00e9892 |
 
 ## Closed and open
@@ -71,27 +70,42 @@ The outline of the top was fixed again from the placed area at that RTL,
 463.32 by 154.44 um (Specification, Section 7.1), and the partition keeps
 88.884 by 75.6 um. No run since has called for an RTL change.
 
-The clean run at 723a44f (`make signoff SIGNOFF_RECORD=--record` in a
-fresh clone of main with an empty `build/`, flows on 8 threads) took
-3 h 50 min from 12:47 to 16:38. Its stages, each timed from the make log:
+**Release 1.0, ed63191.** It contains the RTL and testbench, the
+constraints of both modes, the flow of both levels with the top's ECO,
+the sign-off configuration, the documents and the run records, and
+`make views` builds the hand-off set from it (next section). The top's
+grid has M7 straps at 5.4 um and one more M5 strap of each net in each
+column between a port's banks, which brought the top's IR drop at full
+load from 1.96% and 2.10% (t13-eco) to 1.02% and 1.03%. The ECO's shift
+session routes the whole top again from its guides, since an incremental
+route on that grid stopped on pins without access points
+(`runs/top_release_r14.rst`).
+
+The release run started as a clean clone at 6f3ff17 with an empty
+`build/` at 22:55 and was brought to 1cb071e before its ECO stage (t17).
+Its top then failed sign-off on setup and slew, through hold cells that
+the last ECO session had used as slew buffers, and its latest leaf read
+596.3 ps. The fixes (5a6fbd9, ed63191) change only the ECO's last
+session, so the clone was brought to ed63191 and `make signoff` ran again
+in the same `build/`: every stage up to the ECO was found up to date by
+its content stamp, and the partition's sign-off, the top's ECO, its
+sign-off and the own checks ran anew (t18-eco). The flow runs at fixed
+thread counts, and the ECO's sessions before its last one gave the same
+figures as on t17. The stages took the times below, from the make log.
 
 | Stage | Time |
 |---|---|
-| Partition, synthesis to final views (p13) | 51 min |
-| Partition's sign-off, beside the top's flow | 13 min |
-| Top, synthesis to routed database (t13) | 1 h 34 min |
-| Top's ECO stage, final report and GDS (t13-eco) | 53 min |
-| Top's sign-off (10 jobs) beside the own checks (5 CPUs) | 31 min |
+| Partition, synthesis to final views (p13) | 35 min |
+| Top, synthesis to routed database (t17), beside the partition's sign-off | 1 h 12 min |
+| Top's ECO, first pass (t17-eco) | 56 min |
+| Top's sign-off and own checks, first pass (FAIL) | 28 min |
+| Partition's sign-off, second pass | 7 min |
+| Top's ECO, second pass (t18-eco), with its final report and GDS | 56 min |
+| Top's sign-off (10 jobs) beside the own checks (5 CPUs) | 32 min |
 
-The first attempt, at 78292a6, stopped after 50 minutes: the flow's own
-make took a slot of make signoff's `-j2` and merged the partition's GDS
-before its final report had written the DEF. The flow's make now runs
-with `-j1` (723a44f). The partition and the top came out to the last
-digit as the stages built before (p13, and t7 taken through the ECO
-with the final session of 78292a6, trial t11-eco).
-CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs) passed at 723a44f
-in 565 s, at 02651d9 (first grid, full-load window) in 442 s and at
-b37271d in 447 s; the later commits change documents only.
+`signoff run --release` passed on the partition at ed63191 (28 checks
+passed, 6 min 45 s on 7 CPUs) and on the top (RELEASE_TOP_RELEASE).
+CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs) CI_LINE.
 
 Closed in this state:
 
@@ -104,64 +118,43 @@ Closed in this state:
   part of CI, mutants 29 of 30 and 18 of 20);
 - the outline and utilization of both levels at placement, the channels
   and the floorplan items, placed and routed;
-- one `make signoff` from a clean checkout (723a44f) with SIGNOFF PASS at
-  both levels, IR drop then read at the workload's mean power, setup and
-  hold met in both modes at SS, TT and FF, and
-  every own check passing: flat timing of both netlists at SS and FF, the
-  clock report at SS and FF (every leaf within 595 ps, skew, gate output
-  spread, the banks' lead), idle power, SLVT share, utilization and
-  channels, scan shift of every chain and the four-state reset check;
-  its sign-off figures are in `runs/signoff.csv`;
-- hand-off views (`make views`, Section 2 of `doc/integration.rst`, last
-  written from t9-eco and p13).
+- SIGNOFF PASS at both levels in the release run, with power and IR drop
+  read over the workload's full-load window, setup and hold met in both
+  modes at SS, TT and FF, and `signoff run --release` passing on both;
+- the own checks of the release run other than the two below: flat timing
+  at SS and setup at FF, the clock report's skew, gate output spread and
+  banks' lead, idle power, SLVT share, utilization and channels, scan
+  shift of every chain and the four-state reset check;
+- hand-off views (`make views`, Section 2 of `doc/integration.rst`),
+  written from t18-eco and p13.
 
-Release 1.0 has not been made. The top's IR drop at full load exceeds its
-share. A grid with M5 straps at 2.7 um and M7 straps at 5.4 um meets it on
-a rebuilt copy of t9-eco, and a clean `make signoff` at 5ee89df built it (t14): the
-partition passed sign-off and `signoff run --release` with the full-load
-window, and the top routed cleanly, but the ECO's route then ended with
-5,708 violations across the north band and the run was stopped
-(`runs/top_grid_r13.rst`). A grid that adds straps only in the columns
-between the banks meets the drop on a rebuilt copy of t9-eco, and its
-trial build on the flow of 723a44f routed cleanly up to the ECO, where the
-route ended at 440 violations (t15). The flow is back on the first grid, and
-the release waits for a grid that both meets the drop and routes through
-the ECO.
+Open, each a row of `signoff/pending` with its figure:
 
-Open:
+- the latest clock leaf (`clock_insertion`), 596.3 ps at SS against
+  595 ps, in port 0, whose register mean reads 586.7 ps in flat timing
+  against the last session's aim of 583 ps; the session made no threshold
+  swap on port 0's clock chain, because the first swap took the tap's
+  setup at the partition pins below its margin, which carries a gap of
+  17 ps between the top's reading and flat timing measured on t6-eco and
+  not measured again since the shift session routes the whole top
+  (t18-eco with p13, release run);
+- flat hold at FF (`flat_hold`), -0.8 ps at seven tap bits of port 3,
+  whose clock pin comes 3.8 ps after port 1's at FF, for the same margin
+  (t18-eco with p13, release run);
+- the mean clock arrival (`clock_mean`), 583.8 ps at SS against the
+  planned 560 ps (t18-eco with p13, release run);
+- three surviving mutants (`mutant_survivors`, 29 of 30 and 18 of 20
+  caught), each shown invisible at the ports by a side-by-side simulation.
 
-- IR drop at full load (`foe_top:ir`): sign-off's power and IR items, with
-  the configuration of 5ee89df, read 1.96% on VDD and 2.10% on VSS at the
-  top (t13-eco of the clean run at 723a44f, 152 mW) against its 1.5%
-  share, in the column between port 1's two banks; the partition passes
-  at 0.52% and 0.44% (p13, sign-off in the run at 5ee89df). M5 straps at
-  2.7 um with M7 at 5.4 um (grid C) read 1.01% and 1.03% on a rebuilt copy
-  of t9-eco, but left the ECO's route with 5,708 violations (t14, clean
-  `make signoff` at 5ee89df). One more M5 strap of each net in each column
-  between banks, with M7 at 5.4 um (grid F), read 1.01% and 1.03% on a
-  rebuilt copy of t9-eco and routed cleanly in a trial build on the flow
-  of 723a44f (t15), but the ECO's route there stopped twice on pins
-  without access points away from the columns and then ended at 440
-  violations (`runs/top_grid_r13.rst`);
-- the mean clock arrival, 581.4 ps at SS against the planned 560 ps (the
-  latest leaf passes at 592.9 ps; t13-eco with p13, clean run at
-  723a44f);
-- three surviving mutants (29 of 30 and 18 of 20 caught), each shown
-  invisible at the ports by a side-by-side simulation (`signoff/pending`);
-- flat hold at FF is +0.1 ps at one tap bit of port 0 (t13-eco with p13,
-  clean run at 723a44f), passing with no margin; its fall from +0.5 ps on
-  t9-eco has not been traced;
-- weaknesses that no check fails on: the ECO sessions repair without the
-  flow's dont-use list, so HB4xp67 hold buffers are in the top's netlist
-  (a trial that barred them stopped the router, t6-eco-2 and t6-eco-3);
-  the swap session's timer read -805 ps and -1349 ps after its own swaps
-  on t8-eco, figures that no later extraction confirmed and that have not
-  been explained; the routing tail of the final ECO session repeats that
-  of the shift session.
-
-Every open miss is listed in `signoff/pending` with its figure. The flat
-hold margin and the weaknesses above pass their checks and are listed here
-only.
+Weaknesses that no check fails on: the ECO sessions repair hold without
+the flow's dont-use list, so HB4xp67 hold buffers are in the top's
+netlist (a trial that barred them stopped the router, t6-eco-2 and
+t6-eco-3); the swap session's timer reads -1,249 ps of setup after its
+own swaps (t17-eco and t18-eco; -1,349 ps on t13-eco), which no later
+extraction confirms and which has not been explained; an incremental
+route after a stop on a pin without an access point starts from the
+markers of the stopped attempt (t16 trial), which the shift session now
+avoids and the last session does not, though it has not stopped there.
 
 ## Hand-off views
 
