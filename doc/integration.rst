@@ -39,9 +39,10 @@ abstract and timing models are those that the top was built and signed off
 with (``make port-views``). The target fails when a view cannot be made,
 and its last lines give every view with its size, or FAIL.
 
-The views that ``make views`` wrote from t9-eco and p13 are listed below.
-The run took 5 min 22 s on one thread, most of it in the top's three timing
-model sessions.
+The views that ``make views`` wrote from t18-eco and p13 at release 1.0
+are listed below. The run took 3 min 24 s on one thread, most of it in the
+top's three timing model sessions. It copies the clock report of the
+release run, whose verdict at SS is FAIL on the latest leaf (Section 6).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,7 @@ model sessions.
      - Made by
    * - GDS, top with partitions
      - ``foe_top.gds``
-     - 130.6
+     - 130.1
      - the flow's GDS, checked and completed
    * - GDS, partition
      - ``foe_port.gds``
@@ -77,7 +78,7 @@ model sessions.
      - copied
    * - Netlist, top
      - ``foe_top.v``
-     - 7.7
+     - 7.8
      - ``write_verilog``, without fill, taps and decaps
    * - Netlist, top, physical
      - ``foe_top_physical.v``
@@ -89,7 +90,7 @@ model sessions.
      - as for the top
    * - Parasitics
      - ``foe_top.spef``, ``foe_port.spef``
-     - 101.5 and 38.0
+     - 100.2 and 38.0
      - the flow's extraction, copied
    * - Constraints
      - ``foe_top.func.sdc``, ``foe_top.shift.sdc``, ``foe_port.func.sdc``, ``foe_port.shift.sdc``

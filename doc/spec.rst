@@ -707,9 +707,12 @@ the groups at 572.6 to 588.7 ps with their flops' mean at 582.4 ps, and the
 bank groups at 541.7 to 544.2 ps. The repair that follows
 (``flow/foe_top/eco.tcl``) reads the SDC again on the balanced tree and
 keeps 10 ps of margin for setup and hold, and a session in shift
-(``flow/foe_top/eco_shift.tcl``) repairs hold on the routed wires. The
-detailed router then routes the nets that these sessions changed and keeps
-every other wire.
+(``flow/foe_top/eco_shift.tcl``) repairs hold on the routed wires. Each
+session legalizes its new and resized cells with every other cell locked.
+The shift session then removes every signal wire and routes the whole top
+again from its guides, because with the release grid an incremental route
+of the changed nets stopped on pins without access points (t15-eco, t16).
+The sessions that follow time the new wires from their own extraction.
 
 The repair times the new clock nets with their pin loads alone, and once
 routed its result missed setup by 42 ps on 45 paths inside the scan lanes

@@ -170,6 +170,11 @@ violations. Both levels passed sign-off:
    SIGNOFF PASS foe_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS foe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``signoff run --release`` then passed at ed63191 on the partition (28
+checks, 6 min 45 s) and on the top (30 checks, 37 min 33 s, its DRC deck
+taking 2,244 s), and ``make views`` wrote the 24 hand-off views in 3 min
+24 s.
+
 The top's figures before and after are listed below (sign-off of t17-eco
 and t18-eco, and the own checks of each pass).
 

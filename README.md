@@ -103,9 +103,11 @@ figures as on t17. The stages took the times below, from the make log.
 | Top's ECO, second pass (t18-eco), with its final report and GDS | 56 min |
 | Top's sign-off (10 jobs) beside the own checks (5 CPUs) | 32 min |
 
-`signoff run --release` passed on the partition at ed63191 (28 checks
-passed, 6 min 45 s on 7 CPUs) and on the top (RELEASE_TOP_RELEASE).
-CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs) CI_LINE.
+`signoff run --release` passed at ed63191 on the partition (28 checks
+passed, 6 min 45 s on 7 CPUs) and on the top (30 checks passed, 37 min
+33 s with 6 jobs, beside the release run's own sign-off of the top). CI
+(`.ci/run` from a clean clone, empty HOME, 7 CPUs) passed at fc60b46, the
+release record, in 449 s, and the commits after it change documents only.
 
 Closed in this state:
 
@@ -166,10 +168,9 @@ FF for each level (one OpenROAD session per corner, from the functional
 SDC without a driving cell), the final netlists with and without physical
 cells, the SPEF of each level, the SDC of each mode as sign-off read it,
 and the clock report with every leaf at SS and FF. The target fails and
-names the view when one can't be made. On t9-eco and p13 (`make views` at
-7aa2780) it wrote 24
-views in about 5 minutes (top GDS 130.6 MB, top SPEF 101.5 MB, each top
-Liberty 1.7 MB). Nothing that it writes is committed. The integration
+names the view when one can't be made. On t18-eco and p13 of release 1.0
+it wrote 24 views in 3 min 24 s (top GDS 130.1 MB, top SPEF 100.2 MB,
+each top Liberty 1.7 MB, partition GDS 33.7 MB). Nothing that it writes is committed. The integration
 notes (`doc/integration.rst`) give the outline, pins, supplies, clocks,
 budgets, resets, scan and routing layers from the same runs.
 
@@ -185,7 +186,7 @@ OpenROAD and Yosys), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make signoff` | rebuilds both levels to GDS, the top's ECO included, then runs `signoff` on both and the project's own checks; the partition's sign-off runs beside the top's base flow, and the top's sign-off beside the own checks (Specification, Section 13.3); `SIGNOFF_RECORD=--record` writes both sign-off runs' figures to `runs/signoff.csv`; logs in `build/checks/` |
 | `make port-final`, `make port-views`, `make top-route` | flow stages, each kept in `build/` and redone when its inputs' content changes |
 | `make port-eco` | slew, tap window and hold repair on the routed partition in two rounds, each routing only the nets it changed, then a round that changes threshold flavours only, written as the flow variant `eco`, the partition of record |
-| `make top-eco` | clock balance, repair in function mode and hold repair in shift on the routed top, a route of the changed nets only, threshold swaps on the routed database, and a final session (partition clock chains, hold buffers on setup paths, slew, hold across the partition boundary) that routes the nets it changed, written as the flow variant `eco` with its own final report and GDS |
+| `make top-eco` | clock balance, repair in function mode and hold repair in shift on the routed top with every unchanged cell locked, a route of the whole top from its guides, threshold swaps on the routed database, and a final session (partition clock chains, hold buffers on setup paths, slew, hold across the partition boundary) that routes the nets it changed, written as the flow variant `eco` with its own final report and GDS |
 | `make views` | the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, clock report) |
 | `make utilization` | the floorplan and utilization check of both levels, on the placed and the routed databases |
 | `make model`, `make cases` | the reference model's checks; regenerates `tests/cases/` |
