@@ -148,15 +148,23 @@ Open, each a row of `signoff/pending` with its figure:
 - three surviving mutants (`mutant_survivors`, 29 of 30 and 18 of 20
   caught), each shown invisible at the ports by a side-by-side simulation.
 
-Weaknesses that no check fails on: the ECO sessions repair hold without
-the flow's dont-use list, so HB4xp67 hold buffers are in the top's
-netlist (a trial that barred them stopped the router, t6-eco-2 and
-t6-eco-3); the swap session's timer reads -1,249 ps of setup after its
-own swaps (t17-eco and t18-eco; -1,349 ps on t13-eco), which no later
-extraction confirms and which has not been explained; an incremental
-route after a stop on a pin without an access point starts from the
-markers of the stopped attempt (t16 trial), which the shift session now
-avoids and the last session does not, though it has not stopped there.
+Weaknesses that no check fails on are listed below.
+
+- The ECO sessions repair hold without the flow's dont-use list, so
+  HB4xp67 hold buffers are in the top's netlist. A trial that barred them
+  stopped the router (t6-eco-2 and t6-eco-3).
+- The swap session's timer reads -1,249 ps of setup after its own swaps
+  (t17-eco and t18-eco, -1,349 ps on t13-eco). No later extraction
+  confirms it, and it has not been explained.
+- An incremental route after a stop on a pin without an access point
+  starts from the markers of the stopped attempt (t16 trial). The shift
+  session no longer routes incrementally, and the last session, which
+  still does, has not stopped there.
+- The clock report and flat timing cover SS and FF. TT is not run.
+- The release run did not start at ed63191 itself. Its earlier stages ran
+  at 6f3ff17 and 1cb071e, whose differences from ed63191 lie in the top's
+  ECO alone, and the stamps found them up to date. A `make signoff` from a
+  fresh checkout of ed63191 has not been run.
 
 ## Hand-off views
 
