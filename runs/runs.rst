@@ -758,3 +758,15 @@ means that the figure does not exist at that stage.
      - 0
      - 8,850
      - ``top_release_r14.rst``
+   * - t19 (trial)
+     - last ECO session of ed63191 with an input setup gap of 14 ps, on a copy of t18's build (not in the flow)
+     - ``foe_top``
+     - 2
+     - last session and final report only; flat timing and the clock report pass (latest leaf 590.7 ps, flat hold at FF 0.0 ps); sign-off not run
+     - +4.3 (flat)
+     - 0
+     - 0.0 (flat, FF)
+     - 0
+     - 0 (ECO router)
+     - not read
+     - ``top_release_r14.rst``

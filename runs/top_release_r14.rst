@@ -221,16 +221,47 @@ t6-eco. On t18-eco that gap is about 14 ps: the session read 24.7, 19.3,
 21.2 and 21.2 ps at the four partitions' pins, and flat timing read 10.3,
 5.2, 7.0 and 7.4 ps at their tap registers. The latest leaf and the flat
 hold miss at FF, both caused by the partitions' late arrival, are listed
-as ``clock_insertion`` and ``flat_hold`` in ``signoff/pending``. Measuring
-the input setup gap on the full route, as was done for the partition gaps,
-is the next step, and it needs the ECO stage again (about 56 minutes).
+as ``clock_insertion`` and ``flat_hold`` in ``signoff/pending``. Section 7
+measures the input setup gap on the full route, as was done for the
+partition gaps.
 
 The routed top of release 1.0 is shown below (wires drawn, run t18-eco).
 
 .. image:: foe_top_route_r14.png
    :width: 100%
 
-7. Not run
+7. Input setup gap of the full route (t19 trial)
+================================================
+
+After the release, the last session alone was run again on a copy of the
+release build, from t18-eco's swap database, with the input setup gap set
+to 14 ps (``ECO_FINAL_INPUT_SETUP_GAP``, margin 16 ps). It then made six
+swaps on the partitions' clock chains, and its route ended with 0
+violations:
+
+.. code-block:: text
+
+   final: u_port0 after, mean 577.9 ps at SS with its gap, clock pin 234.0 ps at FF, tap setup 16.3 ps
+   final: u_port1 after, mean 581.1 ps at SS with its gap, clock pin 234.2 ps at FF, tap setup 19.3 ps
+   final: u_port2 after, mean 579.1 ps at SS with its gap, clock pin 236.6 ps at FF, tap setup 17.7 ps
+   final: u_port3 after, mean 579.8 ps at SS with its gap, clock pin 236.8 ps at FF, tap setup 17.3 ps
+
+The project's flat timing and clock report on the trial's netlist and SPEF
+both passed:
+
+.. code-block:: text
+
+   FLAT slow setup_wns_ps 4.3 tns_ps 0.0 failing 0 hold_wns_ps 17.7 tns_ps 0.0 failing 0 parasitics spef
+   FLAT fast setup_wns_ps 96.9 tns_ps 0.0 failing 0 hold_wns_ps 0.0 tns_ps 0.0 failing 0 parasitics spef
+   CLOCK slow  insertion_ps                  590.7  latest leaf, limit 595 at slow
+   CLOCK slow  mean_ps                       581.2  aim about 560 at slow
+
+Flat hold at FF is met with no margin. Sign-off was not run on the trial,
+and the gap is not in the flow, so release 1.0 keeps the two misses. The
+change goes into ``flow/foe_top/eco.mk`` with the ECO stage and a
+``make signoff`` from a fresh checkout.
+
+8. Not run
 ==========
 
 No trial measured the new input setup gap before the release. The first

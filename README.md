@@ -142,7 +142,11 @@ Open, each a row of `signoff/pending` with its figure:
   (t18-eco with p13, release run);
 - flat hold at FF (`flat_hold`), -0.8 ps at seven tap bits of port 3,
   whose clock pin comes 3.8 ps after port 1's at FF, for the same margin
-  (t18-eco with p13, release run);
+  (t18-eco with p13, release run). A trial of the last session alone with
+  the gap measured on the full route, 14 ps (t19, on a copy of the release
+  build, not in the flow, sign-off not run), read the latest leaf at
+  590.7 ps and flat hold at FF at 0.0 ps, and is the next change to the
+  flow;
 - the mean clock arrival (`clock_mean`), 583.8 ps at SS against the
   planned 560 ps (t18-eco with p13, release run);
 - three surviving mutants (`mutant_survivors`, 29 of 30 and 18 of 20
