@@ -107,7 +107,8 @@ figures as on t17. The stages took the times below, from the make log.
 passed, 6 min 45 s on 7 CPUs) and on the top (30 checks passed, 37 min
 33 s with 6 jobs, beside the release run's own sign-off of the top). CI
 (`.ci/run` from a clean clone, empty HOME, 7 CPUs) passed at fc60b46, the
-release record, in 449 s, and the commits after it change documents only.
+release record, in 449 s, and at 0405dbd, the record of trial t19, in
+437 s.
 
 Closed in this state:
 
