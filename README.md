@@ -35,32 +35,32 @@ arrives at 596.3 ps against 595 ps, and flat timing of both netlists reads
 -0.8 ps of hold at FF at seven tap bits of port 3. Both stand in
 `signoff/pending`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, RTL of 9f3443e, release run |
-| Load word latency, no contention | 80 cycles | 48 | bench `workload`, RTL of 9f3443e, release run |
-| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits), with the top's share of the clock path in the SDC | p13, release run |
-| Hold, partition | >= 0 | +2.2 ps at FF, both modes | p13, release run |
-| Setup at SS, top | WNS >= 0 | +7.5 ps func SS (TT +63.6 ps, FF +99.1 ps); shift +5.19 ns | t18-eco, release run |
-| Hold, top | >= 0 | +7.1 ps at FF in shift, +7.9 ps in func; +16.7 ps func SS, +13.8 ps func TT | t18-eco, release run |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass at both levels, every corner and mode | p13 and t18-eco, release run |
-| Flat timing across the hierarchy | >= 0 | SS setup +5.2 ps, SS hold +13.9 ps, FF setup +97.0 ps; FF hold -0.8 ps at `u_port3/tap_sample[141]`, 7 endpoints (open) | t18-eco with p13, release run (`scripts/flat_timing.tcl`) |
-| clk_core insertion | every leaf at most 595 ps at SS, mean about 560 ps | latest 596.3 ps (`u_port0/u_despread_y.pairs[8].imag_part[0]`, open), earliest 574.9 ps, mean 583.8 ps at SS; latest 370.4 ps at FF | t18-eco with p13, release run (`scripts/clock_report.tcl`) |
-| Skew across the block, within a partition | 100 ps, 80 ps | 21.4 ps SS, 25.1 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 581.1 to 586.7 ps at SS | t18-eco with p13, release run |
-| Regional gate outputs | within 40 ps | 0.7 ps SS, 0.9 ps FF | t18-eco with p13, release run |
-| Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 38.6 ps SS (needed -12.9 ps), 36.1 ps FF (needed 26.4 ps) | t18-eco with p13, release run |
-| SLVT share | 35% of cells | 21.58% of 174,614 (partition 29.65%, top 7.73%) | t18-eco with p13, release run |
-| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed | p13, release run |
-| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um, 11.946 um below the band | t18 and t18-eco, release run |
-| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p13 and t18-eco, `scripts/check_floorplan.tcl` in the release run |
-| Routing, DRC, LVS | no violation; clean | both levels: routing check, LVS and the DRC deck pass | p13 and t18-eco, release run |
-| IR drop | 1.5% per level, at full load | partition 0.52% (VDD) and 0.44% (VSS) at 22.6 mW; top 1.02% and 1.03% at 193.3 mW, each partition counted at 22.57 mW | p13 and t18-eco, release run (full-load window 1,781 to 5,190 ns) |
-| Idle standard-cell power | 18% of full load | 6.46% (316.5 mW full, 20.4 mW idle, TT, extracted parasitics of both levels) | t18-eco with p13, release run (`scripts/idle_power.sh`) |
-| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 and t18-eco, release run |
-| Reset: no unknown control output | none | 0 unknown samples (PASS) | RTL of 9f3443e, release run (`scripts/reset_xcheck.sh`) |
-| Coverage | 90% lines and branches | 100% and 100% at the top | RTL of 9f3443e, release run |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | RTL of 9f3443e, release run |
-| Cells, top | 53,441 planned (Specification, Section 2.6), ceiling 107,000 | 53,441 own cells in the synthesized netlist | t18 synthesis, release run |
+| Throughput per port | 256 cycles per acquisition | 256 | bench `workload`, RTL of 9f3443e, release run at ed63191 |
+| Load word latency, no contention | 80 cycles | 48 | bench `workload`, RTL of 9f3443e, release run at ed63191 |
+| Setup at SS, partition | WNS >= 0 | +0.2 ps (func, tap bits), with the top's share of the clock path in the SDC | p13, release run at ed63191 |
+| Hold, partition | >= 0 | +2.2 ps at FF, both modes | p13, release run at ed63191 |
+| Setup at SS, top | WNS >= 0 | +7.5 ps func SS (TT +63.6 ps, FF +99.1 ps); shift +5.19 ns | t18-eco, release run at ed63191 |
+| Hold, top | >= 0 | +7.1 ps at FF in shift, +7.9 ps in func; +16.7 ps func SS, +13.8 ps func TT | t18-eco, release run at ed63191 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | pass at both levels, every corner and mode | p13 and t18-eco, release run at ed63191 |
+| Flat timing across the hierarchy | >= 0 | SS setup +5.2 ps, SS hold +13.9 ps, FF setup +97.0 ps; FF hold -0.8 ps at `u_port3/tap_sample[141]`, 7 endpoints (open) | t18-eco with p13, release run at ed63191 (`scripts/flat_timing.tcl`) |
+| clk_core insertion | every leaf at most 595 ps at SS, mean about 560 ps | latest 596.3 ps (`u_port0/u_despread_y.pairs[8].imag_part[0]`, open), earliest 574.9 ps, mean 583.8 ps at SS; latest 370.4 ps at FF | t18-eco with p13, release run at ed63191 (`scripts/clock_report.tcl`) |
+| Skew across the block, within a partition | 100 ps, 80 ps | 21.4 ps SS, 25.1 ps FF; 15.7 ps SS and 13.4 ps FF in each partition; partitions' means 581.1 to 586.7 ps at SS | t18-eco with p13, release run at ed63191 |
+| Regional gate outputs | within 40 ps | 0.7 ps SS, 0.9 ps FF | t18-eco with p13, release run at ed63191 |
+| Bank clocks ahead of their registers | the lead that the banks' hold needs (Specification, Section 6), aim about 40 ps | 38.6 ps SS (needed -12.9 ps), 36.1 ps FF (needed 26.4 ps) | t18-eco with p13, release run at ed63191 |
+| SLVT share | 35% of cells | 21.58% of 174,614 (partition 29.65%, top 7.73%) | t18-eco with p13, release run at ed63191 |
+| Utilization at placement, partition | 58% | 58.0% placed, 63.5% routed | p13, release run at ed63191 |
+| Utilization at placement, top; die area; channels | 52%; 69,400 to 73,600 um2; 12 um | 51.8% placed (36,930 of 71,238 um2), 53.1% routed; die 71,555 um2; channels 11.916 um, 11.946 um below the band | t18 and t18-eco, release run at ed63191 |
+| Routing layers | M1-M6 partition, M1-M7 top | partition M2-M6; top M2-M7 | p13 and t18-eco, `scripts/check_floorplan.tcl` in the release run at ed63191 |
+| Routing, DRC, LVS | no violation; clean | both levels: routing check, LVS and the DRC deck pass | p13 and t18-eco, release run at ed63191 |
+| IR drop | 1.5% per level, at full load | partition 0.52% (VDD) and 0.44% (VSS) at 22.6 mW; top 1.02% and 1.03% at 193.3 mW, each partition counted at 22.57 mW | p13 and t18-eco, release run at ed63191 (full-load window 1,781 to 5,190 ns) |
+| Idle standard-cell power | 18% of full load | 6.46% (316.5 mW full, 20.4 mW idle, TT, extracted parasitics of both levels) | t18-eco with p13, release run at ed63191 (`scripts/idle_power.sh`) |
+| Scan | full scan, all chains | partition 8 of 8 chains, top 40 of 40 chains (20,071 flops) pass the shift simulation | p13 and t18-eco, release run at ed63191 |
+| Reset: no unknown control output | none | 0 unknown samples (PASS) | RTL of 9f3443e, release run at ed63191 (`scripts/reset_xcheck.sh`) |
+| Coverage | 90% lines and branches | 100% and 100% at the top | RTL of 9f3443e, release run at ed63191 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (3 survivors, listed) | RTL of 9f3443e, release run at ed63191 |
+| Cells, top | 53,441 planned (Specification, Section 2.6), ceiling 107,000 | 53,441 own cells in the synthesized netlist | t18 synthesis, release run at ed63191 |
 | Seeded tracker | every seed within 35 degrees, every payload symbol within 45 degrees | worst seed 22.8 degrees, payload 23.5 degrees (R = 6); 5.4 and 7.3 degrees at the built R = 2 | `make model` at 00e9892 |
 
 ## Closed and open
@@ -121,10 +121,10 @@ Closed in this state:
   part of CI, mutants 29 of 30 and 18 of 20);
 - the outline and utilization of both levels at placement, the channels
   and the floorplan items, placed and routed;
-- SIGNOFF PASS at both levels in the release run, with power and IR drop
+- SIGNOFF PASS at both levels in the release run at ed63191, with power and IR drop
   read over the workload's full-load window, setup and hold met in both
   modes at SS, TT and FF, and `signoff run --release` passing on both;
-- the own checks of the release run other than the two below: flat timing
+- the own checks of the release run at ed63191 other than the two below: flat timing
   at SS and setup at FF, the clock report's skew, gate output spread and
   banks' lead, idle power, SLVT share, utilization and channels, scan
   shift of every chain and the four-state reset check;
@@ -140,18 +140,19 @@ Open, each a row of `signoff/pending` with its figure:
   setup at the partition pins below its margin, which carries a gap of
   17 ps between the top's reading and flat timing measured on t6-eco and
   not measured again since the shift session routes the whole top
-  (t18-eco with p13, release run);
+  (t18-eco with p13, release run at ed63191);
 - flat hold at FF (`flat_hold`), -0.8 ps at seven tap bits of port 3,
   whose clock pin comes 3.8 ps after port 1's at FF, for the same margin
-  (t18-eco with p13, release run). A trial of the last session alone with
+  (t18-eco with p13, release run at ed63191). A trial of the last session alone with
   the gap measured on the full route, 14 ps (t19, on a copy of the release
-  build, not in the flow, sign-off not run), read the latest leaf at
+  build with the flow of ed63191 and the gap overridden, not in the flow, sign-off not run), read the latest leaf at
   590.7 ps and flat hold at FF at 0.0 ps, and is the next change to the
   flow;
 - the mean clock arrival (`clock_mean`), 583.8 ps at SS against the
-  planned 560 ps (t18-eco with p13, release run);
+  planned 560 ps (t18-eco with p13, release run at ed63191);
 - three surviving mutants (`mutant_survivors`, 29 of 30 and 18 of 20
-  caught), each shown invisible at the ports by a side-by-side simulation.
+  caught in the release run at ed63191), each shown invisible at the ports
+  by a side-by-side simulation.
 
 Weaknesses that no check fails on are listed below.
 
@@ -182,6 +183,7 @@ SDC without a driving cell), the final netlists with and without physical
 cells, the SPEF of each level, the SDC of each mode as sign-off read it,
 and the clock report with every leaf at SS and FF. The target fails and
 names the view when one can't be made. On t18-eco and p13 of release 1.0
+(ed63191)
 it wrote 24 views in 3 min 24 s (top GDS 130.1 MB, top SPEF 100.2 MB,
 each top Liberty 1.7 MB, partition GDS 33.7 MB). Nothing that it writes is committed. The integration
 notes (`doc/integration.rst`) give the outline, pins, supplies, clocks,
