@@ -6,9 +6,9 @@
 # Clock
 # ----------------------------------------------------------------------------
 
-# In shift the top's clock multiplexer puts scan_clk on gclk_pN. Capture is
-# not a separate mode: it runs on the same clock with scan_en low, and the
-# functional mode at 888 ps covers it.
+# In shift the top's clock multiplexer puts scan_clk on gclk_pN. Capture runs
+# on the same clock with scan_en low, so this mode leaves scan_en free and
+# times both the shift and the capture paths at scan_clk.
 create_clock -name scan_clk -period 10000 [get_ports clk]
 
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
@@ -32,9 +32,10 @@ if {![info exists ::foe_write_views]} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift holds both test controls high, so every scan flop takes SI.
+# test_mode is high for the whole test. scan_en is free: it is an input of
+# the scan_clk domain with the tester budget below, timed for setup and hold
+# at the SE pin of every scan flop.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates

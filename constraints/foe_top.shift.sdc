@@ -7,8 +7,9 @@
 # ----------------------------------------------------------------------------
 
 # Both clock multiplexers select scan_clk, and every regional gate is forced
-# on through its test enable. Capture is not a separate mode: it runs on the
-# same clock with scan_en low, and the functional mode at 888 ps covers it.
+# on through its test enable. Capture runs on the same clock with scan_en
+# low, so this mode leaves scan_en free and times both the shift and the
+# capture paths at scan_clk.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
@@ -18,10 +19,11 @@ set_clock_uncertainty -hold  10 [get_clocks scan_clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift holds both test controls high, so the multiplexers pass scan_clk,
-# the gates are open and every scan flop takes SI.
+# test_mode is high for the whole test, so the multiplexers pass scan_clk and
+# the gates are open. scan_en is free: it is an input of the scan_clk domain
+# with the tester budget below, timed for setup and hold at the SE pin of
+# every scan flop of the top and at the partitions' scan_en pins.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
