@@ -16,6 +16,7 @@ module foe_cross_fifo #(
     input                  read_clk,
     input                  read_clear,
     input                  read_pop,
+    input                  read_held,
     output [ADDR_BITS:0]   read_count,
     output [WIDTH-1:0]     read_head
 );
@@ -110,6 +111,8 @@ module foe_cross_fifo #(
     wire [PTR_BITS-1:0]  write_gray_sync;
     wire [PTR_BITS-1:0]  write_seen_next;
     wire [PTR_BITS-1:0]  read_ptr_next;
+    wire [PTR_BITS-1:0]  read_ptr_kept;
+    wire [PTR_BITS-1:0]  release_ptr_next;
 
     foe_sync #(
         .WIDTH (PTR_BITS)
@@ -126,17 +129,21 @@ module foe_cross_fifo #(
     endgenerate
 
     assign read_ptr_next = read_ptr_q + {{(PTR_BITS-1){1'b0}}, read_pop};
+    assign read_ptr_kept = read_clear ? {PTR_BITS{1'b0}} : read_ptr_next;
     assign read_count    = write_seen_q - read_ptr_q;
     assign read_head     = memory_q[read_ptr_q[ADDR_BITS-1:0]];
 
+    // The pointer returned to the writer counts a place free only when the
+    // reader has let its word go. read_held is the reader's flag for the next
+    // cycle: a popped word that it still presents keeps its place, also
+    // across a clear, in which case the returned pointer stands one below 0.
+    // A pop and a release each move the returned pointer by at most one, and
+    // never in opposite directions, so it keeps a one-bit Gray step.
+    assign release_ptr_next = read_ptr_kept - {{(PTR_BITS-1){1'b0}}, read_held};
+
     always @(posedge read_clk) begin
-        if (read_clear) begin
-            read_ptr_q  <= {PTR_BITS{1'b0}};
-            read_gray_q <= {PTR_BITS{1'b0}};
-        end else begin
-            read_ptr_q  <= read_ptr_next;
-            read_gray_q <= read_ptr_next ^ (read_ptr_next >> 1);
-        end
+        read_ptr_q  <= read_ptr_kept;
+        read_gray_q <= release_ptr_next ^ (release_ptr_next >> 1);
     end
 
     always @(posedge read_clk) begin

@@ -17,7 +17,8 @@ module foe_mac_tx #(
 
     input  [ADDR_BITS:0] fifo_count,
     input  [64:0]        fifo_head,
-    output               fifo_pop
+    output               fifo_pop,
+    output               fifo_held
 );
 
     localparam [63:0] TRUNCATION_WORD = {8'hFF, 56'd0};
@@ -88,6 +89,25 @@ module foe_mac_tx #(
             last_q  <= 1'b0;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Queue place of the presented word
+    // ------------------------------------------------------------------------
+
+    // A word from the FIFO keeps its place in the transmit queue until
+    // mac_tx_ready takes it, also while a core reset clears the FIFO. The
+    // FIFO reads the flag's next value, so the place is returned in the
+    // cycle of the handshake. A truncation word takes no place.
+    reg  held_q;
+    wire held_next;
+
+    assign held_next = ~reset & (load_fifo | (held_q & ~slot_free));
+
+    always @(posedge clk) begin
+        held_q <= held_next;
+    end
+
+    assign fifo_held = held_next;
 
     assign mac_tx_data  = data_q;
     assign mac_tx_last  = last_q;

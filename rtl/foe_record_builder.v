@@ -69,14 +69,15 @@ module foe_record_builder (
     // are dropped if the queue has no room. Sequencer errors and parser
     // records wait for a free cycle, in that order.
 
-    // The word waiting on the transmit port has already left the FIFO, so
-    // the FIFO takes at most 15 words and the queue holds 16 in all.
+    // The FIFO's free count already takes off the word presented on the
+    // transmit port (foe_mac_tx keeps its place until it is taken), so a
+    // record is queued whenever its words fit in the count.
     assign pick_event  = event_valid;
     assign pick_error  = ~event_valid & error_valid & ~reset;
     assign pick_parser = ~event_valid & ~error_valid & record_valid & ~reset;
     assign picked      = pick_event | pick_error | pick_parser;
     assign two_words   = pick_event & ~event_abort;
-    assign fits        = fifo_free - write_count_q >= (two_words ? 5'd3 : 5'd2);
+    assign fits        = fifo_free - write_count_q >= (two_words ? 5'd2 : 5'd1);
     assign queue       = picked & fits & ~reset;
 
     assign error_grant  = pick_error;

@@ -206,6 +206,7 @@ module foe_top (
         .read_clk     (root_clk_core),
         .read_clear   (core_clear),
         .read_pop     (rx_pop),
+        .read_held    (1'b0),
         .read_count   (rx_count),
         .read_head    (rx_head)
     );
@@ -330,6 +331,7 @@ module foe_top (
         .clk               (root_clk_core),
         .reset             (reset_core),
         .gate_force        (gate_force),
+        .time_sync         (time_sync),
         .sync_pulse        (sync_pulse),
         .epoch             (epoch),
         .running           (running),
@@ -386,6 +388,7 @@ module foe_top (
     wire [4:0]  tx_count;
     wire [64:0] tx_head;
     wire        tx_pop;
+    wire        tx_held;
 
     foe_record_builder u_records (
         .clk               (root_clk_core),
@@ -434,6 +437,7 @@ module foe_top (
         .read_clk     (root_clk_mac),
         .read_clear   (mac_clear),
         .read_pop     (tx_pop),
+        .read_held    (tx_held),
         .read_count   (tx_count),
         .read_head    (tx_head)
     );
@@ -451,7 +455,8 @@ module foe_top (
         .mac_tx_ready (mac_tx_ready),
         .fifo_count   (tx_count),
         .fifo_head    (tx_head),
-        .fifo_pop     (tx_pop)
+        .fifo_pop     (tx_pop),
+        .fifo_held    (tx_held)
     );
 
     // ========================================================================
