@@ -48,10 +48,11 @@ ECO_CLOCK_TOP_LEAD    ?= 6
 # shift session routes the whole top again, they are those of t17-eco, where
 # port 0's latest leaf read 596.3 ps with the gaps of the incremental route
 # (2.4 7.9 3.1 2.8 on t8-eco). The spread bounds the partitions' clock pins
-# at FF (t8-eco). The other gaps
-# are the amounts by which the top alone read the boundary better than flat
-# timing of both netlists on t6-eco with p13: hold of the partitions' inputs
-# and of the accumulate bus at FF, setup of the partitions' inputs at SS.
+# at FF (t8-eco). The other gaps are the amounts by which the top alone read
+# the boundary better than flat timing of both netlists: hold of the
+# partitions' inputs and of the accumulate bus at FF (t6-eco with p13), and
+# setup of the partitions' inputs at SS (t18-eco, after the shift session's
+# full route; 17 ps on t6-eco left port 0's clock chain unswapped).
 ECO_FINAL_PARTITION_MEAN  ?= 583
 ECO_FINAL_PARTITION_GAPS  ?= 7.2 7.7 7.6 7.9
 ECO_FINAL_PARTITION_FAST_SPREAD ?= 1.0
@@ -60,7 +61,7 @@ ECO_FINAL_PARTITION_FAST_SPREAD ?= 1.0
 ECO_FINAL_LEAF_LIMIT      ?= 592
 ECO_FINAL_INPUT_HOLD_GAP  ?= 11
 ECO_FINAL_OUTPUT_HOLD_GAP ?= 15
-ECO_FINAL_INPUT_SETUP_GAP ?= 17
+ECO_FINAL_INPUT_SETUP_GAP ?= 14
 ECO_FINAL_SETUP_MARGIN    ?= 2
 ECO_FINAL_HOLD_MARGIN     ?= 2
 
