@@ -521,8 +521,8 @@ open miss of the release. The tap's budget leaves the chip no margin.
 
 In shift every data input and output has 4,000 ps of the 10 ns ``scan_clk``
 period, with the same drivers, loads, derates and uncertainty
-(``constraints/foe_top.shift.sdc``). The resets are then timed as plain
-inputs of ``scan_clk``, with a hold check.
+(``constraints/foe_top.shift.sdc``). The resets and ``scan_en`` are then
+timed as plain inputs of ``scan_clk``, with a hold check.
 
 8. Resets
 =========
@@ -596,12 +596,17 @@ given below.
    * - ``test_mode``
      - static, 1 selects ``scan_clk`` on both clock trees and forces every regional gate on, 0 in functional mode
    * - ``scan_en``
-     - 1 shifts and 0 captures, timed against ``scan_clk``
+     - 1 shifts and 0 captures, an input of the ``scan_clk`` domain
    * - ``scan_clk``
      - tester clock, 100 MHz, for shift and capture
 
-Capture runs on ``scan_clk`` with ``scan_en`` low and is covered by the
-functional timing at 888 ps. Sign-off times the shift mode at SS, TT and FF.
+Capture runs on ``scan_clk`` with ``scan_en`` low. The shift mode leaves
+``scan_en`` free with the tester's 4,000 ps (4,500 ps at the partition's pin),
+so sign-off times its setup and hold at every SE pin and at the partitions'
+``scan_en`` pins, and times the shift and capture paths together, at SS, TT
+and FF. ``test_mode`` is held by case analysis in both modes (0 in func, 1 in
+shift), so no session times it. It must be set before a test starts and kept
+until the test ends.
 
 10. Routing layers
 ==================

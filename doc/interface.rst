@@ -482,14 +482,18 @@ Bit 52 (dropped) is 1 in the first record sent after one or more records were
 dropped. A malformed packet's error record carries port 0, tag 0, epoch 0 and
 start time 0.
 
-The transmit queue holds 16 words. A record is queued whole or not at all: a
-result, error or read response that finds too little room is dropped and
-counted in ``RECORD_DROPS`` or ``READ_DROPS``. Records that are queued, or
-produced, while a reset of either domain empties the transmit path are lost
-with it and are neither counted nor flagged. Load words and the receive
-parser never wait for the transmit stream. Records produced in the same cycle
-are queued results first (lower port first), then sequencer errors, then
-parser records.
+The transmit queue holds 16 words. Its places count the words waiting to be
+sent and the word presented on ``mac_tx_data``, which keeps its place until
+``mac_tx_ready`` takes it, also when it is held across a core reset (Section
+3.3). A truncation word takes no place. A place is free again for a new record
+within 5 ``clk_core`` cycles of the ``clk_mac`` edge at which its word is
+taken. A record is queued whole or not at all: a result, error or read response
+that finds too little room is dropped and counted in ``RECORD_DROPS`` or
+``READ_DROPS``. Records that are queued, or produced, while a reset of either
+domain empties the transmit path are lost with it and are neither counted nor
+flagged. Load words and the receive parser never wait for the transmit stream.
+Records produced in the same cycle are queued results first (lower port first),
+then sequencer errors, then parser records.
 
 9. Acquisition arithmetic
 =========================

@@ -264,14 +264,16 @@ The block has two modes, set as shown below.
 Mode     ``test_mode``  ``scan_en``  Clocking
 =======  =============  ===========  ================================================
 func     0              0            ``clk_core`` and ``clk_mac``, gates by enable
-shift    1              1            ``scan_clk`` at both roots, every gate forced on
+shift    1              free         ``scan_clk`` at both roots, every gate forced on
 =======  =============  ===========  ================================================
 
 In shift, a clock multiplexer at each of the two clock roots selects
 ``scan_clk``, and every clock gate is forced on through its test enable.
-Capture is not a separate mode, and the SDC says so. Capture runs on
-``scan_clk`` at 100 MHz through the same trees as shift, so its setup is far
-looser than in func.
+``scan_en`` is 1 while the chains shift and 0 for a capture, which runs on
+``scan_clk`` through the same trees. Capture is therefore not a separate mode.
+The shift constraints leave ``scan_en`` free as an input of the ``scan_clk``
+domain with the tester's budget, so sign-off times it for setup and hold at
+every SE pin, together with the shift and capture paths.
 
 5. Data path and pipeline
 =========================
