@@ -22,7 +22,8 @@ set_clock_uncertainty -hold  10 [get_clocks scan_clk]
 # test_mode is high for the whole test, so the multiplexers pass scan_clk and
 # the gates are open. scan_en is free: it is an input of the scan_clk domain
 # with the tester budget below, timed for setup and hold at the SE pin of
-# every scan flop of the top and at the partitions' scan_en pins.
+# every scan flop of the top. Each partition times its own SE pins from its
+# scan_en pin in its shift mode, with 0.5 ns more for the top's wiring.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

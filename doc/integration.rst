@@ -602,9 +602,9 @@ given below.
 
 Capture runs on ``scan_clk`` with ``scan_en`` low. The shift mode leaves
 ``scan_en`` free with the tester's 4,000 ps (4,500 ps at the partition's pin),
-so sign-off times its setup and hold at every SE pin and at the partitions'
-``scan_en`` pins, and times the shift and capture paths together, at SS, TT
-and FF. ``test_mode`` is held by case analysis in both modes (0 in func, 1 in
+so sign-off times its setup and hold at every SE pin, the top's in the top's
+session and each partition's in the partition's own, and times the shift and
+capture paths together, at SS, TT and FF. ``test_mode`` is held by case analysis in both modes (0 in func, 1 in
 shift), so no session times it. It must be set before a test starts and kept
 until the test ends.
 
