@@ -117,15 +117,18 @@ While the logic behind a port is in reset the port accepts nothing:
 ``mac_rx_ready`` is low while the ``clk_mac`` receive stage or its FIFO is in
 reset or being emptied, and ``mac_tx_valid`` is low while the transmit stage is
 in reset. Taps and ``time_sync`` are ignored while the core is in reset.
-``load_pN_valid`` is 0 from the first cycle of a core reset until a new
-acquisition completes.
+``load_pN_valid`` is 0 from the cycle in which the core reset takes effect
+until a new acquisition completes.
 
 The core reset takes effect within 6 ``clk_core`` cycles of the falling edge of
-``rst_core_n`` and ends within 6 cycles of its rising edge. Transfers are
-accepted again as follows: ``mac_rx_ready`` may rise from the fourth
-``clk_mac`` cycle after the later of the two resets ends, and burst map entries
-are served once the core has been out of reset for 32 cycles. An entry that
-arrives earlier is held in the receive FIFO until then.
+``rst_core_n`` and ends within 6 cycles of its rising edge. The MAC reset
+takes effect within 5 ``clk_mac`` cycles of the falling edge of ``rst_mac_n``
+and ends within 5 cycles of its rising edge. Transfers are accepted again as
+follows: ``mac_rx_ready`` may rise from the fourth ``clk_mac`` cycle after the
+later of the two resets ends, and burst map entries are served once the core
+has been out of reset for 32 cycles, at most 38 cycles after the rising edge
+of ``rst_core_n``. An entry that arrives earlier is held in the receive FIFO
+until then.
 
 3.3 Cut packets and records
 ---------------------------
@@ -396,6 +399,9 @@ deliver each at least 64 cycles before its start.
      - epoch ended
      - a queued entry of the old epoch at ``time_sync``
 
+When several codes apply, the first of 4, 6, 7, 1, 2, 3 is given. An entry
+still starts when ``time_sync`` is high in the cycle with T = S.
+
 The "previous accepted entry" of a port is the last entry that entered its
 queue, whether still queued or already started, until a ``time_sync``
 clears it.
@@ -428,7 +434,8 @@ is the header, whose bits 63:56 give the type. Unused bits must be 0.
    * - 0x02
      - register write
      - 47:40 first address
-     - one or more data words, bits 31:0, written to consecutive addresses
+     - one or more data words, bits 31:0, written to consecutive addresses,
+       wrapping from 0xFF to 0x00
    * - 0x03
      - register read
      - 47:40 address
@@ -439,11 +446,13 @@ bits 51:48 and the start time in bits 31:0. Bits 63:56, 52 and 47:32 are
 reserved.
 
 A packet of an unknown type, a burst map or write header with
-``mac_rx_last``, and a read header without it, are malformed: the words up to
-and including the next ``mac_rx_last`` are dropped and one error record with
-code 4 is sent. A malformed entry inside a good burst map packet is dropped
-alone. Words are parsed in arrival order, so a read that follows a write to
-the same register returns the written value.
+``mac_rx_last``, a read header without it, and a header or write data word
+with an unused bit set are malformed. The words from the faulty one up to and
+including the next ``mac_rx_last`` are dropped, and one error record with
+code 4 is sent. Data words before a faulty one are written. A malformed entry
+inside a good burst map packet is dropped alone. Words are parsed in arrival
+order, so a read that follows a write to the same register returns the written
+value. A read response is queued or dropped before the next word is parsed.
 
 8. Transmit stream
 ==================
@@ -478,9 +487,10 @@ word give the type.
      - 1
      - all other bits 0 (Section 3.3)
 
-Bit 52 (dropped) is 1 in the first record sent after one or more records were
-dropped. A malformed packet's error record carries port 0, tag 0, epoch 0 and
-start time 0.
+Bit 52 (dropped) is 1 in the first record queued after one or more records
+were dropped. A malformed packet's error record carries port 0, tag 0, epoch 0
+and start time 0, and a malformed entry's record carries its own port, epoch,
+tag and start time.
 
 The transmit queue holds 16 words. Its places count the words waiting to be
 sent and the word presented on ``mac_tx_data``, which keeps its place until
@@ -661,7 +671,9 @@ reads of unused addresses return 0.
      - ``THRESHOLDN``
      - RW
      - 0
-     - bits 16:0, low-level limit on the peak magnitude M of port N
+     - bits 16:0, low-level limit on the peak magnitude M of port N, compared
+       when the peak of a burst is refined, so a write during a burst applies
+       to it or to the next
    * - 0x10
      - ``RECORD_DROPS``
      - RW
@@ -676,7 +688,7 @@ reads of unused addresses return 0.
      - ``ENTRY_DROPS``
      - RW
      - 0
-     - burst map entries dropped for any code but 5
+     - burst map entries and malformed packets dropped, for any code but 5
    * - 0x13
      - ``ABORTS``
      - RW
@@ -692,7 +704,8 @@ reads of unused addresses return 0.
      - RO
      - 0
      - bit 0 epoch E, bit 1 time base running, bits 5:2 acquisition busy
-       per port, bits 9:6 queue not empty per port
+       per port from the first preamble word until the load word or the abort
+       record, bits 9:6 queue not empty per port
 
 The four counters are 16 bits, saturate at 65,535 and read with bits 31:16 at
 0. Any write to a counter clears it; an increment in the same cycle is kept, so
