@@ -364,10 +364,13 @@ current epoch is for the next epoch and is held until ``time_sync``.
 Each port has a queue of 4 entries, served in arrival order. An entry leaves
 the queue when its acquisition starts or when it is dropped. An entry is
 checked once when it reaches the sequencer, and the entry at the head of a
-queue is checked in every cycle. Every drop sends an error record with the
-code below and increments ``ENTRY_DROPS``. The MAC must keep each port's
-entries in start order, at least 256 cycles apart, at most 4 outstanding, and
-deliver each at least 64 cycles before its start.
+queue is checked in every cycle. An entry arrives at the sequencer at most 16
+``clk_core`` cycles after its handshake on ``mac_rx`` while no error record of
+an earlier drop waits to be queued. Waiting error records are queued first.
+Every drop sends an error record with the code below and increments
+``ENTRY_DROPS``. The MAC must keep each port's entries in start order, at least
+256 cycles apart, at most 4 outstanding, and deliver each at least 64 cycles
+before its start.
 
 .. list-table::
    :header-rows: 1
