@@ -57,7 +57,9 @@
       "+test=backpressure",
       "+test=sequencer",
       "+test=registers",
-      "+test=abort"
+      "+test=abort",
+      "+test=error_burst",
+      "+test=sync_edge"
     ]
   },
   "spec": "doc/spec.rst",

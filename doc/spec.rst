@@ -1055,6 +1055,11 @@ Run               Checks
 ``sequencer``     late, out-of-order, full-queue and epoch entries
 ``registers``     every register, reads after writes, counters
 ``abort``         ``tap_pN_valid`` low during a preamble
+``error_burst``   sixteen one-word error records from one ``time_sync``,
+                  at eight phases of ``clk_mac``, none dropped
+``sync_edge``     ``time_sync`` in the cycle of an entry's start and in
+                  the cycles before it, and in the cycle in which a held
+                  entry turns late
 ================  =========================================================
 
 The workload run prints the two figures below, which the locked sign-off

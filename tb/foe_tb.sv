@@ -190,6 +190,10 @@ module foe_tb;
     forever #5.0 scan_clk = ~scan_clk;
   end
 
+  real mac_rise_ns = 0.0;
+
+  always @(posedge clk_mac) mac_rise_ns = $realtime;
+
   // ==========================================================================
   // Acquisitions
   // ==========================================================================
@@ -1462,6 +1466,8 @@ module foe_tb;
       "sequencer":    run_sequencer();
       "registers":    run_registers();
       "abort":        run_abort();
+      "error_burst":  run_error_burst();
+      "sync_edge":    run_sync_edge();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     close_run();

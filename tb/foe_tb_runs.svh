@@ -1233,3 +1233,236 @@
     reg_read(A_ABORTS, RD_EXACT, aborts);
     reg_read(A_ENTRY_DROPS, RD_EXACT, 0);
   endtask
+
+  // ==========================================================================
+  // error_burst
+  // ==========================================================================
+  localparam int BURST_ROUNDS = 8;
+
+  // Time from the last clk_mac rising edge to a clk_core rising edge at the
+  // given time, which may lie a few periods ahead.
+  function automatic real mac_lag(real at);
+    real since;
+    since = at - mac_rise_ns;
+    return since - MAC_PERIOD * $floor(since / MAC_PERIOD);
+  endfunction
+
+  // time_sync in the first cycle whose clk_core edge lags clk_mac by about
+  // the given time
+  task automatic sync_at_lag(real lag);
+    real distance;
+    int  guard;
+    guard = 0;
+    do begin
+      @(posedge clk_core);
+      guard++;
+      distance = mac_lag($realtime + core_period) - lag;
+      distance = distance - MAC_PERIOD * $floor(distance / MAC_PERIOD + 0.5);
+    end while ((distance > 0.06 || distance < -0.06) && guard < 1000);
+    sync_request = 1;
+    @(posedge clk_core);
+    @(posedge clk_core);
+  endtask
+
+  task automatic wait_reads(int count);
+    int guard;
+    guard = 0;
+    while (reads_seen < count && guard < 5000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    check(reads_seen >= count, "read response never arrived");
+  endtask
+
+  // Sixteen queued entries expire at one time_sync and give sixteen one-word
+  // error records in consecutive cycles, which the 16-word transmit queue
+  // must take whole (Interface, Section 8). Each round puts the time_sync at
+  // another eighth of the clk_mac period, because how far the crossing has
+  // drained by the sixteenth record depends on that phase.
+  task automatic run_error_burst();
+    int          ids    [$];
+    int          id;
+    int          earlier;
+    real         lag;
+    logic [31:0] base;
+    boot();
+    tx_policy = TX_ALWAYS;
+    idle_valid = 0;
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < BURST_ROUNDS; round++) begin
+      lag = MAC_PERIOD * round / BURST_ROUNDS;
+
+      // no burst, transmit path empty
+      wait_quiet();
+      check(mac_tx_valid === 1'b0, $sformatf("round %0d: mac_tx_valid high before the entries", round));
+
+      // four legal entries on every port, all queued
+      ids.delete();
+      base = timer + 3000;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 4; i++) begin
+          id = plan(p, epoch, base + 300 * i + 8 * p, 4 * p + i, set_index(p, i), K_DROP, 7);
+          burst_drive[id] = 0;
+          ids.push_back(id);
+        end
+      send_entries(ids);
+      wait_rx_empty();
+      wait_cycles(100);
+      earlier = reads_seen;
+      reg_read(A_STATUS, RD_MASK, {22'd0, 4'b1111, 4'b0000, 1'b1, epoch}, 32'h0000_03FF);
+      wait_reads(earlier + 1);
+      wait_cycles(20);
+      check(mac_tx_valid === 1'b0, $sformatf("round %0d: mac_tx_valid high before the time_sync", round));
+
+      // sixteen code 7 records
+      earlier = errors_seen;
+      sync_at_lag(lag);
+      wait_quiet();
+      check(errors_seen - earlier == 16,
+            $sformatf("round %0d, time_sync %0.3f ns after a clk_mac edge: %0d of 16 error records sent",
+                      round, lag, errors_seen - earlier));
+      finalize_records();
+      reg_read(A_RECORD_DROPS, RD_EXACT, 0);
+      reg_write_one(A_RECORD_DROPS, 0);
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // sync_edge
+  // ==========================================================================
+  // time_sync high in the cycle with T = value, back at T = 0 on return
+  task automatic sync_in_cycle(logic [31:0] value);
+    wait_until_timer(value - 1);
+    check(timer == value - 1, $sformatf("bench passed T = %0d before its time_sync", value - 1));
+    sync_request = 1;
+    @(posedge clk_core);
+    check(time_sync === 1'b1 && timer == value, $sformatf("bench put time_sync at T = %0d, not %0d", timer, value));
+    @(posedge clk_core);
+  endtask
+
+  // two time_sync cycles, the given number of cycles apart
+  task automatic sync_twice(int gap);
+    sync_request = 1;
+    @(posedge clk_core);
+    check(time_sync === 1'b1, "bench put no first time_sync");
+    repeat (gap - 1) @(posedge clk_core);
+    sync_request = 1;
+    @(posedge clk_core);
+    check(time_sync === 1'b1 && timer == gap - 1,
+          $sformatf("bench put the second time_sync at T = %0d, not %0d", timer, gap - 1));
+    @(posedge clk_core);
+  endtask
+
+  // The expected record is checked here, so that its failure names the step.
+  function automatic void expect_seen(int error, string step);
+    check(error_seen[error],
+          $sformatf("%s: no error record for port %0d epoch %0d tag %0d code %0d start %0d", step,
+                    error_port[error], error_epoch[error], error_tag[error], error_code[error], error_start[error]));
+    error_optional[error] = 1;
+  endfunction
+
+  // Entries whose epoch ends by time_sync in the cycle of their start, in
+  // the cycles before it and in the cycle in which a held entry turns late
+  // (Interface, Sections 5.2, 6.1 and 6.2).
+  task automatic run_sync_edge();
+    int          id;
+    int          error;
+    int          preamble;
+    bit          loaded;
+    int          offsets [2];
+    int          gaps    [2];
+    int          codes   [2];
+    string       step;
+    logic [31:0] start;
+    boot();
+    tx_policy = TX_ALWAYS;
+    idle_valid = 0;
+    start = 301;
+
+    // time_sync at T = S keeps the start
+    time_sync_pulse();
+    id = plan(0, epoch, start, 10, set_index(0, 1));
+    wait_until_timer(start - 290);
+    send_entry(id);
+    sync_in_cycle(start);
+    wait_done(id);
+    check(burst_state[id] == S_DONE,
+          $sformatf("time_sync in the cycle with T = S: no load word for port 0 start %0d", start));
+    wait_quiet();
+    finalize_records();
+    reg_read(A_ENTRY_DROPS, RD_EXACT, 0);
+    wait_quiet();
+
+    // time_sync at T = S - 1 drops the entry
+    // A preamble with every tap valid follows from T = 0 of the new epoch,
+    // the cycle that would have had T = S, so that a start there completes.
+    step = "time_sync in the cycle with T = S - 1";
+    time_sync_pulse();
+    id = plan(0, epoch, start, 9, set_index(0, 2), K_DROP, 7);
+    burst_drive[id] = 0;
+    error = error_count - 1;
+    preamble = plan(0, !epoch, 0, 9, set_index(0, 2), K_NONE);
+    burst_state[preamble] = S_SENT;
+    wait_until_timer(start - 290);
+    send_entry(id);
+    wait_until_timer(start - 150);
+    reg_read(A_STATUS, RD_MASK, {22'd0, 4'b0001, 4'b0000, 1'b1, epoch}, 32'h0000_03FF);
+    sync_in_cycle(start - 1);
+    loaded = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 256 + LATENCY_LIMIT + CONTENTION_MAX; i++) begin
+      if (i == 40) reg_read(A_STATUS, RD_MASK, {22'd0, 4'b0000, 4'b0000, 1'b1, epoch}, 32'h0000_03FF);
+      @(negedge clk_core);
+      if (load_valid[0] === 1'b1) loaded = 1;
+    end
+    check(!loaded, $sformatf("%s: load_p0_valid high for the dropped entry of port 0 start %0d", step, start));
+    wait_quiet();
+    expect_seen(error, step);
+    finalize_records();
+    reg_read(A_ENTRY_DROPS, RD_EXACT, 1);
+    wait_quiet();
+
+    // time_sync at T = S - 16 and S - 15 finds the entry queued
+    // The gates of an idle port open at T = S - 16, so its head entry is not
+    // waiting at S - 15 and only code 7 applies.
+    offsets = '{16, 15};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2; k++) begin
+      step = $sformatf("time_sync in the cycle with T = S - %0d", offsets[k]);
+      time_sync_pulse();
+      id = plan(1, epoch, start, 4 + k, set_index(1, k), K_DROP, 7);
+      burst_drive[id] = 0;
+      error = error_count - 1;
+      wait_until_timer(start - 290);
+      send_entry(id);
+      sync_in_cycle(start - offsets[k]);
+      wait_quiet();
+      expect_seen(error, step);
+      finalize_records();
+    end
+
+    // a held entry that turns late in the first cycle of its epoch
+    // An entry of the next epoch with S = 8 is late at T = 0 of that epoch.
+    // A second time_sync in that cycle also ends its epoch, and code 7 comes
+    // before code 1. One a cycle later finds the entry dropped as late.
+    gaps  = '{1, 2};
+    codes = '{7, 1};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2; k++) begin
+      step = $sformatf("time_sync pulses %0d cycles apart", gaps[k]);
+      id = plan(2, !epoch, 8, 7 + k, set_index(2, k), K_DROP, codes[k]);
+      burst_drive[id] = 0;
+      error = error_count - 1;
+      send_entry(id);
+      wait_rx_empty();
+      wait_cycles(100);
+      sync_twice(gaps[k]);
+      wait_quiet();
+      expect_seen(error, step);
+      finalize_records();
+    end
+    reg_read(A_ENTRY_DROPS, RD_EXACT, entry_drops);
+  endtask
