@@ -103,16 +103,16 @@ module foe_burst_queue (
     wire        pre_open;
     wire [32:0] head_time;
 
-    // The start and the late drop are decided one cycle ahead of T at the
-    // pins, so a time_sync in the deciding cycle ends the entry's epoch
-    // before either takes effect. Both are masked with that cycle's
-    // time_sync as well as with sync_pulse (the previous cycle's), and the
-    // entry is then dropped with code 7 when sync_pulse rises. A commit
-    // needs no mask: sync_pulse clears lead_q in the next cycle.
+    // The start is decided in the cycle before T = S at the pins, so a
+    // time_sync in that cycle ends the entry's epoch before the start takes
+    // effect. The start is masked with that cycle's time_sync as well as with
+    // sync_pulse, and the entry is then dropped with code 7 when sync_pulse
+    // rises. The late drop needs no such mask, because it acts on the
+    // previous cycle's T, whose time_sync is sync_pulse.
     assign head_time    = {1'b0, head_start};
     assign head_waiting = has_head & head_current & running & ~sync_pulse & ~lead_q;
-    assign late         = head_waiting & (time_plus_late > head_time) & ~time_sync;
-    assign commit       = head_waiting & ~(time_plus_late > head_time) & (time_plus_commit >= head_time);
+    assign late         = head_waiting & (time_plus_late > head_time);
+    assign commit       = head_waiting & ~late & (time_plus_commit >= head_time);
     assign start        = has_head & lead_q & ~sync_pulse & (time_plus_start == head_time) & ~time_sync;
 
     // A next-epoch head that must start 16 or 17 cycles into the new epoch
