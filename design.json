@@ -59,7 +59,8 @@
       "+test=registers",
       "+test=abort",
       "+test=error_burst",
-      "+test=sync_edge"
+      "+test=sync_edge",
+      "+test=queue_places"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1060,6 +1060,9 @@ Run               Checks
 ``sync_edge``     ``time_sync`` in the cycle of an entry's start and in
                   the cycles before it, and in the cycle in which a held
                   entry turns late
+``queue_places``  sixteen error records queued with ``mac_tx_ready`` low
+                  behind a truncation word (none dropped) and behind a word
+                  held across a core reset (the last dropped and flagged)
 ================  =========================================================
 
 The workload run prints the two figures below, which the locked sign-off

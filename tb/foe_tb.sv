@@ -1468,6 +1468,7 @@ module foe_tb;
       "abort":        run_abort();
       "error_burst":  run_error_burst();
       "sync_edge":    run_sync_edge();
+      "queue_places": run_queue_places();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     close_run();

@@ -1466,3 +1466,143 @@
     end
     reg_read(A_ENTRY_DROPS, RD_EXACT, entry_drops);
   endtask
+
+  // ==========================================================================
+  // queue_places
+  // ==========================================================================
+  localparam logic [63:0] TRUNCATION_WORD = 64'hFF00_0000_0000_0000;
+
+  // Four entries on every port, all of the current epoch, dropped with code 7
+  // by one time_sync. Their expected error records are added to errors.
+  task automatic expire_entries(inout int errors [$]);
+    int          ids [$];
+    int          id;
+    logic [31:0] base;
+    base = timer + 3000;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 4; i++) begin
+        id = plan(p, epoch, base + 300 * i + 8 * p, 4 * p + i, set_index(p, i), K_DROP, 7);
+        burst_drive[id] = 0;
+        ids.push_back(id);
+        errors.push_back(error_count - 1);
+      end
+    send_entries(ids);
+    wait_rx_empty();
+    wait_cycles(100);
+    time_sync_pulse();
+    wait_cycles(200);
+  endtask
+
+  function automatic int count_seen(int errors [$]);
+    int count;
+    count = 0;
+    foreach (errors[i]) if (error_seen[errors[i]]) count++;
+    return count;
+  endfunction
+
+  task automatic wait_tx_valid();
+    int guard;
+    guard = 0;
+    while (mac_tx_valid !== 1'b1 && guard < 1000) begin
+      @(negedge clk_mac);
+      guard++;
+    end
+  endtask
+
+  // With mac_tx_ready low, a truncation word on mac_tx_data takes no place in
+  // the 16-word transmit queue, and a word from the queue held across a core
+  // reset keeps its place (Interface, Sections 3.3 and 8). Which of sixteen
+  // errors from one time_sync is queued last is not specified, so the second
+  // step counts the dropped one without naming it.
+  task automatic run_queue_places();
+    int errors [$];
+    int id;
+    int first;
+    int reads_before;
+    int guard;
+    boot();
+    tx_policy = TX_ALWAYS;
+    idle_valid = 0;
+
+    // result word 0 held across a core reset
+    id = plan(3, epoch, timer + 300, 4, set_index(3, 3));
+    send_entry(id);
+    wait_until_timer(burst_start[id] + 200);
+    tx_policy = TX_LOW;
+    wait_done(id);
+    wait_cycles(80);
+    check(mac_tx_valid === 1'b1 && mac_tx_data[63:56] == 8'h01,
+          "no result record word 0 waiting before the core reset");
+    cut_rule = 1;
+    reset_pulse(1, 0);
+
+    // word 0 taken, truncation word left waiting
+    tx_taken_one = 0;
+    tx_policy = TX_ONE_THEN_LOW;
+    guard = 0;
+    while (!tx_taken_one && guard < 1000) begin
+      @(negedge clk_mac);
+      guard++;
+    end
+    check(tx_taken_one, "word 0 of the cut record never taken after the core reset");
+    wait_tx_valid();
+    check(mac_tx_valid === 1'b1 && mac_tx_data === TRUNCATION_WORD && mac_tx_last === 1'b1,
+          $sformatf("no truncation word waiting after word 0 of the cut record, mac_tx_data %h", mac_tx_data));
+
+    // sixteen error records fit beside it
+    sync_after_core_reset();
+    errors.delete();
+    first = stream_first.size();
+    expire_entries(errors);
+    check(mac_tx_valid === 1'b1 && mac_tx_data === TRUNCATION_WORD,
+          "truncation word no longer waiting after the sixteen error records");
+    tx_policy = TX_ALWAYS;
+    wait_quiet();
+    check(count_seen(errors) == 16,
+          $sformatf("truncation word waiting: %0d of 16 error records sent", count_seen(errors)));
+    check(truncations == 1, $sformatf("%0d truncation words after the cut record", truncations));
+    check(stream_first.size() == first + 17 && stream_first[first][63:56] == 8'h01,
+          $sformatf("%0d records after ready rose, the cut record not first", stream_first.size() - first));
+    finalize_records();
+    reg_read(A_RECORD_DROPS, RD_EXACT, 0);
+    reg_read(A_ENTRY_DROPS, RD_EXACT, 16);
+    wait_quiet();
+
+    // read response held across a core reset
+    tx_policy = TX_LOW;
+    wait_mac_cycles(2);
+    reg_read(A_ID, RD_EXACT, 32'h464F4500 + R);
+    wait_rx_empty();
+    wait_tx_valid();
+    check(mac_tx_valid === 1'b1 && mac_tx_data[63:56] == 8'h03 && mac_tx_data[47:40] == A_ID,
+          $sformatf("no read response waiting before the core reset, mac_tx_data %h", mac_tx_data));
+    reads_before = reads_seen;
+    reset_pulse(1, 0);
+
+    // fifteen error records fit and the sixteenth is dropped
+    sync_after_core_reset();
+    errors.delete();
+    first = stream_first.size();
+    expire_entries(errors);
+    check(mac_tx_valid === 1'b1 && mac_tx_data[63:56] == 8'h03,
+          "read response no longer waiting after the sixteen error records");
+    tx_policy = TX_ALWAYS;
+    wait_quiet();
+    check(count_seen(errors) == 15,
+          $sformatf("read response held across the reset: %0d of 16 error records sent, 15 expected",
+                    count_seen(errors)));
+    check(reads_seen == reads_before + 1 && stream_first.size() == first + 16 &&
+          stream_first[first][63:56] == 8'h03,
+          $sformatf("%0d records after ready rose, the held read response not first", stream_first.size() - first));
+    foreach (errors[i]) error_optional[errors[i]] = 1;
+    finalize_records();
+
+    // next record queued carries the dropped bit
+    // The bench's own drop accounting follows results and reads alone, so
+    // the dropped error record is entered here by hand.
+    record_drops = 1;
+    flag_pending = 1;
+    reg_read(A_RECORD_DROPS, RD_EXACT, 1);
+    reg_read(A_ENTRY_DROPS, RD_EXACT, 16);
+  endtask
