@@ -6,7 +6,6 @@ module foe_burst_queue (
     input         clk,
     input         reset,
 
-    input         time_sync,
     input         sync_pulse,
     input         epoch,
     input         running,
@@ -96,6 +95,9 @@ module foe_burst_queue (
     // ------------------------------------------------------------------------
 
     reg         lead_q;
+    reg         ctl_start_q;
+    wire        cancel;
+    wire [1:0]  cancel_index;
     wire        head_waiting;
     wire        late;
     wire        commit;
@@ -103,17 +105,21 @@ module foe_burst_queue (
     wire        pre_open;
     wire [32:0] head_time;
 
-    // The start is decided in the cycle before T = S at the pins, so a
-    // time_sync in that cycle ends the entry's epoch before the start takes
-    // effect. The start is masked with that cycle's time_sync as well as with
-    // sync_pulse, and the entry is then dropped with code 7 when sync_pulse
-    // rises. The late drop needs no such mask, because it acts on the
-    // previous cycle's T, whose time_sync is sync_pulse.
     assign head_time    = {1'b0, head_start};
     assign head_waiting = has_head & head_current & running & ~sync_pulse & ~lead_q;
     assign late         = head_waiting & (time_plus_late > head_time);
     assign commit       = head_waiting & ~late & (time_plus_commit >= head_time);
-    assign start        = has_head & lead_q & ~sync_pulse & (time_plus_start == head_time) & ~time_sync;
+    assign start        = has_head & lead_q & ~sync_pulse & (time_plus_start == head_time);
+
+    // The start is decided in the cycle before T = S at the pins, so a
+    // time_sync in that cycle is seen only as sync_pulse in the cycle of the
+    // start strobe. The strobe is then withheld and the start undone: the
+    // entry, one behind the head, is reported with code 7, and its slot and
+    // its count in flight are given back. The late drop needs no such undo,
+    // because it acts on the previous cycle's T, whose time_sync is
+    // sync_pulse.
+    assign cancel       = ctl_start_q & sync_pulse;
+    assign cancel_index = head_index - 2'd1;
 
     // A next-epoch head that must start 16 or 17 cycles into the new epoch
     // keeps the gate open while it waits, because time_sync is seen too late
@@ -144,7 +150,9 @@ module foe_burst_queue (
     // Pointers and entry flags
     // ------------------------------------------------------------------------
 
-    assign drop_pending = drop_q != head_q;
+    // Drops wait while sync_pulse is high, so that an undone start is
+    // reported before the drop pointer passes it.
+    assign drop_pending = (drop_q != head_q) & ~sync_pulse;
     assign drop_request = drop_pending & report_q[drop_index];
     assign drop_advance = drop_pending & (~report_q[drop_index] | drop_grant);
 
@@ -171,6 +179,9 @@ module foe_burst_queue (
     always @(posedge clk) begin
         for (slot = 0; slot < 4; slot = slot + 1) begin
             if (expire[slot]) begin
+                report_q[slot]  <= 1'b1;
+                expired_q[slot] <= 1'b1;
+            end else if (cancel && cancel_index == slot[1:0]) begin
                 report_q[slot]  <= 1'b1;
                 expired_q[slot] <= 1'b1;
             end else if (late && head_index == slot[1:0]) begin
@@ -227,7 +238,6 @@ module foe_burst_queue (
     // Start strobe, slot and burst information
     // ------------------------------------------------------------------------
 
-    reg         ctl_start_q;
     reg         ctl_slot_q;
     reg         next_slot_q;
     reg  [3:0]  burst_tag_q   [0:1];
@@ -244,6 +254,8 @@ module foe_burst_queue (
             if (start) begin
                 ctl_slot_q  <= next_slot_q;
                 next_slot_q <= ~next_slot_q;
+            end else if (cancel) begin
+                next_slot_q <= ctl_slot_q;
             end
         end
     end
@@ -256,7 +268,7 @@ module foe_burst_queue (
         end
     end
 
-    assign ctl_start   = ctl_start_q;
+    assign ctl_start   = ctl_start_q & ~sync_pulse;
     assign ctl_slot    = ctl_slot_q;
     assign burst_tag   = {burst_tag_q[1], burst_tag_q[0]};
     assign burst_start = {burst_start_q[1], burst_start_q[0]};
@@ -268,17 +280,17 @@ module foe_burst_queue (
 
     reg  [1:0] inflight_q;
     reg  [2:0] hold_q;
+    wire [1:0] inflight;
     wire       burst_end;
 
     assign burst_end = acc_valid & acc_last & (acc_index == 3'd7);
+    assign inflight  = inflight_q - {1'b0, cancel};
 
     always @(posedge clk) begin
         if (reset) begin
             inflight_q <= 2'd0;
-        end else if (start & ~burst_end) begin
-            inflight_q <= inflight_q + 2'd1;
-        end else if (burst_end & ~start & (inflight_q != 2'd0)) begin
-            inflight_q <= inflight_q - 2'd1;
+        end else begin
+            inflight_q <= inflight + {1'b0, start} - {1'b0, burst_end & (inflight != 2'd0)};
         end
     end
 
@@ -294,7 +306,7 @@ module foe_burst_queue (
         end
     end
 
-    assign enable_request = commit | lead_q | pre_open | (inflight_q != 2'd0) | acc_valid | load_request | (hold_q != 3'd0);
-    assign busy           = (inflight_q != 2'd0) | load_request;
+    assign enable_request = commit | lead_q | pre_open | (inflight != 2'd0) | acc_valid | load_request | (hold_q != 3'd0);
+    assign busy           = (inflight != 2'd0) | load_request;
 
 endmodule

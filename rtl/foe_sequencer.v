@@ -7,7 +7,6 @@ module foe_sequencer (
     input          reset,
     input          gate_force,
 
-    input          time_sync,
     input          sync_pulse,
     input          epoch,
     input          running,
@@ -78,7 +77,6 @@ module foe_sequencer (
             foe_burst_queue u_queue (
                 .clk              (clk),
                 .reset            (reset),
-                .time_sync        (time_sync),
                 .sync_pulse       (sync_pulse),
                 .epoch            (epoch),
                 .running          (running),

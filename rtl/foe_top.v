@@ -331,7 +331,6 @@ module foe_top (
         .clk               (root_clk_core),
         .reset             (reset_core),
         .gate_force        (gate_force),
-        .time_sync         (time_sync),
         .sync_pulse        (sync_pulse),
         .epoch             (epoch),
         .running           (running),
