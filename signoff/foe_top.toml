@@ -89,8 +89,8 @@ reason = "a reset of one domain is seen by the other as a stop flag through a tw
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_fifo.publish_gray_q", "u_rx_fifo.read_gray_q", "u_rx_fifo.read_ptr_q[3]", "u_tx_fifo.publish_gray_q", "u_tx_fifo.read_gray_q", "u_tx_fifo.read_ptr_q[4]"]
-reason = "Gray-coded FIFO pointers, one bit changing per cycle; synthesis merges the top bit of each binary read pointer with the equal top bit of its Gray copy"
+from   = ["u_rx_fifo.publish_gray_q", "u_rx_fifo.read_gray_q", "u_tx_fifo.publish_gray_q", "u_tx_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per cycle"
 
 [[crossing]]
 scheme = "qualified"
