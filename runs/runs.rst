@@ -770,3 +770,51 @@ means that the figure does not exist at that stage.
      - 0 (ECO router)
      - not read
      - ``top_release_r14.rst``
+   * - p14
+     - 12584bd, stamps up to date at 23812d4
+     - ``foe_port``
+     - 2
+     - ``make signoff`` of this record; SIGNOFF PASS, 27 checks, with ``scan_en`` timed in shift
+     - +0.2
+     - 0
+     - +0.9 (shift), +2.2 (func)
+     - 0
+     - 0
+     - 4,014
+     - ``release_r15.rst``
+   * - t20 (stopped)
+     - RTL of 0e4eceb
+     - ``foe_top``
+     - 2
+     - tree and global routing; the start masked with the ``time_sync`` pin failed setup by 257 ps after the tree, run stopped
+     - -257.5 (4_cts)
+     - not kept
+     - -
+     - not read
+     - -
+     - not read
+     - ``release_r15.rst``
+   * - t20
+     - 23812d4
+     - ``foe_top``
+     - 2
+     - ``make signoff``, base flow to the routed database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - ``release_r15.rst``
+   * - t20-eco
+     - 23812d4, sign-off list of 4217c3f
+     - ``foe_top``
+     - 2
+     - release ``make signoff``: SIGNOFF PASS at both levels (29 checks at the top, second pass after the crossings list); own checks miss on flat hold at FF (-0.8 ps)
+     - +5.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,890
+     - ``release_r15.rst``
