@@ -109,8 +109,10 @@ documents only. The stages took the times below, from the make log.
 | Top's sign-off (10 jobs) beside the own checks (5 CPUs), first pass | 34 min |
 | Top's sign-off, second pass at 4217c3f | 34 min |
 
-CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs beside the top's
-flow) passed at 23812d4 in 611 s.
+`signoff run --release` passed on the partition at 4217c3f (28 checks,
+7 min). CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs) passed at
+23812d4 in 611 s, beside the top's flow, and at 2ea662e, the record of
+this release, in 496 s.
 
 Closed in this state:
 
@@ -137,8 +139,8 @@ Open, each a row of `signoff/pending` with its figure:
 - three surviving mutants (`mutant_survivors`, 29 of 30 and 18 of 20
   caught), the same three changes as in release 1.0.
 
-Not run on release 1.1: `signoff run --release` on either level and
-`make views`, so no hand-off set of this release has been written.
+Not run on release 1.1: `signoff run --release` on the top and `make
+views`, so no hand-off set of this release has been written.
 The integration notes keep the figures of release 1.0 outside their
 scan section.
 
