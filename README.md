@@ -112,7 +112,7 @@ documents only. The stages took the times below, from the make log.
 `signoff run --release` passed on the partition at 4217c3f (28 checks,
 7 min). CI (`.ci/run` from a clean clone, empty HOME, 7 CPUs) passed at
 23812d4 in 611 s, beside the top's flow, and at 2ea662e, the record of
-this release, in 496 s.
+this release, in 685 s beside the partition's release run.
 
 Closed in this state:
 
