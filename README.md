@@ -31,7 +31,9 @@ with code 7), and times `scan_en` in the shift mode of both levels. Its
 empty `build/` (Closed and open), and `runs/signoff.csv` holds its
 figures. The rows below call it "release run". It gave SIGNOFF PASS at both levels, the partition (p14) with 27 checks passed and the top (t20-eco) with 29. Flat
 timing of both netlists reads -0.8 ps of hold at FF at ten tap bits of
-port 3, so the block is not signed off in full. That miss stands in
+port 3 (t20-eco with p14, release run at 4217c3f), so the block is not
+signed off in full. Every figure below comes from that run unless its row
+names another. That miss stands in
 `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
